@@ -1,0 +1,1710 @@
+module kaduna_corr_tb;
+
+  import kaduna_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_SEGMENT = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_SEGCYC0 = 12'h010;
+  localparam logic [11:0] REG_SEGCYC1 = 12'h014;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h020;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h024;
+  localparam logic [11:0] REG_CNT_CORRECTED = 12'h040;
+  localparam logic [11:0] REG_CNT_UNCORRECTABLE = 12'h044;
+  localparam logic [11:0] REG_CNT_MISMATCH = 12'h048;
+  localparam logic [11:0] REG_CNT_REPLAY = 12'h04C;
+  localparam logic [11:0] REG_CNT_STOPPED = 12'h050;
+  localparam logic [11:0] REG_CNT_LOST = 12'h054;
+  localparam logic [11:0] REG_CNT_DROPPED = 12'h058;
+  localparam logic [11:0] REG_INJECT = 12'h060;
+  localparam logic [11:0] CH_CTRL = 12'h000;
+  localparam logic [11:0] CH_CODE_INIT = 12'h004;
+  localparam logic [11:0] CH_CODE_PHASE = 12'h008;
+  localparam logic [11:0] CH_CARR_PHASE = 12'h00C;
+  localparam logic [11:0] CH_CARR_RATE = 12'h010;
+  localparam logic [11:0] CH_CODE_RATE = 12'h014;
+  localparam logic [11:0] CH_STATUS = 12'h018;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B43_0001;
+  localparam int IRQ_STOPPED = 0;
+  localparam int IRQ_LOST = 1;
+  localparam int IRQ_DROPPED = 2;
+  localparam int IRQ_UNCORRECTABLE = 3;
+  localparam int IRQ_MISMATCH = 4;
+  localparam int IRQ_CORRECTED = 5;
+
+  localparam int SAMPLE_LOG = 1 << 17;
+  localparam int AHB_TIMEOUT = 200;
+  localparam real SAMPLE_RATE = 16.368e6;
+
+  // ports
+  logic clk_core;
+  logic rst_core_n;
+  logic hclk;
+  logic hresetn;
+  logic smp_clk;
+  logic smp_rst_n;
+  logic [1:0] smp_i;
+  logic [1:0] smp_q;
+  logic hsel;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [11:0] haddr;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic irq;
+  logic dump_valid;
+  logic [63:0] dump_data;
+  logic dump_ready;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  kaduna_corr dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .smp_clk(smp_clk),
+    .smp_rst_n(smp_rst_n),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .hsel(hsel),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .haddr(haddr),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq),
+    .dump_valid(dump_valid),
+    .dump_data(dump_data),
+    .dump_ready(dump_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // single slave, so hready is its own hreadyout
+  assign hready = hreadyout;
+
+  // run control
+  string test_name;
+  int seed;
+  int errors = 0;
+  real core_period = 12.5;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("%0t ERROR: %s", $time, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0t %s", $time, message);
+  endfunction
+
+  // clocks with unrelated phases
+  initial begin
+    clk_core = 1'b0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    #3.1;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #7.7;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  initial begin
+    smp_clk = 1'b0;
+    #1.9;
+    forever #30.5475 smp_clk = ~smp_clk;
+  end
+
+  // signal source
+  localparam int SATELLITES = 4;
+  int satellite_prn [SATELLITES] = '{3, 8, 15, 22};
+  real satellite_amplitude [SATELLITES] = '{0.45, 0.35, 0.30, 0.25};
+  logic [CODE_CHIPS-1:0] satellite_code [SATELLITES];
+  logic [63:0] satellite_code_phase [SATELLITES];
+  logic [31:0] satellite_code_rate [SATELLITES];
+  logic [31:0] satellite_carrier [SATELLITES];
+  logic [31:0] satellite_carrier_rate [SATELLITES];
+
+  logic [3:0] sample_log [SAMPLE_LOG];
+  longint sample_count = 0;
+
+  function automatic real uniform();
+    return real'($urandom) / 4294967296.0;
+  endfunction
+
+  function automatic real gaussian();
+    return (uniform() + uniform() + uniform() + uniform() - 2.0) * 1.7320508;
+  endfunction
+
+  function automatic logic [31:0] doppler_step(input real hertz);
+    longint increment;
+    increment = longint'(hertz / SAMPLE_RATE * 4294967296.0);
+    return 32'(increment);
+  endfunction
+
+  function automatic void setup_satellites();
+    for (int k = 0; k < SATELLITES; k++) begin
+      real doppler;
+      doppler = (k % 2 == 1) ? -(800.0 + 900.0 * k) : (650.0 + 1100.0 * k);
+      satellite_code[k] = ca_code(satellite_prn[k]);
+      satellite_code_phase[k] = {22'd0, 10'($urandom_range(0, 1022)), 32'($urandom)};
+      satellite_code_rate[k] = 32'h1000_0000 + doppler_step(doppler / 1540.0);
+      satellite_carrier[k] = $urandom;
+      satellite_carrier_rate[k] = doppler_step(doppler);
+    end
+  endfunction
+
+  function automatic int quantize(input real value);
+    int magnitude;
+    magnitude = (value > 1.0 || value < -1.0) ? 3 : 1;
+    return (value < 0.0) ? -magnitude : magnitude;
+  endfunction
+
+  function automatic logic [3:0] next_sample();
+    real i_sum;
+    real q_sum;
+    i_sum = 0.8 * gaussian();
+    q_sum = 0.8 * gaussian();
+    for (int k = 0; k < SATELLITES; k++) begin
+      int chip;
+      real sign;
+      real angle;
+      chip = int'(satellite_code_phase[k][63:32]);
+      sign = satellite_code[k][chip] ? -1.0 : 1.0;
+      angle = real'(satellite_carrier[k]) / 4294967296.0 * 6.283185307;
+      i_sum += satellite_amplitude[k] * sign * $cos(angle);
+      q_sum += satellite_amplitude[k] * sign * $sin(angle);
+      satellite_carrier[k] += satellite_carrier_rate[k];
+      satellite_code_phase[k] += {32'd0, satellite_code_rate[k]};
+      if (satellite_code_phase[k][63:32] >= 32'(CODE_CHIPS))
+        satellite_code_phase[k][63:32] -= 32'(CODE_CHIPS);
+    end
+    return {sample_code(quantize(q_sum)), sample_code(quantize(i_sum))};
+  endfunction
+
+  // samples change on the falling edge and are taken on the rising one
+  always @(negedge smp_clk) begin
+    logic [3:0] sample;
+    sample = next_sample();
+    smp_i <= sample[1:0];
+    smp_q <= sample[3:2];
+    sample_log[int'(sample_count % SAMPLE_LOG)] = sample;
+    sample_count = sample_count + 1;
+  end
+
+  // bench sample index of sample 0, per stretch of segments
+  int omap_first [$];
+  longint omap_base [$];
+  bit omap_known [$];
+  longint omap_low [$];
+  longint omap_high [$];
+  bit segment_lost [int];
+
+  function automatic void omap_add(input int first, input longint low, input longint high);
+    omap_first.push_back(first);
+    omap_base.push_back((low + high) / 2);
+    omap_known.push_back(1'b0);
+    omap_low.push_back(low);
+    omap_high.push_back(high);
+  endfunction
+
+  function automatic int omap_entry(input int segment);
+    for (int e = omap_first.size() - 1; e >= 0; e--)
+      if (omap_first[e] <= segment)
+        return e;
+    return 0;
+  endfunction
+
+  function automatic int segment_at(input longint sample);
+    for (int e = omap_first.size() - 1; e >= 0; e--)
+      if (sample >= omap_base[e] || e == 0)
+        return omap_first[e] + int'((sample - omap_base[e]) >>> 10);
+    return 0;
+  endfunction
+
+  function automatic longint segment_base(input int segment);
+    int e;
+    e = omap_entry(segment);
+    return omap_base[e] + 1024 * longint'(segment - omap_first[e]);
+  endfunction
+
+  function automatic segment_samples_t segment_data(input int segment, output bit ok);
+    segment_samples_t data;
+    longint base;
+    base = segment_base(segment);
+    ok = (base >= 0) && (base + SEGMENT_SAMPLES <= sample_count) && (sample_count - base < SAMPLE_LOG);
+    data = '0;
+    if (ok)
+      for (int s = 0; s < SEGMENT_SAMPLES; s++)
+        data[4*s +: 4] = sample_log[int'((base + s) % SAMPLE_LOG)];
+    return data;
+  endfunction
+
+  // channel incarnations, one per restart
+  class rate_plan;
+    int take [$];
+  endclass
+
+  class trajectory;
+    phase_t start [$];
+    logic [31:0] carrier_rate [$];
+    logic [31:0] code_rate [$];
+    int epoch_relative [$];
+    int epoch_index [$];
+  endclass
+
+  class incarnation;
+    int channel;
+    logic [CODE_CHIPS-1:0] code;
+    phase_t start_phase;
+    logic [31:0] carrier_rate [$];
+    logic [31:0] code_rate [$];
+    longint write_start [$];
+    longint write_end [$];
+    int earliest_take [$];
+    bit after_take [$];
+    int expanded;
+    rate_plan plans [$];
+    longint enable_start;
+    longint enable_end;
+    int first_segment;
+    int last_epoch;
+    int last_segment;
+    bit produced [int];
+    int records;
+    longint stop_sample;
+    longint disable_sample;
+
+    function new(input int channel_index);
+      rate_plan initial_plan;
+      channel = channel_index;
+      expanded = 0;
+      first_segment = -1;
+      last_epoch = 0;
+      last_segment = -1;
+      records = 0;
+      stop_sample = -1;
+      disable_sample = -1;
+      initial_plan = new();
+      plans.push_back(initial_plan);
+    endfunction
+  endclass
+
+  incarnation channel_runs [CHANNELS][$];
+  int channel_current [CHANNELS];
+
+  // shadow of the rate registers
+  logic [31:0] shadow_carrier_rate [CHANNELS];
+  logic [31:0] shadow_code_rate [CHANNELS];
+
+  // checking modes of the current test
+  bit replay_possible = 1'b0;
+  bit drops_allowed = 1'b0;
+  bit skips_allowed [2] = '{1'b0, 1'b0};
+  int records_checked = 0;
+  int records_received = 0;
+  int skips_inferred = 0;
+  int records_per_channel [CHANNELS];
+  realtime record_time [CHANNELS];
+  longint record_sample [CHANNELS];
+  logic [255:0] record_last [CHANNELS];
+
+  function automatic trajectory build_trajectory(input incarnation run, input rate_plan plan,
+                                                 input int last_relative, input int epochs_needed);
+    trajectory path;
+    phase_t phase;
+    bit pending;
+    path = new();
+    phase = run.start_phase;
+    pending = 1'b0;
+    path.epoch_relative.push_back(0);
+    path.epoch_index.push_back(0);
+    for (int r = 0; r <= last_relative; r++) begin
+      int version;
+      int offset;
+      logic [31:0] carrier_rate;
+      logic [31:0] code_rate;
+      version = 0;
+      for (int v = 0; v < plan.take.size(); v++)
+        if (plan.take[v] <= run.first_segment + r)
+          version = v + 1;
+      carrier_rate = run.carrier_rate[version];
+      code_rate = run.code_rate[version];
+      path.start.push_back(phase);
+      path.carrier_rate.push_back(carrier_rate);
+      path.code_rate.push_back(code_rate);
+      offset = pending ? 0 : epoch_offset(phase, code_rate, SEGMENT_SAMPLES - 1);
+      if (offset >= 0) begin
+        path.epoch_relative.push_back(r);
+        path.epoch_index.push_back(offset);
+      end
+      pending = (epoch_offset(phase, code_rate, SEGMENT_SAMPLES) == SEGMENT_SAMPLES);
+      phase = advance(phase, carrier_rate, code_rate, SEGMENT_SAMPLES);
+      if (path.epoch_relative.size() > epochs_needed)
+        break;
+    end
+    return path;
+  endfunction
+
+  function automatic void expand_plans(input incarnation run);
+    while (run.expanded < run.carrier_rate.size() - 1) begin
+      rate_plan next_plans [$];
+      int version;
+      int low;
+      int high;
+      version = run.expanded + 1;
+      low = segment_at(run.write_start[version] - 16) - 4;
+      if (low < run.earliest_take[version])
+        low = run.earliest_take[version];
+      if (low < run.first_segment + 1)
+        low = run.first_segment + 1;
+      high = segment_at(run.write_end[version]);
+      if (high < low)
+        high = low;
+      foreach (run.plans[p]) begin
+        int previous;
+        previous = (run.plans[p].take.size() > 0) ? run.plans[p].take[$] : run.first_segment;
+        for (int take = low; take <= high; take++) begin
+          rate_plan plan;
+          if (take < previous || (run.after_take[version] && take == previous))
+            continue;
+          plan = new();
+          plan.take = run.plans[p].take;
+          plan.take.push_back(take);
+          next_plans.push_back(plan);
+        end
+      end
+      if (next_plans.size() == 0 || next_plans.size() > 5000) begin
+        fail($sformatf("channel %0d: %0d rate plans after version %0d", run.channel, next_plans.size(), version));
+        break;
+      end
+      run.plans = next_plans;
+      run.expanded++;
+    end
+  endfunction
+
+  // sums over a window of segments, with lost segments left out and any skips that match
+  function automatic bit window_sums(input incarnation run, input trajectory path, input int from_relative,
+                                     input int from_index, input int to_relative, input int to_index,
+                                     input bit forced [$], input bit free [$], input sums_t target,
+                                     output sums_t found, output int skipped);
+    sums_t contribution [$];
+    int unknown;
+    int free_list [$];
+    longint low;
+    longint high;
+    unknown = -1;
+    for (int r = from_relative; r <= to_relative; r++)
+      if (!omap_known[omap_entry(run.first_segment + r)])
+        unknown = omap_entry(run.first_segment + r);
+    for (int r = from_relative; r <= to_relative; r++)
+      if (free[r - from_relative] && !forced[r - from_relative])
+        free_list.push_back(r - from_relative);
+    if (free_list.size() > 12)
+      free_list = free_list[0:11];
+    low = (unknown >= 0) ? omap_low[unknown] : 0;
+    high = (unknown >= 0) ? omap_high[unknown] : 0;
+    found = '0;
+    skipped = 0;
+    for (longint base = low; base <= high; base++) begin
+      bit data_ok;
+      data_ok = 1'b1;
+      if (unknown >= 0)
+        omap_base[unknown] = base;
+      contribution.delete();
+      for (int r = from_relative; r <= to_relative; r++) begin
+        segment_samples_t data;
+        bit ok;
+        int first;
+        int last;
+        first = (r == from_relative) ? from_index : 0;
+        last = (r == to_relative) ? to_index : SEGMENT_SAMPLES;
+        data = segment_data(run.first_segment + r, ok);
+        if (!ok)
+          data_ok = 1'b0;
+        contribution.push_back(segment_sums(data, path.start[r], path.carrier_rate[r], path.code_rate[r],
+                                            run.code, first, last));
+      end
+      if (!data_ok)
+        continue;
+      for (int mask = 0; mask < (1 << free_list.size()); mask++) begin
+        sums_t total;
+        int count;
+        total = '0;
+        count = 0;
+        foreach (contribution[i]) begin
+          bit skip;
+          skip = forced[i];
+          foreach (free_list[f])
+            if (free_list[f] == i && mask[f])
+              skip = 1'b1;
+          if (skip)
+            count++;
+          else
+            total = add_sums(total, contribution[i]);
+        end
+        if (mask == 0 && base == low)
+          found = total;
+        if (total == target) begin
+          found = total;
+          skipped = count;
+          if (unknown >= 0) begin
+            omap_known[unknown] = 1'b1;
+            note($sformatf("segment %0d starts at bench sample %0d", omap_first[unknown], base));
+          end
+          return 1'b1;
+        end
+      end
+    end
+    if (unknown >= 0)
+      omap_base[unknown] = (omap_low[unknown] + omap_high[unknown]) / 2;
+    return 1'b0;
+  endfunction
+
+  function automatic string record_text(input logic [255:0] record);
+    return $sformatf("ch %0d flags %b epoch %0d index %0d segment %0d IE %0d QE %0d IP %0d QP %0d IL %0d QL %0d F %h TH %h",
+                     record[5:0], record[9:6], record[17:10], record[27:18], record[43:28],
+                     $signed(record[71:48]), $signed(record[95:72]), $signed(record[119:96]),
+                     $signed(record[143:120]), $signed(record[167:144]), $signed(record[191:168]),
+                     record[223:192], record[255:224]);
+  endfunction
+
+  function automatic bit try_match(input incarnation run, input logic [255:0] record, output string diagnosis);
+    int epoch;
+    int index;
+    int segment;
+    bit derived;
+    rate_plan survivors [$];
+    int survivor_skips;
+    bit survivor_produced [int];
+    string survivor_missing;
+    sums_t cache_sums [string];
+    bit cache_fit [string];
+    int cache_skipped [string];
+    epoch = int'(record[17:10]);
+    index = int'(record[27:18]);
+    segment = int'(record[43:28]);
+    diagnosis = "no rate plan fits";
+    derived = 1'b0;
+    if (epoch <= run.last_epoch) begin
+      diagnosis = $sformatf("epoch %0d after epoch %0d", epoch, run.last_epoch);
+      return 1'b0;
+    end
+    if (run.first_segment < 0) begin
+      trajectory path;
+      rate_plan plan;
+      plan = new();
+      path = build_trajectory(run, plan, 64 * epoch + 64, epoch);
+      if (path.epoch_relative.size() <= epoch) begin
+        diagnosis = "no such epoch";
+        return 1'b0;
+      end
+      run.first_segment = segment - path.epoch_relative[epoch];
+      derived = 1'b1;
+    end
+    expand_plans(run);
+    foreach (run.plans[p]) begin
+      trajectory path;
+      int relative;
+      int from_relative;
+      int from_index;
+      phase_t at_epoch;
+      bit forced [$];
+      bit free [$];
+      bit produced [int];
+      bit previous_produced;
+      bit any_produced;
+      bit skip_engine;
+      sums_t sums;
+      int skipped;
+      string missing;
+      string key;
+      logic lost;
+      logic [255:0] expected;
+      if (segment < run.first_segment)
+        break;
+      path = build_trajectory(run, run.plans[p], segment - run.first_segment, epoch);
+      if (path.epoch_relative.size() <= epoch) begin
+        diagnosis = $sformatf("epoch %0d not reached by segment %0d (start segment %0d)", epoch, segment, run.first_segment);
+        continue;
+      end
+      relative = path.epoch_relative[epoch];
+      if (run.first_segment + relative != segment || path.epoch_index[epoch] != index) begin
+        diagnosis = $sformatf("epoch %0d expected in segment %0d at index %0d (start segment %0d)", epoch,
+                              run.first_segment + relative, path.epoch_index[epoch], run.first_segment);
+        continue;
+      end
+      at_epoch = advance(path.start[relative], path.carrier_rate[relative], path.code_rate[relative], index);
+      if (at_epoch.fraction != record[223:192] || at_epoch.carrier != record[255:224]) begin
+        diagnosis = $sformatf("epoch %0d phases expected F %h TH %h", epoch, at_epoch.fraction, at_epoch.carrier);
+        continue;
+      end
+
+      // epochs with no record in between
+      skip_engine = skips_allowed[run.channel / CHANNELS_PER_ENGINE];
+      produced = run.produced;
+      missing = "";
+      for (int j = run.last_epoch + 1; j < epoch; j++) begin
+        int lost_segment;
+        lost_segment = run.first_segment + path.epoch_relative[j];
+        if (segment_lost.exists(lost_segment) || skip_engine)
+          produced[j] = 1'b0;
+        else if (drops_allowed)
+          produced[j] = 1'b1;
+        else begin
+          missing = $sformatf("channel %0d: record of epoch %0d (segment %0d) missing", run.channel, j, lost_segment);
+          produced[j] = 1'b1;
+        end
+      end
+      previous_produced = (epoch > 1) && produced.exists(epoch - 1) && produced[epoch - 1];
+      any_produced = 1'b0;
+      foreach (produced[j])
+        if (j < epoch && produced[j])
+          any_produced = 1'b1;
+
+      // accumulation window and the segments that may have been skipped
+      from_relative = (epoch > 1) ? path.epoch_relative[epoch - 1] : 0;
+      from_index = (epoch > 1) ? path.epoch_index[epoch - 1] : 0;
+      for (int r = from_relative; r <= relative; r++) begin
+        bit skipped_epoch;
+        skipped_epoch = (r == from_relative) && (epoch > 1) && !previous_produced;
+        forced.push_back(segment_lost.exists(run.first_segment + r) || skipped_epoch);
+        free.push_back(skip_engine && r > from_relative && r < relative);
+      end
+      key = $sformatf("%0d %0d %0d %0d", run.first_segment + from_relative, from_index, relative, index);
+      for (int r = from_relative; r <= relative; r++)
+        key = {key, $sformatf(" %h %h %h %b%b", path.start[r], path.carrier_rate[r], path.code_rate[r],
+                              forced[r - from_relative], free[r - from_relative])};
+      if (!cache_fit.exists(key)) begin
+        cache_fit[key] = window_sums(run, path, from_relative, from_index, relative, index, forced, free,
+                                     {record[191:168], record[167:144], record[143:120], record[119:96],
+                                      record[95:72], record[71:48]},
+                                     cache_sums[key], cache_skipped[key]);
+      end
+      sums = cache_sums[key];
+      skipped = cache_skipped[key];
+      if (!cache_fit[key]) begin
+        expected = make_record(run.channel, 1'b0, 1'b0, 1'b0, 8'(epoch), index, 16'(segment), sums,
+                               at_epoch.fraction, at_epoch.carrier);
+        diagnosis = {"sums differ, expected ", record_text(expected)};
+        continue;
+      end
+      lost = (skipped > 0) || (epoch > 1 && !previous_produced);
+      expected = make_record(run.channel, lost, !any_produced, replay_possible ? record[8] : 1'b0,
+                             8'(epoch), index, 16'(segment), sums, at_epoch.fraction, at_epoch.carrier);
+      if (expected != record) begin
+        diagnosis = {"fields differ, expected ", record_text(expected)};
+        continue;
+      end
+      survivors.push_back(run.plans[p]);
+      survivor_skips = skipped;
+      survivor_produced = produced;
+      survivor_missing = missing;
+    end
+    if (survivors.size() == 0) begin
+      if (derived)
+        run.first_segment = -1;
+      return 1'b0;
+    end
+    if (derived) begin
+      int low;
+      int high;
+      low = segment_at(run.enable_start - 16);
+      high = segment_at(run.enable_end) + 3;
+      if (run.first_segment < low || run.first_segment > high)
+        fail($sformatf("channel %0d started in segment %0d, enable written in segments %0d..%0d",
+                       run.channel, run.first_segment, low, segment_at(run.enable_end)));
+    end
+    if (survivor_missing != "")
+      fail(survivor_missing);
+    run.plans = survivors;
+    run.produced = survivor_produced;
+    run.produced[epoch] = 1'b1;
+    run.last_epoch = epoch;
+    run.last_segment = segment;
+    run.records++;
+    skips_inferred += survivor_skips;
+    diagnosis = "";
+    return 1'b1;
+  endfunction
+
+  function automatic void check_record(input logic [255:0] record);
+    int channel;
+    string first_diagnosis;
+    channel = int'(record[5:0]);
+    records_received++;
+    if (channel >= CHANNELS) begin
+      fail($sformatf("record for channel %0d: %s", channel, record_text(record)));
+      return;
+    end
+    if (record[9] !== 1'b0 || record[47:44] !== 4'd0) begin
+      fail($sformatf("reserved record bits set: %s", record_text(record)));
+      return;
+    end
+    if (!replay_possible && record[8]) begin
+      fail($sformatf("REPLAYED with no replay: %s", record_text(record)));
+    end
+    if (channel_runs[channel].size() == 0) begin
+      fail($sformatf("record for a channel never enabled: %s", record_text(record)));
+      return;
+    end
+    first_diagnosis = "";
+    for (int i = channel_current[channel]; i < channel_runs[channel].size(); i++) begin
+      incarnation run;
+      string diagnosis;
+      run = channel_runs[channel][i];
+      if (record[7] && run.records > 0)
+        continue;
+      if (run.disable_sample >= 0 && run.first_segment >= 0 &&
+          int'(record[43:28]) > segment_at(run.disable_sample)) begin
+        diagnosis = "record after the channel was disabled";
+      end else if (run.stop_sample >= 0 && int'(record[43:28]) > segment_at(run.stop_sample)) begin
+        diagnosis = "record after the channel stopped";
+      end else if (try_match(run, record, diagnosis)) begin
+        channel_current[channel] = i;
+        records_checked++;
+        records_per_channel[channel]++;
+        record_time[channel] = $realtime;
+        record_sample[channel] = sample_count;
+        record_last[channel] = record;
+        return;
+      end
+      if (first_diagnosis == "")
+        first_diagnosis = diagnosis;
+    end
+    fail($sformatf("record mismatch: seen %s; %s", record_text(record), first_diagnosis));
+  endfunction
+
+  // dump stream sink
+  bit core_ready_seen = 1'b0;
+  int core_reset_cycles = 0;
+  int ready_mode = 0;
+  int ready_low_percent = 0;
+  logic [255:0] record_words;
+  int word_index = 0;
+  bit held_valid = 1'b0;
+  logic [63:0] held_data;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) begin
+      dump_ready = 1'b1;
+      core_reset_cycles++;
+      word_index = 0;
+      held_valid = 1'b0;
+      if (core_reset_cycles > 2 && core_ready_seen && dump_valid !== 1'b0)
+        fail("dump_valid high while the core domain is in reset");
+    end else begin
+      if (core_reset_cycles > 4)
+        core_ready_seen = 1'b1;
+      core_reset_cycles = 0;
+      case (ready_mode)
+        0: dump_ready = 1'b1;
+        1: dump_ready = 1'b0;
+        default: dump_ready = ($urandom_range(0, 99) >= ready_low_percent);
+      endcase
+      if (core_ready_seen) begin
+        if (dump_valid === 1'bx)
+          fail("dump_valid unknown");
+        if (held_valid && (dump_valid !== 1'b1 || dump_data !== held_data))
+          fail("stream word changed while dump_ready was low");
+        held_valid = 1'b0;
+        if (dump_valid === 1'b1) begin
+          if (dump_ready) begin
+            record_words[64*word_index +: 64] = dump_data;
+            word_index++;
+            if (word_index == 4) begin
+              word_index = 0;
+              check_record(record_words);
+            end
+          end else begin
+            held_valid = 1'b1;
+            held_data = dump_data;
+          end
+        end
+      end
+    end
+  end
+
+  // ahb-lite master, driving on the falling edge so that every rising edge sees settled inputs
+  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              input bit at_once = 1'b0);
+    int waits;
+    bit previous_resp;
+    bit previous_ready;
+    if (!at_once)
+      @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    waits = 0;
+    while (hreadyout !== 1'b1) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail($sformatf("ahb address phase at %h never accepted", address));
+        break;
+      end
+    end
+
+    // data phase
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'd0;
+    previous_resp = 1'b0;
+    previous_ready = 1'b1;
+    waits = 0;
+    while (hreadyout !== 1'b1) begin
+      previous_resp = hresp;
+      previous_ready = hreadyout;
+      @(negedge hclk);
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail($sformatf("ahb data phase at %h never completed", address));
+        break;
+      end
+    end
+    read_data = hrdata;
+    error = (hresp === 1'b1);
+    if (hresp === 1'bx)
+      fail($sformatf("ahb response unknown at %h", address));
+    if (error && !(previous_resp === 1'b1 && previous_ready === 1'b0))
+      fail($sformatf("ahb ERROR at %h without its first cycle", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    ahb_transfer(address, 1'b1, data, 3'b010, read_data, error);
+    if (error)
+      fail($sformatf("write to %h got ERROR", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(address, 1'b0, 32'd0, 3'b010, data, error);
+    if (error)
+      fail($sformatf("read of %h got ERROR", address));
+    if ($isunknown(data))
+      fail($sformatf("read of %h returned %h", address, data));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  function automatic logic [11:0] channel_address(input int channel, input logic [11:0] offset);
+    return 12'h400 + 12'(32 * channel) + offset;
+  endfunction
+
+  // channel control
+  typedef struct {
+    int prn;
+    logic [9:0] code_init;
+    logic [31:0] code_phase;
+    logic [31:0] carrier_phase;
+    logic [31:0] carrier_rate;
+    logic [31:0] code_rate;
+  } channel_setup_t;
+
+  function automatic channel_setup_t standard_setup(input int channel, input bit nominal);
+    channel_setup_t setup;
+    real doppler;
+    doppler = ((channel % 2 == 1) ? -1.0 : 1.0) * (300.0 + 170.0 * channel);
+    setup.prn = channel + 1;
+    setup.carrier_rate = doppler_step(doppler);
+    setup.code_phase = $urandom;
+    setup.carrier_phase = $urandom;
+    if (nominal) begin
+      setup.code_rate = 32'h1000_0000 + doppler_step(doppler / 1540.0);
+      setup.code_init = 10'(1000 + channel % 20);
+    end else begin
+      setup.code_rate = 32'h3C00_0000 + 32'(channel) * 32'h0010_0000 + doppler_step(doppler / 1540.0);
+      setup.code_init = 10'(700 + 8 * channel);
+    end
+    return setup;
+  endfunction
+
+  function automatic void note_rate(input int channel);
+    incarnation run;
+    if (channel_runs[channel].size() == 0)
+      return;
+    run = channel_runs[channel][$];
+    run.carrier_rate.push_back(shadow_carrier_rate[channel]);
+    run.code_rate.push_back(shadow_code_rate[channel]);
+    run.earliest_take.push_back(run.last_segment + 1);
+    run.after_take.push_back(1'b0);
+  endfunction
+
+  task automatic write_rate(input int channel, input bit code, input logic [31:0] value, input bit after_take = 1'b0);
+    longint start;
+    incarnation run;
+    start = sample_count;
+    reg_write(channel_address(channel, code ? CH_CODE_RATE : CH_CARR_RATE), value);
+    if (code)
+      shadow_code_rate[channel] = value;
+    else
+      shadow_carrier_rate[channel] = value;
+    if (channel_runs[channel].size() == 0)
+      return;
+    run = channel_runs[channel][$];
+    note_rate(channel);
+    run.write_start.push_back(start);
+    run.write_end.push_back(sample_count);
+    run.after_take[$] = after_take;
+  endtask
+
+  task automatic enable_channel(input int channel, input channel_setup_t setup);
+    incarnation run;
+    longint start;
+    reg_write(channel_address(channel, CH_CODE_INIT), {22'd0, setup.code_init});
+    reg_write(channel_address(channel, CH_CODE_PHASE), setup.code_phase);
+    reg_write(channel_address(channel, CH_CARR_PHASE), setup.carrier_phase);
+    write_rate(channel, 1'b0, setup.carrier_rate);
+    write_rate(channel, 1'b1, setup.code_rate);
+    start = sample_count;
+    reg_write(channel_address(channel, CH_CTRL), {19'd0, 5'(setup.prn - 1), 7'd0, 1'b1});
+    run = new(channel);
+    run.code = ca_code(setup.prn);
+    run.start_phase = restart_phase(setup.code_init, setup.code_phase, setup.carrier_phase);
+    run.carrier_rate.push_back(setup.carrier_rate);
+    run.code_rate.push_back(setup.code_rate);
+    run.write_start.push_back(0);
+    run.write_end.push_back(0);
+    run.earliest_take.push_back(0);
+    run.after_take.push_back(1'b0);
+    run.enable_start = start;
+    run.enable_end = sample_count;
+    channel_runs[channel].push_back(run);
+  endtask
+
+  task automatic disable_channel(input int channel);
+    reg_write(channel_address(channel, CH_CTRL), 32'd0);
+    if (channel_runs[channel].size() > 0 && channel_runs[channel][$].disable_sample < 0)
+      channel_runs[channel][$].disable_sample = sample_count;
+  endtask
+
+  function automatic incarnation latest(input int channel);
+    return channel_runs[channel][$];
+  endfunction
+
+  // the take segment of a rate version, or -1 while more than one plan remains
+  function automatic int resolved_take(input int channel, input int version);
+    incarnation run;
+    int take;
+    run = latest(channel);
+    if (run.expanded < version || run.plans.size() == 0)
+      return -1;
+    take = run.plans[0].take[version - 1];
+    foreach (run.plans[p])
+      if (run.plans[p].take[version - 1] != take)
+        return -1;
+    return take;
+  endfunction
+
+  // waiting
+  task automatic wait_samples(input longint count);
+    longint target;
+    target = sample_count + count;
+    while (sample_count < target)
+      @(posedge smp_clk);
+  endtask
+
+  task automatic wait_segments(input real count);
+    wait_samples(longint'(count * SEGMENT_SAMPLES));
+  endtask
+
+  // wait until every listed channel's latest run has count records
+  task automatic wait_records(input int channels [$], input int count, input int segments_limit, input string what);
+    longint limit;
+    bit done;
+    limit = sample_count + longint'(segments_limit) * SEGMENT_SAMPLES;
+    done = 1'b0;
+    while (!done && sample_count < limit) begin
+      done = 1'b1;
+      foreach (channels[i])
+        if (latest(channels[i]).records < count)
+          done = 1'b0;
+      if (!done)
+        wait_samples(256);
+    end
+    if (!done)
+      foreach (channels[i])
+        if (latest(channels[i]).records < count)
+          fail($sformatf("%s: channel %0d has %0d records, expected %0d", what, channels[i],
+                         latest(channels[i]).records, count));
+  endtask
+
+  // wait until every listed channel has more records than now
+  task automatic wait_more_records(input int channels [$], input int more, input int segments_limit, input string what);
+    int target [CHANNELS];
+    longint limit;
+    bit done;
+    foreach (channels[i])
+      target[channels[i]] = latest(channels[i]).records + more;
+    limit = sample_count + longint'(segments_limit) * SEGMENT_SAMPLES;
+    done = 1'b0;
+    while (!done && sample_count < limit) begin
+      done = 1'b1;
+      foreach (channels[i])
+        if (latest(channels[i]).records < target[channels[i]])
+          done = 1'b0;
+      if (!done)
+        wait_samples(256);
+    end
+    foreach (channels[i])
+      if (latest(channels[i]).records < target[channels[i]])
+        fail($sformatf("%s: channel %0d has %0d records, expected %0d", what, channels[i],
+                       latest(channels[i]).records, target[channels[i]]));
+  endtask
+
+  task automatic wait_position(input int index);
+    while (int'(((sample_count - omap_base[omap_base.size() - 1]) % SEGMENT_SAMPLES + SEGMENT_SAMPLES)
+                % SEGMENT_SAMPLES) != index)
+      @(posedge smp_clk);
+  endtask
+
+  // counters and interrupt
+  logic [31:0] counter_value [7];
+  localparam logic [11:0] COUNTER_ADDRESS [7] = '{REG_CNT_CORRECTED, REG_CNT_UNCORRECTABLE, REG_CNT_MISMATCH,
+                                                 REG_CNT_REPLAY, REG_CNT_STOPPED, REG_CNT_LOST, REG_CNT_DROPPED};
+
+  function automatic string counter_name(input int index);
+    case (index)
+      0: return "CNT_CORRECTED";
+      1: return "CNT_UNCORRECTABLE";
+      2: return "CNT_MISMATCH";
+      3: return "CNT_REPLAY";
+      4: return "CNT_STOPPED";
+      5: return "CNT_LOST";
+      default: return "CNT_DROPPED";
+    endcase
+  endfunction
+
+  task automatic read_counters();
+    for (int k = 0; k < 7; k++)
+      reg_read(COUNTER_ADDRESS[k], counter_value[k]);
+  endtask
+
+  task automatic clear_counters();
+    for (int k = 0; k < 7; k++)
+      reg_write(COUNTER_ADDRESS[k], 32'd0);
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+  endtask
+
+  // expected counts, where -1 accepts any value
+  task automatic expect_counters(input string what, input int corrected, input int uncorrectable, input int mismatch,
+                                 input int replay, input int stopped, input int lost, input int dropped);
+    int expected [7];
+    expected = '{corrected, uncorrectable, mismatch, replay, stopped, lost, dropped};
+    read_counters();
+    for (int k = 0; k < 7; k++)
+      if (expected[k] >= 0 && counter_value[k] != 32'(expected[k]))
+        fail($sformatf("%s: %s is %0d, expected %0d", what, counter_name(k), counter_value[k], expected[k]));
+  endtask
+
+  task automatic expect_irq_status(input string what, input logic [5:0] bits);
+    logic [31:0] status;
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[5:0] !== bits)
+      fail($sformatf("%s: IRQ_STATUS %b, expected %b", what, status[5:0], bits));
+  endtask
+
+  task automatic expect_irq_pin(input logic level, input string what);
+    repeat (8) @(negedge hclk);
+    if (irq !== level)
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, level));
+  endtask
+
+  // error injection
+  function automatic logic [31:0] inject_word(input int channel, input int target, input int word, input int bit_index,
+                                               input int cycle, input int count);
+    return {1'b1, 1'b0, 2'(count), 8'(cycle), 6'(bit_index), 3'(word), 3'(target), 2'd0, 6'(channel)};
+  endfunction
+
+  task automatic wait_injection_done(input string what);
+    logic [31:0] value;
+    longint limit;
+    limit = sample_count + 6 * SEGMENT_SAMPLES;
+    value = 32'h8000_0000;
+    while (value[31] && sample_count < limit)
+      reg_read(REG_INJECT, value);
+    if (value[31])
+      fail($sformatf("%s: INJECT still armed", what));
+  endtask
+
+  task automatic inject(input string what, input int channel, input int target, input int word, input int bit_index,
+                        input int cycle, input int count);
+    reg_write(REG_INJECT, inject_word(channel, target, word, bit_index, cycle, count));
+    wait_injection_done(what);
+  endtask
+
+  task automatic wait_fault(input int channel, input string what);
+    logic [31:0] status;
+    longint limit;
+    limit = sample_count + 4 * SEGMENT_SAMPLES;
+    status = '0;
+    while (!status[2] && sample_count < limit)
+      reg_read(channel_address(channel, CH_STATUS), status);
+    if (!status[2])
+      fail($sformatf("%s: channel %0d FAULT not set", what, channel));
+    else
+      latest(channel).stop_sample = sample_count;
+  endtask
+
+  // resets and start
+  task automatic start_core_era();
+    omap_first.delete();
+    omap_base.delete();
+    omap_known.delete();
+    omap_low.delete();
+    omap_high.delete();
+    segment_lost.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_runs[c].delete();
+      channel_current[c] = 0;
+    end
+    omap_add(0, sample_count - 24, sample_count + 40);
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] data;
+    bit error;
+    int tries;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    haddr = 12'd0;
+    hwdata = 32'd0;
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    smp_rst_n = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      shadow_carrier_rate[c] = '0;
+      shadow_code_rate[c] = '0;
+      records_per_channel[c] = 0;
+    end
+    setup_satellites();
+    #400;
+    smp_rst_n = 1'b1;
+    #230;
+    hresetn = 1'b1;
+    #170;
+    rst_core_n = 1'b1;
+    start_core_era();
+    tries = 0;
+    do begin
+      ahb_transfer(REG_ID, 1'b0, 32'd0, 3'b010, data, error);
+      tries++;
+    end while (error && tries < 20);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID reads %h", data));
+    expect_read(REG_CONFIG, {20'd0, 8'(CHANNELS), 4'(LANES)}, "CONFIG");
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+  endtask
+
+  task automatic enable_standard(input int channels [$], input bit nominal);
+    foreach (channels[i])
+      enable_channel(channels[i], standard_setup(channels[i], nominal));
+  endtask
+
+  function automatic void channel_range(input int first, input int last, output int channels [$]);
+    channels.delete();
+    for (int c = first; c <= last; c++)
+      channels.push_back(c);
+  endfunction
+
+  task automatic finish_run();
+    $display("%0t %s: %0d records received, %0d checked against the model, %0d skipped channel segments inferred",
+             $time, test_name, records_received, records_checked, skips_inferred);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // workload: all channels at nominal code rates, records and throughput (R1, R2)
+  task automatic run_workload();
+    int all [$];
+    logic [31:0] cycles0;
+    logic [31:0] cycles1;
+    logic [31:0] status;
+    channel_range(0, CHANNELS - 1, all);
+    enable_standard(all, 1'b1);
+    wait_records(all, 2, 24, "workload");
+    reg_read(REG_SEGCYC0, cycles0);
+    reg_read(REG_SEGCYC1, cycles1);
+    if (cycles0 == 0 || cycles1 == 0 || cycles0 > 4096 || cycles1 > 4096)
+      fail($sformatf("SEGCYC0 %0d SEGCYC1 %0d", cycles0, cycles1));
+    $display("FIGURE segment_cycles %0d", (cycles0 > cycles1) ? cycles0 : cycles1);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b011)
+      fail($sformatf("STATUS %b with every channel enabled", status[2:0]));
+    expect_counters("workload", 0, 0, 0, 0, 0, 0, 0);
+    expect_irq_status("workload", 6'd0);
+  endtask
+
+  // idle with samples arriving, then one channel enabled mid-segment (R5)
+  task automatic run_idle();
+    logic [31:0] data;
+    bit error;
+    int one [$];
+    wait_segments(2.5);
+    if (records_received != 0)
+      fail("records with every channel off");
+    expect_read(REG_STATUS, 32'd0, "STATUS at idle");
+
+    // ahb error responses
+    ahb_transfer(REG_IRQ_ENABLE, 1'b1, 32'd0, 3'b000, data, error);
+    if (!error)
+      fail("byte write not refused");
+    ahb_transfer(REG_ID + 12'd2, 1'b0, 32'd0, 3'b010, data, error);
+    if (!error)
+      fail("misaligned read not refused");
+    ahb_transfer(12'h100, 1'b0, 32'd0, 3'b010, data, error);
+    if (!error)
+      fail("unmapped read not refused");
+    ahb_transfer(channel_address(CHANNELS, CH_CTRL), 1'b0, 32'd0, 3'b010, data, error);
+    if (!error)
+      fail("channel beyond NCH not refused");
+    expect_read(REG_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE after a refused write");
+
+    wait_position(480);
+    one.push_back(9);
+    enable_standard(one, 1'b1);
+    wait_records(one, 1, 6, "idle");
+    reg_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("STATUS %b with channel 9 enabled", data[1:0]));
+    disable_channel(9);
+    wait_segments(5);
+    expect_read(REG_STATUS, 32'd0, "STATUS after disable");
+    expect_counters("idle", 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // error injection with replay, correction and stopped channels (R4, R6, R9)
+  task automatic run_inject();
+    int all [$];
+    int stopped [$];
+    channel_setup_t setup;
+    replay_possible = 1'b1;
+    channel_range(0, CHANNELS - 1, all);
+
+    // R6 first run after enable on a fresh block
+    reg_write(REG_INJECT, inject_word(5, 0, 0, 0, 10, 0));
+    enable_standard(all, 1'b0);
+    wait_injection_done("first run");
+    wait_segments(1.5);
+    expect_counters("first run", 0, 0, 1, 1, 0, 0, 0);
+    expect_irq_status("first run", 6'b010000);
+    expect_irq_pin(1'b1, "first run");
+    clear_counters();
+    expect_irq_pin(1'b0, "after clear");
+
+    // residue targets
+    inject("carrier residue", 6, 1, 0, 0, 100, 0);
+    wait_segments(1);
+    expect_counters("carrier residue", 0, 0, 1, 1, 0, 0, 0);
+    inject("code residue", 20, 2, 0, 0, 200, 0);
+    wait_segments(1);
+    expect_counters("code residue", 0, 0, 2, 2, 0, 0, 0);
+    clear_counters();
+
+    // state word targets
+    inject("one bit of W", 7, 3, 1, 5, 0, 0);
+    wait_segments(1.3);
+    expect_counters("one bit of W", 1, 0, 0, 0, 0, 0, 0);
+    expect_irq_status("one bit of W", 6'b100000);
+    clear_counters();
+    inject("two bits of W", 24, 4, 2, 10, 0, 0);
+    wait_segments(1.3);
+    expect_counters("two bits of W", 0, 1, 0, 1, 0, 0, 0);
+    expect_irq_status("two bits of W", 6'b001000);
+    clear_counters();
+    inject("write-back value", 8, 7, 0, 3, 0, 0);
+    wait_segments(1);
+    expect_counters("write-back value", 0, 0, 1, 1, 0, 0, 0);
+    clear_counters();
+
+    // stopped channels
+    inject("two bits of W and C", 10, 6, 0, 0, 0, 0);
+    wait_fault(10, "two bits of W and C");
+    expect_counters("two bits of W and C", 0, 2, 0, -1, 1, 0, 0);
+    expect_irq_status("two bits of W and C", 6'b001001);
+    stopped.push_back(10);
+    clear_counters();
+    inject("third failure", 11, 0, 0, 0, 5, 2);
+    wait_fault(11, "third failure");
+    expect_counters("third failure", 0, 0, 3, 2, 1, 0, 0);
+    stopped.push_back(11);
+    clear_counters();
+    inject("two bits of C", 26, 5, 1, 20, 0, 0);
+    reg_write(REG_INJECT, inject_word(26, 0, 0, 0, 0, 0));
+    wait_injection_done("C under replay");
+    wait_fault(26, "C under replay");
+    expect_counters("C under replay", 0, 1, 1, -1, 1, 0, 0);
+    stopped.push_back(26);
+    clear_counters();
+
+    // R6 first run after a PRN change
+    disable_channel(13);
+    wait_segments(1.2);
+    setup = standard_setup(13, 1'b0);
+    setup.prn = 30;
+    reg_write(REG_INJECT, inject_word(13, 0, 0, 0, 40, 0));
+    enable_channel(13, setup);
+    wait_injection_done("after PRN change");
+    wait_segments(1);
+    expect_counters("after PRN change", 0, 0, 1, 1, 0, 0, 0);
+    clear_counters();
+
+    // stopped channels restart
+    foreach (stopped[i]) begin
+      disable_channel(stopped[i]);
+      enable_channel(stopped[i], standard_setup(stopped[i], 1'b0));
+    end
+    wait_records(stopped, 1, 8, "restart after fault");
+    foreach (stopped[i])
+      expect_read(channel_address(stopped[i], CH_STATUS), 32'h8, "CH_STATUS after restart");
+    wait_records(all, 1, 8, "inject");
+    expect_counters("inject end", 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // late mismatch with pending rates, and two records in one engine's slots (R3, R7)
+  task automatic run_late();
+    int channels [$];
+    int pair [$];
+    channel_setup_t setup;
+    real normal;
+    real overhead;
+    int segment;
+    replay_possible = 1'b1;
+    channel_range(2, 7, channels);
+    channels.push_back(16);
+    channels.push_back(17);
+
+    // R7 with epochs of channel 0 at index 1020 and of channel 1 at index 1, every 4096 samples
+    setup = standard_setup(0, 1'b0);
+    setup.code_rate = 32'h3FF0_0000;
+    setup.code_init = 10'd768;
+    setup.code_phase = 32'h4CCC_CCCC;
+    if (epoch_offset(restart_phase(setup.code_init, setup.code_phase, 0), setup.code_rate, 1024) != 1020)
+      fail("R7 setup of channel 0");
+    enable_channel(0, setup);
+    setup = standard_setup(1, 1'b0);
+    setup.code_rate = 32'h3FF0_0000;
+    setup.code_init = 10'd1022;
+    setup.code_phase = 32'hE666_6666;
+    if (epoch_offset(restart_phase(setup.code_init, setup.code_phase, 0), setup.code_rate, 1024) != 1)
+      fail("R7 setup of channel 1");
+    enable_channel(1, setup);
+    enable_standard(channels, 1'b0);
+    pair.push_back(0);
+    pair.push_back(1);
+    wait_records(pair, 1, 4, "late");
+    wait_records(channels, 1, 4, "late");
+    if (latest(0).first_segment != latest(1).first_segment)
+      fail($sformatf("R7 case not reached: channels 0 and 1 started in segments %0d and %0d",
+                     latest(0).first_segment, latest(1).first_segment));
+
+    // a mismatch in the last run cycle while the next channel has new rates pending
+    for (int target = 0; target < 3; target++) begin
+      reg_write(REG_INJECT, inject_word(2, target, 0, 0, RUN_CYCLES - 1, 0));
+      write_rate(3, 1'b0, shadow_carrier_rate[3] + 32'd40_000 + 32'(target));
+      wait_injection_done("late mismatch");
+      wait_segments(1.5);
+      expect_counters("late mismatch", 0, 0, target + 1, target + 1, 0, 0, 0);
+    end
+    wait_records(pair, 2, 10, "late");
+
+    // R4 replay start seen on the stream, as the extra delay of channel 1's commit after channel 0's
+    // the delay also holds the eight stages from ring read to registered mismatch, so the bound is 16 plus 8
+    wait_more_records(pair, 1, 6, "replay start");
+    normal = (record_time[1] - record_time[0]) / core_period;
+    segment = latest(1).last_segment;
+    wait_samples(longint'(3.5 * SEGMENT_SAMPLES) - (sample_count - record_sample[1]));
+    reg_write(REG_INJECT, inject_word(1, 0, 0, 0, 100, 0));
+    wait_more_records(pair, 1, 6, "replay start");
+    if (latest(0).last_segment != segment + 4 || latest(1).last_segment != segment + 4 || !record_last[1][8])
+      fail($sformatf("replay start case not reached: records in segments %0d and %0d", latest(0).last_segment,
+                     latest(1).last_segment));
+    else begin
+      overhead = (record_time[1] - record_time[0]) / core_period - normal - 100.0;
+      note($sformatf("replay of channel 1 delays its commit by %0.0f cycles beyond the flip cycle", overhead));
+      if (overhead > 16.0 + 8.0)
+        fail($sformatf("replay started %0.0f cycles after the flip, more than 16 plus 8 of pipeline", overhead));
+    end
+    wait_segments(1);
+    expect_counters("late end", 0, 0, 4, 4, 0, 0, 0);
+    if (resolved_take(3, latest(3).carrier_rate.size() - 1) < 0)
+      fail("channel 3: the take of its last rates is not resolved by its records");
+  endtask
+
+  // one engine held in replays until the writer overruns it (R9 and the skip rule)
+  task automatic run_overrun();
+    int engine0 [$];
+    int engine1 [$];
+    int channel;
+    logic [31:0] lost;
+    longint limit;
+    replay_possible = 1'b1;
+    skips_allowed[0] = 1'b1;
+    channel_range(0, CHANNELS_PER_ENGINE - 1, engine0);
+    channel_range(CHANNELS_PER_ENGINE, CHANNELS_PER_ENGINE + 3, engine1);
+    enable_standard(engine0, 1'b0);
+    enable_standard(engine1, 1'b0);
+    wait_records(engine0, 1, 4, "overrun");
+
+    // two failed runs per arming, re-armed on the next channel as soon as it fires
+    // a run aborts at its mismatch, so the flip goes late in the run to cost a whole run
+    channel = 0;
+    lost = 0;
+    limit = sample_count + 10 * SEGMENT_SAMPLES;
+    while (lost == 0 && sample_count < limit) begin
+      reg_write(REG_INJECT, inject_word(channel, 0, 0, 0, RUN_CYCLES - 16, 1));
+      wait_injection_done("overrun");
+      channel = (channel + 1) % CHANNELS_PER_ENGINE;
+      reg_read(REG_CNT_LOST, lost);
+    end
+    reg_write(REG_INJECT, 32'd0);
+    if (lost == 0)
+      fail("no segment lost after ten segments of replays");
+    note($sformatf("overrun after %0d segments, CNT_LOST %0d", (sample_count - limit) / SEGMENT_SAMPLES + 10, lost));
+    wait_segments(2);
+    wait_more_records(engine0, 1, 8, "after overrun");
+    wait_more_records(engine1, 1, 8, "after overrun");
+    reg_read(REG_CNT_LOST, lost);
+    if (lost < 32'(skips_inferred))
+      fail($sformatf("CNT_LOST %0d below the %0d skips seen in records", lost, skips_inferred));
+    expect_irq_status("overrun", 6'b010010);
+    expect_counters("overrun", 0, 0, -1, -1, 0, -1, 0);
+  endtask
+
+  // stream backpressure with drops
+  task automatic run_backpressure();
+    int all [$];
+    logic [31:0] dropped;
+    int produced;
+    drops_allowed = 1'b1;
+    channel_range(0, CHANNELS - 1, all);
+    enable_standard(all, 1'b0);
+    wait_segments(1);
+    ready_mode = 1;
+    wait_segments(1.5);
+    ready_mode = 2;
+    ready_low_percent = 70;
+    wait_segments(2);
+    ready_mode = 1;
+    wait_segments(1);
+    ready_mode = 2;
+    ready_low_percent = 30;
+    wait_segments(2);
+    ready_mode = 0;
+    wait_segments(5);
+    reg_read(REG_CNT_DROPPED, dropped);
+    produced = 0;
+    foreach (all[i])
+      produced += latest(all[i]).last_epoch;
+    note($sformatf("records produced %0d, received %0d, dropped %0d", produced, records_received, dropped));
+    if (dropped == 0)
+      fail("no record dropped under backpressure");
+    if (records_received + int'(dropped) != produced)
+      fail($sformatf("received %0d + dropped %0d != produced %0d", records_received, dropped, produced));
+    expect_irq_status("backpressure", 6'b000100);
+  endtask
+
+  // rate updates during runs, during a replay, and a pair that straddles a take (R3)
+  task automatic run_rates();
+    int channels [$];
+    logic [31:0] status;
+    int take_replayed;
+    int replay_segment;
+    int single [$];
+    replay_possible = 1'b1;
+    channel_range(0, 9, channels);
+    channels.push_back(20);
+    channels.push_back(21);
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 4, "rates");
+
+    // updates at random points of the runs
+    for (int round = 0; round < 2; round++) begin
+      foreach (channels[i]) begin
+        int c;
+        c = channels[i];
+        if (c == 4 || c == 5 || c == 8)
+          continue;
+        write_rate(c, 1'b0, shadow_carrier_rate[c] - 32'd25_000 * 32'(round + 1));
+        if (round == 0)
+          write_rate(c, 1'b1, shadow_code_rate[c] + 32'h0001_0000);
+      end
+      wait_segments(1.6);
+    end
+
+    // armed as channel 4's record arrives, so it fires in the next segment, and written in the replay
+    single.push_back(4);
+    wait_more_records(single, 1, 8, "rates");
+    reg_write(REG_INJECT, inject_word(4, 0, 0, 0, 60, 0));
+    replay_segment = latest(4).last_segment + 1;
+    wait_injection_done("rates in a replay");
+    write_rate(4, 1'b0, shadow_carrier_rate[4] + 32'd77_000);
+    write_rate(5, 1'b0, shadow_carrier_rate[5] + 32'd66_000);
+
+    // a pair of writes around one take
+    write_rate(8, 1'b0, shadow_carrier_rate[8] + 32'd90_000);
+    status = 32'h1;
+    for (int poll = 0; poll < 2000 && status[0]; poll++)
+      reg_read(channel_address(8, CH_STATUS), status);
+    if (status[0])
+      fail("channel 8: RATE_PENDING never cleared");
+    write_rate(8, 1'b1, shadow_code_rate[8] - 32'h0002_0000, 1'b1);
+
+    wait_segments(2);
+    wait_records(channels, latest(8).records + 2, 12, "rates");
+    take_replayed = resolved_take(4, latest(4).carrier_rate.size() - 1);
+    if (take_replayed < 0 || resolved_take(5, latest(5).carrier_rate.size() - 1) < 0)
+      fail("rates written in a replay not resolved by the records");
+    else if (take_replayed != replay_segment + 1)
+      fail($sformatf("rates written in the replay of channel 4 in segment %0d taken in segment %0d",
+                     replay_segment, take_replayed));
+    if (resolved_take(8, latest(8).carrier_rate.size() - 1) < 0)
+      fail("channel 8: straddling pair not resolved");
+    expect_counters("rates", 0, 0, 1, 1, 0, 0, 0);
+  endtask
+
+  // disable, new configuration and enable within one segment
+  task automatic run_restart();
+    int channels [$];
+    int changed [$];
+    channel_setup_t setup;
+    logic [31:0] status;
+    channel_range(0, 7, channels);
+    channels.push_back(16);
+    channels.push_back(17);
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 4, "restart");
+
+    // new PRN and phases
+    disable_channel(2);
+    setup = standard_setup(2, 1'b0);
+    setup.prn = 25;
+    setup.code_init = 10'd900;
+    setup.carrier_rate = -setup.carrier_rate;
+    enable_channel(2, setup);
+    reg_read(channel_address(2, CH_STATUS), status);
+    if (status[1] !== 1'b1)
+      note("RESTART_PENDING already clear after the enable write");
+
+    // same configuration, restarted anyway
+    disable_channel(16);
+    enable_channel(16, standard_setup(16, 1'b0));
+
+    // disabled for a while
+    disable_channel(5);
+    changed.push_back(2);
+    changed.push_back(16);
+    wait_records(changed, 2, 12, "restart");
+    expect_read(channel_address(2, CH_STATUS), 32'h8, "CH_STATUS after restart");
+    if (latest(5).records == 0)
+      fail("channel 5 had no record");
+    enable_channel(5, standard_setup(5, 1'b0));
+    changed.delete();
+    changed.push_back(5);
+    wait_records(changed, 1, 6, "restart");
+    expect_counters("restart", 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // a reset of one domain alone in mid-traffic (R8 for the sample domain)
+  task automatic run_reset_core();
+    int channels [$];
+    logic [31:0] data;
+    bit error;
+    int tries;
+    channel_range(0, 5, channels);
+    channels.push_back(18);
+    channels.push_back(19);
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 4, "reset_core");
+    wait_segments(1.3);
+
+    // a transfer in flight when the core domain enters reset
+    fork
+      ahb_transfer(REG_SEGMENT, 1'b0, 32'd0, 3'b010, data, error);
+      begin
+        @(negedge hclk);
+        @(negedge hclk);
+        #3.0;
+        rst_core_n = 1'b0;
+      end
+    join
+    if (!error)
+      fail("transfer in flight at the core reset completed OKAY");
+    ahb_transfer(REG_ID, 1'b0, 32'd0, 3'b010, data, error);
+    if (!error)
+      fail("transfer during the core reset completed OKAY");
+    wait_segments(0.4);
+    @(negedge hclk);
+    rst_core_n = 1'b1;
+    start_core_era();
+    ahb_transfer(REG_ID, 1'b0, 32'd0, 3'b010, data, error, 1'b1);
+    if (!error)
+      fail("first transfer after the core reset completed OKAY");
+    tries = 0;
+    while (error && tries < 40) begin
+      ahb_transfer(REG_ID, 1'b0, 32'd0, 3'b010, data, error);
+      tries++;
+    end
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID after the core reset reads %h", data));
+    expect_read(channel_address(0, CH_CTRL), 32'd0, "CH_CTRL after the core reset");
+    expect_counters("after the core reset", 0, 0, 0, 0, 0, 0, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 8, "after the core reset");
+  endtask
+
+  task automatic run_reset_hclk();
+    int channels [$];
+    logic [31:0] data;
+    bit error;
+    replay_possible = 1'b1;
+    channel_range(0, 5, channels);
+    channels.push_back(18);
+    channels.push_back(19);
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 4, "reset_hclk");
+    inject("reset_hclk", 3, 0, 0, 0, 30, 0);
+    expect_irq_pin(1'b1, "before the hclk reset");
+    wait_segments(0.6);
+
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (3) @(negedge hclk);
+    if (hreadyout !== 1'b0)
+      fail("hreadyout high while the bridge is in reset");
+    if (irq !== 1'b0)
+      fail("irq high while the hclk domain is in reset");
+    wait_segments(0.3);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_transfer(channel_address(4, CH_CODE_RATE), 1'b0, 32'd0, 3'b010, data, error, 1'b1);
+    if (error)
+      fail("first transfer after the hclk reset got ERROR");
+    else if (data !== shadow_code_rate[4])
+      fail($sformatf("CH_CODE_RATE of channel 4 reads %h after the hclk reset, expected %h", data, shadow_code_rate[4]));
+    expect_irq_pin(1'b1, "after the hclk reset");
+    expect_read(REG_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE after the hclk reset");
+    wait_records(channels, 2, 10, "after the hclk reset");
+    expect_counters("reset_hclk", 0, 0, 1, 1, 0, 0, 0);
+  endtask
+
+  task automatic run_reset_smp();
+    int channels [$];
+    logic [31:0] data;
+    bit error;
+    int lost_segment;
+    int enabled;
+    channel_range(0, 5, channels);
+    channels.push_back(18);
+    channels.push_back(19);
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 4, "reset_smp");
+    wait_position(500);
+    smp_rst_n = 1'b0;
+    lost_segment = segment_at(sample_count - 1);
+    segment_lost[lost_segment] = 1'b1;
+    note($sformatf("sample reset in segment %0d", lost_segment));
+    wait_samples(40);
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b1)
+      fail("STATUS does not show the sample reset");
+    @(negedge hclk);
+    smp_rst_n = 1'b1;
+    omap_add(lost_segment + 1, sample_count - 8, sample_count + 32);
+    ahb_transfer(REG_STATUS, 1'b0, 32'd0, 3'b010, data, error, 1'b1);
+    if (error)
+      fail("first transfer after the sample reset got ERROR");
+    enabled = channels.size();
+    wait_more_records(channels, 1, 10, "after the sample reset");
+    foreach (channels[i])
+      if (latest(channels[i]).last_segment <= lost_segment)
+        fail($sformatf("channel %0d has no record after the lost segment", channels[i]));
+    expect_read(REG_STATUS, 32'h3, "STATUS after the sample reset");
+    expect_counters("reset_smp", 0, 0, 0, 0, 0, enabled, 0);
+    expect_irq_status("reset_smp", 6'b000010);
+    if (skips_inferred != enabled)
+      fail($sformatf("%0d channel segments skipped in records, expected %0d", skips_inferred, enabled));
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    limit_us = 4000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $timeformat(-9, 0, " ns", 0);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "inject": run_inject();
+      "late": run_late();
+      "overrun": run_overrun();
+      "backpressure": run_backpressure();
+      "rates": run_rates();
+      "restart": run_restart();
+      "reset_core": run_reset_core();
+      "reset_hclk": run_reset_hclk();
+      "reset_smp": run_reset_smp();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
