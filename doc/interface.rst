@@ -222,7 +222,31 @@ The register port is an AHB-Lite slave with a 4 KiB window (``haddr[11:0]``).
 The registers live in the core domain behind the bridge, which has one
 transfer in flight and takes several wait states (``hreadyout`` low) while
 the request crosses to the core and the response crosses back. The number
-of wait states is not fixed.
+of wait states is not fixed, because the two clocks are asynchronous.
+
+.. list-table:: Data phase length in ``hclk`` cycles, including the last
+   :header-rows: 1
+   :widths: 60 40
+
+   * - transfer
+     - cycles
+   * - OKAY read or write after an idle bus
+     - 6 or 7
+   * - OKAY read or write back to back
+     - up to 8
+   * - ERROR for size or alignment
+     - 2
+   * - ERROR for an unmapped address
+     - 7 or 8
+   * - ERROR while the core is in reset
+     - 3 (one wait cycle, then the two-cycle ERROR)
+   * - transfer in flight when the core enters reset
+     - about 8
+   * - IDLE or BUSY
+     - 1
+
+A synchronizer that resolves late adds one cycle to any transfer that
+crosses to the core.
 
 Transfers
 ---------
@@ -483,7 +507,10 @@ Both fields are read from the same core cycle.
        inclusive, of the engine's last complete pass over a segment with no
        replay, rerun or skip
 
-With all 16 channels of an engine enabled, CYCLES is 4,096. The workload run
+CYCLES is updated only if the scheduler has passed the engine's last local
+channel before the pass's last accumulate, which always holds with all
+channels enabled. With all 16 channels of an engine enabled, CYCLES is
+4,096. The workload run
 prints this value as ``FIGURE segment_cycles``.
 
 Interrupt registers
@@ -560,7 +587,8 @@ Counters
      - CNT_REPLAY
      - 15:0
      - 0
-     - replays started, reruns not counted
+     - replays started, including a reload from C after an uncorrectable
+       word of W, reruns not counted
    * - 0x050
      - CNT_STOPPED
      - 15:0
@@ -599,7 +627,8 @@ segment (see Requests that meet).
      - ENABLE
      - RW
      - 0
-     - channel enabled, a write from 0 to 1 sets RESTART_PENDING
+     - channel enabled. A write from 0 to 1 sets RESTART_PENDING, and a
+       write of 0 clears it.
    * - 12:8
      - PRN
      - RW
@@ -701,7 +730,8 @@ segment (see Requests that meet).
      - RESTART_PENDING
      - RO
      - 0
-     - a restart latched and not yet taken
+     - a restart latched and not yet taken, cleared by the take or by a
+       write of ENABLE = 0
    * - 2
      - FAULT
      - RO
@@ -787,19 +817,22 @@ from the ports.
      - as target 0
    * - 3
      - bit BIT of W word WORD as it is written at the next commit
-     - corrected at the channel's next load (CNT_CORRECTED)
+     - corrected at the channel's next load, one count in CNT_CORRECTED
    * - 4
      - bits BIT and BIT xor 1 of W word WORD at the next commit
-     - uncorrectable at the next load (CNT_UNCORRECTABLE), the run aborts and
-       is replayed from C (CNT_REPLAY)
+     - uncorrectable at the next load, the run is replayed from C
+       (CNT_UNCORRECTABLE and CNT_REPLAY 1 each, CNT_MISMATCH 0, REPLAYED in
+       the record of an epoch in that run)
    * - 5
      - bits BIT and BIT xor 1 of C word WORD at the next commit
      - seen only if C is loaded before the following commit rewrites it.
-       Then the channel is stopped (CNT_UNCORRECTABLE, CNT_STOPPED).
+       With a residue target armed next, the replay finds C uncorrectable
+       and the channel is stopped (CNT_UNCORRECTABLE, CNT_MISMATCH and
+       CNT_STOPPED 1 each).
    * - 6
      - bits BIT and BIT xor 1 of W and of C word WORD at the next commit
-     - uncorrectable W at the next load, replay, uncorrectable C, the channel
-       is stopped
+     - uncorrectable W at the next load, reload from C, uncorrectable C, the
+       channel is stopped (CNT_UNCORRECTABLE 2, CNT_STOPPED 1)
    * - 7
      - bit BIT of the IP value in the write-back buffer, before it is checked
        and encoded, at the next commit
@@ -810,10 +843,9 @@ Targets 0 to 2 fire in the first run of the channel that starts after the
 write has reached the core domain, and targets 3 to 7 at the first commit
 that starts after it. Replays and reruns count as runs, so targets 0 to 2
 and 7 with COUNT = 2 fail the original run and both replays, and the channel
-is stopped. A target 5 fault is observed by arming target 5, waiting for
-ARMED to clear, and then arming target 0 before the channel's next run
-starts. A
-CHANNEL at or beyond ``NCH``, a disabled channel, or a CYCLE at or beyond
+is stopped (CNT_MISMATCH 3, CNT_REPLAY 2, CNT_STOPPED 1). A target 5 fault
+is observed by arming target 5, waiting for ARMED to clear, and then arming
+target 0 before the channel's next run starts. A CHANNEL at or beyond ``NCH``, a disabled channel, or a CYCLE at or beyond
 1,024 / ``LANES`` never fires, and ARMED stays set.
 
 Dump stream
@@ -846,8 +878,9 @@ cut short by it is not completed, and the first word after the reset is word
      - bank channel
    * - R[6]
      - LOST, a segment of this channel was skipped since its previous record
+       was produced
    * - R[7]
-     - FIRST, the first record after a restart
+     - FIRST, the first record produced after a restart
    * - R[8]
      - REPLAYED, the run that closed this epoch was a replay or a rerun
    * - R[9]
@@ -877,7 +910,9 @@ cut short by it is not completed, and the first word after the reset is word
    * - R[255:224]
      - carrier phase TH at the epoch's first sample
 
-The sums are 24-bit two's complement. The epoch fell at sample
+A record is produced when its run commits, also if it is then dropped, so a
+flag carried by a dropped record is not repeated. The sums are 24-bit two's
+complement. The epoch fell at sample
 1,024 x R[43:28] + R[27:18], counted at 16.368 Msps from the start of
 segment 0 after the core reset. Software extends the 16-bit segment count
 with SEGMENT.COUNT, which wraps after 4.1 s. A sample reset moves the count
@@ -888,10 +923,13 @@ Interrupt
 
 ``irq`` is OR(IRQ_STATUS & IRQ_ENABLE), computed in the core domain,
 synchronized into ``hclk`` by two flip-flops and driven from a flip-flop. It
-is a level, high active. It follows a new event after a few ``hclk`` cycles,
-and it can stay high for a few ``hclk`` cycles after the write that clears
-its cause has completed. ``irq`` is low during an ``hresetn`` and goes low
-after a core reset, which clears IRQ_STATUS.
+is a level, high active. It rises one core cycle and two or three ``hclk``
+cycles after the event that sets its cause. After a W1C write that clears
+the last enabled cause, it falls two or three ``hclk`` cycles after the
+core performs the write, which is no later than the ``hclk`` edge that
+completes the write's data phase. ``irq`` is low during an ``hresetn`` and
+falls two ``hclk`` cycles after a core reset is asserted, because the reset
+clears IRQ_STATUS.
 
 Requests that meet
 ==================
@@ -908,11 +946,19 @@ Requests that meet
    * - rate write during a run or a replay
      - the run and its replays keep their held rates. The next segment's
        first run takes the new value.
+   * - rate write shortly before the channel's run in a segment
+     - the take is made when the run's load starts, which can be during the
+       previous channel's run, so whether that run or the next segment's
+       takes the write is free. RATE_PENDING reads 0 once it is taken.
    * - CARR_RATE and CODE_RATE written with a take between them
      - the two rates take effect one segment apart. The order is free.
    * - ENABLE written during a run
      - takes effect at the channel's next segment. A disable lets the run in
-       progress and its replays commit, and its record is sent.
+       progress and its replays commit, and its record is sent. A disabled
+       channel can still produce records for segments up to the one being
+       written when the disable write completes, and none for later ones.
+   * - ENABLE written to 0 while RESTART_PENDING is set
+     - RESTART_PENDING is cleared and no restart is taken
    * - ENABLE written from 0 to 1 during a run (restart)
      - RESTART_PENDING is set. The run in progress commits normally, and the
        restart is taken at the channel's next segment with ENABLE = 1, even

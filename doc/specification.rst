@@ -103,6 +103,13 @@ core), the register request and response (hclk to core and back), the
 interrupt level (core to hclk), and the synchronized resets that one domain
 observes of another.
 
+The register request and its acknowledge are levels (a four-phase
+handshake), so a reset of either side only returns them to 0 and never
+creates an edge. The ``hclk`` side raises the next request only after it has
+seen the acknowledge low. The request fields are copied into core flip-flops
+before ``csr`` decodes them, so no clock gate enable is decoded from a signal
+of the other domain.
+
 Resets
 ------
 
@@ -114,7 +121,8 @@ reset. Each handshake crossing is re-referenced when either side leaves
 reset, so that a reset of one side never creates, repeats or loses a
 transfer. What each port does during and after a reset is given in the
 interface specification (kaduna_corr interface, sections Register port and
-Dump stream).
+Dump stream), and the release order in the integration notes
+(kaduna_corr integration notes, section Clocks and resets).
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -129,9 +137,11 @@ Dump stream).
        falls at once, and a record that was leaving is cut short. The bridge
        answers all register transfers with ERROR until it has seen the
        release. Samples keep arriving but are not written. At the release
-       ``ring_writer`` takes the level of the word flag as its reference,
-       so the first word that completes afterwards holds samples 0 to 7 of
-       segment 0 and is written at address 0.
+       ``ring_writer`` takes the level of the word flag as its reference.
+       A word that completes before the first core edge after the internal
+       release is dropped, and the first word that completes afterwards
+       holds samples 0 to 7 of segment 0 and is written at address 0.
+       ``irq`` falls two ``hclk`` cycles after the reset is asserted.
    * - ``hresetn``
      - The bridge and ``irq_out`` are reset. ``irq`` is low and
        ``hreadyout`` is low during the reset and for two cycles after it.
@@ -144,7 +154,7 @@ Dump stream).
        is asserted and takes the flag's synchronized level as the new
        reference at the release. The flag path has more stages than the
        reset path, so the flag's reset edge is never taken for a toggle. The
-       segment being written when the reset arrives is lost. The writer
+       segment being written when the reset is asserted is lost. The writer
        moves its pointer to the start of the next slot, increments the
        segment count and marks the slot lost. All enabled channels skip
        the lost segment (see Overrun and skip).
@@ -246,47 +256,56 @@ takes 1,024 / ``LANES`` cycles (256 at four lanes). The ``LANES`` samples
 of one cycle form a group. A ring word holds two groups at four lanes, so
 ring port 1 is read every second cycle.
 
-.. list-table:: Stages, for group *n* of a run
+.. list-table:: Stages, for group *n* of a run in L1 in cycle *t*
    :header-rows: 1
-   :widths: 8 12 80
+   :widths: 8 10 82
 
    * - stage
      - cycle
      - work
+   * - start
+     - *t* - 3
+     - run start decision, for the run's first group only, in the cycle in
+       which its load completes
    * - R0
-     - *n* - 2
-     - ring read address on port 1, for even *n* (one word holds groups
-       *n* and *n* + 1)
+     - *t* - 2
+     - ring read address on port 1, one word every 8 / ``LANES`` cycles
+       (at four lanes one word holds groups *n* and *n* + 1, for even *n*)
    * - R1
-     - *n* - 1
+     - *t* - 1
      - SRAM read, data after the falling edge, registered at the next
-       rising edge with no logic between
+       rising edge with no logic between. For a run's first group the lanes
+       take the run's start state from the load buffer at the same edge.
    * - L1
-     - *n*
-     - sample select, carrier phase to the sine and cosine table, code chips
-       for the three taps, epoch detection, lane phases and their mod-7
-       residues stepped
+     - *t*
+     - sample select, carrier phase to the table, early, prompt and late
+       chips, epoch detection, lane phases and their mod-7 residues stepped,
+       and the phase residue comparison registered
    * - L2
-     - *n* + 1
-     - carrier wipe-off
+     - *t* + 1
+     - carrier wipe-off and the residues of the wiped-off samples
    * - L3
-     - *n* + 2
+     - *t* + 2
      - six products per lane and their residues mod 3
    * - T
-     - *n* + 3
-     - adder trees, one sum of ``LANES`` products per accumulator, and the
-       residue sums
+     - *t* + 3
+     - adder trees, split at the epoch, and the residue sums
    * - A
-     - *n* + 4
-     - accumulate with carry-out and the mod-3 residue update, in one cycle
+     - *t* + 4
+     - accumulate with the signed overflow residue update. In a run's first
+       cycle the loaded accumulators are the addends, and at an epoch the
+       closed sums go to the record slot.
    * - C
-     - *n* + 5
-     - compare each accumulator mod 3 and each lane phase mod 7 with its
-       residue, mismatch registered
+     - *t* + 5
+     - compare each accumulator mod 3 with its residue, or the closed sums
+       in the record slot in the cycle after an epoch
+   * - 
+     - *t* + 6
+     - mismatch registered and seen by the scheduler
 
-The mismatch of group *n* reaches the scheduler in cycle *n* + 6. The last
-group of a four-lane run is group 255, so the run's last comparison is made
-in cycle 260.
+The last group of a four-lane run is group 255, so the run's last
+comparison is made in cycle 260 and its mismatch, if any, is registered in
+cycle 261.
 
 In a group that holds an epoch, T forms two sums per accumulator, one of the
 lanes before the epoch and one of the lanes from the epoch on. A adds the
@@ -305,35 +324,41 @@ it, and hands the finishing channel's final part to the write-back buffer
 when that channel's last group leaves it. The held rates, the residues and
 the record slot switch in the same way.
 
-.. list-table:: Switch from channel X to channel Y, four lanes, X's group 0 in L1 at cycle 0
+.. list-table:: Switch from channel X to channel Y, four lanes, X's group 0 in L1 in cycle 0
    :header-rows: 1
    :widths: 10 20 70
 
    * - stage
      - first cycle of Y
      - hand-over
+   * - start
+     - 253
+     - Y's load is complete and its run starts
    * - R0
      - 254
      - address of word 0 again, for Y
+   * - R1
+     - 255
+     - the lanes load Y's phases, chip index, code generator and steps from
+       the load buffer at the end of the cycle, and X's phases after its
+       last group go to the write-back buffer
    * - L1
      - 256
-     - lanes load Y's phases, chip index, code generator and steps from the
-       load buffer, X's phases after its last group go to the write-back
-       buffer
+     - Y's group 0
    * - L2, L3, T
      - 257, 258, 259
      - no channel state, only the run tag changes
    * - A
      - 260
-     - accumulators load Y's sums and residues with Y's first tree sum, X's
+     - Y's first tree sum is added to Y's loaded sums and residues, and X's
        final sums go to the write-back buffer
    * - C
      - 261
      - X's last comparison is made in cycle 260
 
-A mismatch in one of X's last six groups (250 to 255) reaches the
-scheduler in or after the cycle in which Y's first group enters L1. It then
-aborts Y's run as well as X's.
+A mismatch in one of X's last six groups (250 to 255) is registered in or
+after the cycle in which Y's first group enters L1. It then aborts Y's run as
+well as X's.
 
 Channel arithmetic
 ==================
@@ -592,37 +617,46 @@ run per channel per segment, on complete segments only. A disabled channel
 takes no time. An engine whose clock has been stopped starts at the segment
 that completed last.
 
-1. The scheduler selects the channel's run for the segment and reads its
-   ENABLE, RESTART_PENDING and RATE_PENDING in that cycle. The run takes
-   its rates, and the load of W starts on port 1. A correctable word is
-   corrected and counted.
-2. The run processes the segment. All residue comparisons must pass.
-3. When the run's last comparison has passed, the write-back values are
-   checked against their residues as they are encoded, W and then C are
-   written on port 0, the run's record (if an epoch fell in it) is released
-   to the stream, and the run commits. Nothing is written for a run that
-   has not passed.
+1. The scheduler selects the channel for the segment and reads its ENABLE,
+   RESTART_PENDING and RATE_PENDING. The run takes its rates, and the load
+   of W starts on port 1. This prefetch is normally made during the
+   previous channel's run. A correctable word is corrected and counted.
+2. The run starts when its load is complete and processes the segment. All
+   residue comparisons must pass.
+3. When the run's last comparison has passed, the run commits. The seven
+   write-back words are checked against their residues as they will be
+   encoded, one word per cycle. One more cycle decides, and then the seven
+   words of W and the seven words of C are written on port 0, one per
+   cycle. The run's record (if an epoch fell in it) is then released to the
+   stream, and ACTIVE is set.
 
-Runs commit in the order in which they started. The load of a channel starts
-only after that channel's previous commit has written W. When a channel
-follows itself (one enabled channel while the engine is behind the writer),
-its next run therefore waits for the write-back.
+Nothing is written for a run that has not passed, and because every word is
+checked before the first write, a failed check never leaves W partly
+written.
+
+Runs commit in the order in which they started. A run is never dispatched
+for a channel that still has a run or a skip in flight, and its load waits
+until that channel's W and C writes are done. When a channel follows itself
+(one enabled channel while the engine is behind the writer), its next run
+therefore waits for the write-back.
 
 Rates
 -----
 
 New carrier and code rates are written to CARR_RATE and CODE_RATE, and each
 write sets RATE_PENDING. The first run of a channel in a segment (not a
-replay or a rerun) that sees RATE_PENDING takes both registers into the
-run's held rates and clears RATE_PENDING in the same cycle. A write in that
-cycle is not taken and leaves RATE_PENDING set, so it is taken at the next
-segment. Without a pending rate the run holds the rates from its loaded
-state.
+replay, a rerun or a skip) that sees RATE_PENDING takes both registers into
+the run's held rates and clears RATE_PENDING in the same cycle. A write in
+that cycle is not taken and leaves RATE_PENDING set, so it is taken at the
+next segment. Without a pending rate the run holds the rates from its loaded
+state. The take is made when the run's load starts, which can be during the
+previous channel's run, so only the run that takes the rates is defined, not
+the cycle.
 
 Each run keeps its held rates until it commits, and the engine has separate
-held-rate storage for the finishing run and the next one. A replay or
-rerun uses the held rates of the run it repeats, so it gives the same
-result, and no write is lost. A commit stores the held rates with the state.
+held-rate storage for the finishing run and the next one. A replay or rerun
+uses the held rates of the run it repeats, so it gives the same result, and
+no write is lost. A commit stores the held rates with the state.
 
 Abort, replay and rerun
 -----------------------
@@ -631,25 +665,31 @@ A run fails on a residue mismatch, on a failed write-back check, or on an
 uncorrectable word in W. A failure aborts the run. The engine reloads the
 run's start state from C (or from the configuration registers, for a first
 run after a restart that has not committed) and runs the same segment again
-with the same held rates. A replay preempts any prefetch on port 1.
+with the same held rates. A replay preempts any prefetch on port 1. Each
+failure counts toward the retry limit and each replay is counted in
+CNT_REPLAY. A record closed by a replay carries REPLAYED.
 
-The replay's first group must enter L1 within 16 core cycles of the edge that
-registers the mismatch. The lane words are read first, one per cycle, and the
-eighth word is registered 9 cycles after the mismatch. The ring word for the
-segment's first group is read on the ring's port 1 meanwhile.
+The lane words are read first, one per cycle. The replay's first ring read
+waits until 4 lane words are registered, so that words 0 to 3 are in the
+load buffer when its first group reaches L1. At four lanes that group
+enters L1 13 cycles after the edge that registers the mismatch (16 at eight
+lanes), within the 16-cycle limit.
+
+An uncorrectable word in W that is found before the run's first group has
+been issued makes the loader read C instead. The run then starts up to
+about 9 cycles late. One that is found later aborts the run like a
+mismatch. Either way it counts as one failure and one replay.
 
 A failure that is seen after the next channel's run has started aborts that
 run too. It runs again after the replay, from W, and this rerun is neither
-counted as a replay nor as a failure of its channel. The two record slots
-are tagged by run, and an abort discards only the slots of the runs it
-aborts.
+counted as a replay nor as a failure of its channel. Its record carries
+REPLAYED. The two record slots are tagged by run, and an abort discards only
+the slots of the runs it aborts.
 
-The write-back check is made on each word at the encoder input, in the W
-pass and in the C pass. A difference in the W pass aborts the run before C is
-touched, and W of that channel may then hold a partly written state. The
-channel's next load therefore reads C until a commit has written W again. A
-difference in the C pass leaves no copy with the run's start state, so the
-channel is stopped as for an uncorrectable word in C.
+A failed write-back check aborts and replays the run as a mismatch does,
+and it is counted in CNT_MISMATCH. W and C still hold the run's start state.
+CNT_MISMATCH counts only the run whose own check failed, not a run aborted
+with it.
 
 Retry limit
 -----------
@@ -659,23 +699,33 @@ C, stops the channel. FAULT is set, CNT_STOPPED is counted and
 IRQ_STATUS.STOPPED is set. A stopped channel takes no further runs until it
 is restarted.
 
+Each engine holds one fault event at a time. If two of its channels stop
+in the same cycle, FAULT is set for one of them only, although CNT_STOPPED
+counts both, and the other channel runs again at its next segment. This is a
+known limitation.
+
 Enable and restart
 ------------------
 
 Enable and disable take effect at the channel's next segment, when the
 scheduler next selects the channel. A disable lets the run in progress, and
-any replay of it, commit. Writing ENABLE from 0 to 1 latches
-RESTART_PENDING. At its next segment with ENABLE = 1 the scheduler takes the
-restart, even if it did not see the channel disabled. The run loads PRN,
-CODE_INIT, CODE_PHASE, CARR_PHASE, CARR_RATE and CODE_RATE from the
-configuration registers, and clears RESTART_PENDING, RATE_PENDING, FAULT and
-ACTIVE. The epoch count, the flags and the accumulators start at 0, and the
-channel's timeline starts at the segment's first sample.
+any replay of it, commit. Because the engine can be behind the writer, a
+disabled channel can still produce records for segments up to the one being
+written when the disable write completes, and none for later segments.
+
+Writing ENABLE from 0 to 1 latches RESTART_PENDING, and writing ENABLE = 0
+clears it, so an engine with no channel enabled can stop its clock. At its
+next segment with ENABLE = 1 the scheduler takes the restart, even if it
+did not see the channel disabled. The run loads PRN, CODE_INIT, CODE_PHASE,
+CARR_PHASE, CARR_RATE and CODE_RATE from the configuration registers, and
+clears RESTART_PENDING, RATE_PENDING, FAULT and ACTIVE. The epoch count, the
+flags and the accumulators start at 0, and the channel's timeline starts at
+the segment's first sample.
 
 Until its first commit a restarted channel keeps the configuration registers
-as the source for its replays. A replay of that first run reloads PRN,
-CODE_INIT, CODE_PHASE and CARR_PHASE as they are at the replay, and uses the
-run's held rates.
+as the source for its replays and skips. A replay of that first run reloads
+PRN, CODE_INIT, CODE_PHASE and CARR_PHASE as they are at the replay, and
+uses the run's held rates.
 
 Overrun and skip
 ----------------
@@ -683,22 +733,28 @@ Overrun and skip
 The ring holds four segments and the writer never stalls. A replay is
 allowed only while its segment is still in the ring. When the writer starts
 writing segment *k* + 4 while an engine has not finished segment *k*, the
-engine abandons *k*. The run in progress aborts, and each enabled channel
-not yet committed in *k* skips it. A segment lost to a sample reset is
-skipped in the same way.
+engine abandons *k*. A run of *k* that is still reading the ring aborts. A
+run whose lanes have read all its samples goes on to its last comparisons
+and commits. If it fails, it cannot be replayed, and its channel skips the
+segment. Each enabled channel not yet committed in *k* skips it. A segment
+lost to a sample reset is skipped in the same way.
 
-A skip loads the channel's state, advances it by 1,024 samples at its stored
-rates without accumulating (TH + 1,024 W, X + 1,024 R, with the chip index
-and the residues), and writes W and then C. A pending rate is not taken by a
-skip. An epoch that falls in the skipped segment increments the epoch count
+A skip is a pass of its own for each channel. It loads W (or C if a word of
+W is uncorrectable, and the channel is stopped if C is uncorrectable too),
+advances the state by 1,024 samples without accumulating (TH + 1,024 W,
+X + 1,024 R, with the chip index and the residues), and writes W and then C.
+It uses the rates held by the channel's aborted run in that segment, or the
+state's own rates if the channel had no run there. It never takes pending
+rates, because a rate that the aborted run had taken would otherwise be
+lost. An epoch that falls in the skipped segment increments the epoch count
 and clears the accumulators, and no record is made for it. Without an epoch
-the accumulators keep their sums, which then lack the skipped samples. The
-channel's next record carries LOST. CNT_LOST counts each skipped channel
-segment and IRQ_STATUS.LOST is set.
+the accumulators keep their sums, which then lack the skipped samples.
+CNT_LOST counts each skipped channel segment and IRQ_STATUS.LOST is set.
 
-A channel with a restart pending takes no part in an abandoned segment and
-keeps its restart pending. A restarted channel that has not committed has no
-state to advance, so its next run loads the configuration registers again.
+A channel whose restart is pending when its segment is skipped is passed
+over. It keeps RESTART_PENDING, takes the restart at its next run and is not
+counted in CNT_LOST. A skip of a restarted channel that has not committed
+starts from the configuration registers, and its commit ends that source.
 
 Records and sample time
 -----------------------
@@ -712,70 +768,102 @@ index in that segment. The SEGMENT register gives the segment being
 written, so software can place each epoch in time as segment x 1,024 +
 index samples at 16.368 Msps. The 16-bit segment count wraps after 4.1 s,
 and the count moves on by one at a sample reset without the full 1,024
-samples.
+samples. The lost segment of a sample reset is the one being written when
+the reset is asserted.
+
+FIRST is set in the first record that the channel produces after a restart,
+and LOST in the first record that it produces after a skipped segment. A
+record is produced at its run's commit, so if it is then dropped at the
+stream, no later record carries the flag.
 
 State words
 ===========
 
-A state word is 64 bits, 57 data bits and 7 SEC-DED check bits, stored
-across the two SRAMs of a state store (``u_lo`` bits 31:0, ``u_hi`` bits
-63:32). A copy is at most 8 words, so that 2 x 8 words for each of the
-4 x ``LANES`` channels fit in 512 words for all values of ``LANES`` up to 8. The
-lane words are stored first and the accumulator words last, so the lanes
-can start before the accumulators are loaded.
+A state word is 64 bits, stored across the two SRAMs of a state store
+(``u_lo`` bits 31:0, ``u_hi`` bits 63:32). Bits 56:0 are data, bits 62:57
+a Hamming check and bit 63 the overall parity, which together correct one
+error and detect two. A copy is 7 words at the address {channel, copy,
+word}, with copy 0 for W and 1 for C. A copy therefore takes at most 8
+addresses, so that W and C of the 4 x ``LANES`` channels fit in 512 words for
+all values of ``LANES`` up to 8. The lane words are stored first and the
+accumulator words last, so the lanes can start before the accumulators are
+loaded. Unlisted bits are 0.
 
-.. list-table:: State fields
+.. list-table:: State word layout
    :header-rows: 1
-   :widths: 44 10 46
+   :widths: 10 14 76
 
-   * - field
+   * - word
      - bits
-     - note
-   * - carrier phase TH
-     - 32
-     - at the segment's first sample
-   * - residue of TH mod 7
-     - 3
-     -
-   * - code fraction F
-     - 32
-     -
-   * - residue of F mod 7
-     - 3
-     -
-   * - chip index J
-     - 10
-     - 0 to 1022
-   * - code generator registers G1 and G2 at chip J
-     - 20
-     -
-   * - PRN index
-     - 5
-     - 0 to 31 for PRN 1 to 32
-   * - carrier rate W
-     - 32
-     - held rates of the last commit
-   * - code rate R
-     - 32
-     -
-   * - epoch count
-     - 8
-     -
-   * - flags
-     - 2
-     - LOST and FIRST still to be reported
-   * - IE, QE, IP, QP, IL, QL
-     - 6 x 24
-     - lane words end before these
-   * - accumulator residues mod 3
-     - 6 x 2
-     -
+     - field
+   * - 0
+     - 31:0
+     - carrier phase TH at the segment's first sample
+   * -
+     - 34:32
+     - TH mod 7
+   * -
+     - 44:35
+     - chip index J, 0 to 1022
+   * -
+     - 49:45
+     - PRN index
+   * -
+     - 50
+     - the previous segment's last sample was at chip 1022, so the first
+       sample starts an epoch if J is 0
+   * - 1
+     - 31:0
+     - code fraction F
+   * -
+     - 34:32
+     - F mod 7
+   * -
+     - 42:35
+     - epoch count
+   * -
+     - 43
+     - LOST still to be reported
+   * -
+     - 44
+     - FIRST still to be reported
+   * - 2
+     - 31:0
+     - carrier rate W, the held rate of the run that committed
+   * -
+     - 34:32
+     - W mod 7
+   * - 3
+     - 31:0
+     - code rate R
+   * -
+     - 34:32
+     - R mod 7
+   * - 4
+     - 23:0, 25:24
+     - IE and IE mod 3
+   * -
+     - 49:26, 51:50
+     - QE and QE mod 3
+   * - 5
+     - 23:0, 25:24
+     - IP and IP mod 3
+   * -
+     - 49:26, 51:50
+     - QP and QP mod 3
+   * - 6
+     - 23:0, 25:24
+     - IL and IL mod 3
+   * -
+     - 49:26, 51:50
+     - QL and QL mod 3
 
-The fields add up to 335 bits, which is 6 words of 57 bits when packed and
-leaves room within the 8-word limit. The residues are stored with the state
-in W and C and carried through the load and write-back buffers, so that the
-write-back check compares each value with the residue that followed it
-through the run.
+The C/A generator state is not stored. At a load ``code_jump`` derives the
+G1 and G2 registers at chip J - 1 from the chip index in 5 cycles, while the
+other words are read. The residues are stored with the state in W and C and
+carried through the load and write-back buffers, so that the write-back
+check compares each value with the residue that followed it through the
+run.
 
 Memories
 ========
@@ -829,6 +917,10 @@ and the stream buffer (about 1,500) are more than half of all flip-flops.
 They are clocked through gates opened by their write enables, which leaves
 the synchronizers, ``smp_capture``, ``ring_writer``, the bridge and the
 interrupt output ungated, a few hundred flip-flops against the 10% allowed.
+In ``csr`` each channel has seven gates, one for each data register, opened
+only by a write to that register, and one for its status bits. One global
+gate serves the counters, the interrupt registers, SEGCYC and INJECT. With
+these, 4,921 of the 4,924 ``csr`` flip-flops are gated.
 
 Each gate is a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``) whose test
 enable is ``scan_en``.
@@ -971,7 +1063,7 @@ Timing
        the flip-flop's setup (estimate, typical SRAM view)
    * - replay start
      - 16 core cycles from the registered mismatch to the replay's first
-       group in L1, about 10 used with 8 state words
+       group in L1, 13 used at four lanes and 16 at eight
    * - throughput
      - 4,096 core cycles per engine for all channels of a segment, first
        accumulate to last, of the 5,005 in which a segment arrives
@@ -983,7 +1075,7 @@ Throughput and replay margin
 ----------------------------
 
 The 909 spare cycles per segment hold about three replays (256 cycles of run
-and about 10 of start each) before an engine falls behind the writer. An
+and 13 of start each) before an engine falls behind the writer. An
 engine may start segment *k* as soon as it completes and must finish it
 before the writer starts segment *k* + 4, which is 3 x 5,005 = 15,015
 cycles later. A burst of about 10,900 cycles of replays and reruns beyond
@@ -1016,3 +1108,136 @@ root gates, and the ``csr`` and stream buffer are not written, so most of
 the remaining power is the clock tree to the gates, ``ring_writer`` and the
 sample domain. The ring writes at idle are SRAM power and are not counted
 in the standard-cell figure.
+
+Verification
+============
+
+Testbench
+---------
+
+The testbench (``tb/kaduna_corr_tb.sv``) instantiates ``kaduna_corr`` once
+and drives only its ports, with the three clocks mutually asynchronous. It
+compares every record bit for bit with a reference model
+(``model/kaduna_ref_pkg.sv``) that implements the channel arithmetic and
+the record rules of this specification, and it checks the counters,
+IRQ_STATUS, ``irq`` and the register port's responses. Each run is selected
+by a plusarg and passes when its last line is ``BENCH PASS``. All 11 runs
+pass on the RTL in the sign-off command's bench check, and the workload run
+reports ``FIGURE segment_cycles 4096``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - checks
+   * - ``workload``
+     - all 32 channels, distinct PRNs and Doppler of both signs, records
+       against the model, no mismatch, SEGCYC at most 4,096
+   * - ``idle``
+     - no channel enabled, both engine clocks stopped and no record, then a
+       channel enabled mid-segment and its first record
+   * - ``inject``
+     - every INJECT target, a channel's first run after enable on a fresh
+       block and after a PRN change, the third failure, stopped channels and
+       their restart, with the counters and IRQ_STATUS
+   * - ``late``
+     - a mismatch in a run's last cycle while the next channel has rates
+       pending, epochs of two channels on either side of a switch, and the
+       replay start seen at the stream
+   * - ``overrun``
+     - one engine held in replays until the writer overruns it, then LOST,
+       CNT_LOST, IRQ_STATUS.LOST and the records after the skips
+   * - ``backpressure``
+     - ``dump_ready`` held low and toggled, received and dropped records
+       adding up to those produced, no interleaving
+   * - ``rates``
+     - rate writes during runs and during a replay, and a pair of writes
+       on either side of a take
+   * - ``restart``
+     - disable, PRN and phase change and enable within one segment, then
+       FIRST and the epoch count from 1
+   * - ``reset_core``, ``reset_hclk``, ``reset_smp``
+     - a reset of one domain alone in mid-traffic, with an access in the
+       first ``hclk`` cycle after it, the other domains working on, and for
+       the sample reset the lost segment in every enabled channel's next
+       record
+
+Two assertions in ``eng_sched`` are checked in every simulation. A replay's
+first group must reach L1 within 16 cycles of the registered mismatch, and
+every committed run must have accumulated exactly 1,024 / ``LANES`` cycles
+of its own samples.
+
+The testbench has these known gaps:
+
+* Sums that cross +-2\ :sup:`23` are not reached, because they need about
+  700,000 samples of one epoch. Crossings of zero (carry-out of the 24-bit
+  sum) occur in every run.
+* A channel switch is checked cycle by cycle only through the bit-exact
+  records and the accumulate-count assertion.
+* REPLAYED is not checked in runs with replays.
+* A stray ring write is detected only through the record data.
+* The replay start is measured at the ports only approximately (19 cycles
+  beyond the flip, against a bound of 16 plus 8 cycles of pipeline). The
+  exact bound is the RTL assertion.
+
+Protocol models
+---------------
+
+Two explicit-state models in Murphi (``model/murphi``) check the channel
+state protocol. The message model (``state_messages.m``) holds one engine as
+units that exchange messages in any interleaving. The pipeline model
+(``sched_pipeline.m``) steps the scheduler cycle by cycle. ``make model``
+generates, compiles and runs both with Rumur on 4 threads and a 300 s limit
+each, and fails on any error, violated invariant, deadlock, liveness failure
+or time-out.
+
+.. list-table:: Model results
+   :header-rows: 1
+   :widths: 24 16 18 42
+
+   * - model
+     - faults
+     - states
+     - run time
+   * - ``state_messages.m``
+     - 1
+     - 3,913,938
+     - 52 s
+   * - ``state_messages.m``
+     - 2
+     -
+     - 310 s, over the limit, so not the default
+   * - ``sched_pipeline.m``
+     - 2
+     - 2,207,842
+     - 69 s
+   * - ``sched_pipeline.m``
+     - 3
+     -
+     - 255 s, the only run that reaches the third-failure stop
+
+Four counterexamples found with the models (Design review, rows M1 to M4)
+fixed the interlock, the rates of a skip, the uncorrectable W word after
+the first sample and the first ring read of a run. The rules in Channel
+state protocol are those under which both models pass.
+
+The models leave out:
+
+* in the message model, cycle timing and ring reads, a second overrun
+  while the engine is still skipping, and more than two rate generations.
+  Segments are counted modulo 4, and dump staging takes effect in the step
+  that sends it.
+* in the pipeline model, overrun, skips and ENABLE writes, and the port 0
+  schedule (each copy is written in one cycle). A run is 16 cycles and a
+  copy 8 words. No idle cycle at a switch is checked only for first runs
+  whose prefetch was not delayed.
+* in both, fairness in the liveness checks, the second engine, the stream
+  buffer and dropped records, and configuration writes during a restarted
+  channel's first run.
+
+Implementation results
+----------------------
+
+Gate-level simulation, static timing and the physical checks are recorded
+with each flow run in ``runs/``.

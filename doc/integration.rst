@@ -1,0 +1,212 @@
+===============================
+kaduna_corr integration notes
+===============================
+
+``kaduna_corr`` is delivered as one flat hard block with six SRAM macros,
+a core of about 1,965 x 1,405 um and a single supply. It has three
+mutually asynchronous clock domains, each with its own reset, an AHB-Lite
+slave on ``hclk``, a level interrupt and a 64-bit valid/ready result stream
+on ``clk_core``. The ports, registers and record format are specified in
+the interface specification (kaduna_corr interface), and the behaviour of
+the block in the specification (kaduna_corr specification).
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - port
+     - frequency
+     - source
+   * - ``clk_core``
+     - 80 MHz
+     - SoC clock generator, tree root at the north center
+   * - ``hclk``
+     - 50 MHz
+     - the AHB-Lite fabric clock
+   * - ``smp_clk``
+     - 16.368 MHz
+     - forwarded by the front end with the samples, which are timed
+       against the clock at its pin
+
+No phase or frequency relation between the clocks is needed, and every
+crossing is synchronized inside the block. Each reset port (``rst_core_n``,
+``hresetn``, ``smp_rst_n``) is low active, asserted asynchronously and
+released through two flip-flops of its own clock, so its clock must run for
+the release to take effect.
+
+The resets may be released in any order, and each domain may be reset alone
+while the others work on. The recommended order at power-up is:
+
+1. Start all three clocks.
+2. Release ``hresetn`` and ``rst_core_n``, in either order.
+3. Release ``smp_rst_n`` once the front end delivers valid samples.
+
+The segment timeline starts at the first sample word that completes after
+both the core and the sample domain are out of reset. A word that completes
+before the first core edge after the core's internal release is dropped.
+Holding ``smp_rst_n`` low costs nothing while no channel is enabled. When it
+is asserted later, the segment being written is lost, and every enabled
+channel's next record carries LOST.
+
+A core reset disables all channels, clears the counters and IRQ_STATUS,
+returns the segment count to 0 and stops both engine clocks. ``dump_valid``
+falls at once, and ``irq`` falls two ``hclk`` cycles after the reset is
+asserted.
+
+Register port
+=============
+
+The bridge holds ``hreadyout`` low while ``hresetn`` is low and for two
+``hclk`` cycles after it rises. A transfer started in the first cycle after
+the release waits and then completes normally. A write in flight when
+``hresetn`` falls is performed once if its request has crossed to the core,
+and otherwise not at all, so software that must know reads it back.
+
+While the core domain is in reset, and for a few ``hclk`` cycles after
+``rst_core_n`` rises, every transfer gets an ERROR response after one wait
+cycle. A transfer in flight when the core enters reset completes with ERROR
+after about 8 cycles. Boot software therefore reads ID (0x000) until it
+returns OKAY with 0x4B43_0001, and only then sets up the channels.
+
+The number of wait states is not fixed, because the request and response
+cross between asynchronous clocks. The longest data phase is about 9
+``hclk`` cycles, including a synchronizer that resolves late, and an
+interconnect time-out must allow for it. The cycle counts of each kind of
+transfer are given in the interface specification (kaduna_corr interface,
+section Register port).
+
+Interrupt
+=========
+
+``irq`` is a high-active level driven from a flip-flop on ``hclk``, so it
+must go to a level-sensitive input of the interrupt controller. It rises one
+core cycle and two or three ``hclk`` cycles after the event that sets its
+cause. After the handler clears the last enabled cause in IRQ_STATUS (W1C),
+``irq`` falls no later than the ``hclk`` edge that completes the clearing
+write, so the handler can return at once without a second, spurious entry.
+A cause that occurs again during the handler sets its bit again and keeps
+``irq`` high.
+
+Result stream
+=============
+
+A word moves in a cycle in which ``dump_valid`` and ``dump_ready`` are both
+high, and ``dump_data`` and ``dump_valid`` are held while ``dump_ready`` is
+low. A record is four words, word 0 first, and records are never
+interleaved. The average load is small (32 records per millisecond at 32
+channels, one word per 625 core cycles), but records come in bursts when
+the epochs of many channels fall in one segment. Each engine can then
+commit a record every 256 core cycles.
+
+The engines never wait for the stream. The stream buffer holds four records
+plus one per engine being moved. A record that finds no room when its run
+commits is dropped, counted in CNT_DROPPED and sets IRQ_STATUS.DROPPED, and
+a flag that it carried (FIRST, LOST) is not repeated. In the worst burst
+the buffer lasts about three pairs of commits, so the DMA should not hold
+``dump_ready`` low for more than about 700 core cycles (9 us) at a time.
+
+A core reset drops ``dump_valid`` at once, and a record cut short is not
+completed. The DMA must discard a record of fewer than four words, because
+the first word after the reset is word 0 of a new record. The ``hclk`` and
+sample resets do not affect the stream.
+
+Physical
+========
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.80 V, which also feeds
+the SRAMs' ``vccd1`` and ``vssd1``. Its supply pins are the horizontal met5
+straps (3.2 um wide at a pitch of 27.2 um), which run to the west and east
+edges of the block. The SoC grid must join every strap at both ends. The
+static IR drop target of 2.5% (45 mV) is the block's share with the straps
+fed at both ends, and the drop in the SoC grid up to the strap ends adds to
+it. The block uses met1 to met5, so nothing may be routed over it.
+
+Pins
+----
+
+Signal pins are on met2 on the north and south edges and on met3 on the
+west edge. The east edge has no signal pins.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - pins
+   * - west
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``, north of
+       the west macro column
+   * - north
+     - the register port, ``hclk``, ``hresetn`` and ``irq`` west of the
+       center, ``clk_core`` and ``rst_core_n`` at the center,
+       ``dump_data[63:0]``, ``dump_valid`` and ``dump_ready`` east of the
+       center
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       around the center
+
+Scan
+====
+
+All flip-flops are mux-D scan flip-flops in 8 chains of about 1,060
+flip-flops each, balanced within 5% of length. A chain that changes clock
+domain has a lockup latch. The SRAM macros are not in the chains.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``hclk`` and ``smp_clk`` as above
+   * - ``shift``
+     - 1
+     - 1
+     - one 20 MHz tester clock (50 ns) on all three clock ports
+
+In shift mode ``test_mode`` holds the synchronized resets released and
+``scan_en`` opens every clock gate. The chains run from ``scan_in[k]`` to
+``scan_out[k]``. In functional use both ``test_mode`` and ``scan_en`` are
+tied to 0, and ``scan_in`` may be tied to 0.
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views from the final routed database.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 14 86
+
+   * - view
+     - contents
+   * - GDS
+     - routed layout of ``kaduna_corr``
+   * - LEF
+     - abstract with the outline, the signal pins, the met5 supply straps
+       as pins and obstructions on met1 to met5
+   * - Liberty
+     - timing model of the ports in ``func`` mode at the slow and fast
+       corners
+   * - netlist
+     - gate-level Verilog with the scan chains and the six SRAM instances
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``, one file with
+       the mode chosen by ``SIGNOFF_MODE``
+
+The only timing view of the SRAM macro is typical, so the Liberty model and
+any timing through the macros are estimates (a 10% derate is applied to the
+macros at every corner).
