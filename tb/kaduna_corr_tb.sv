@@ -1046,6 +1046,24 @@ module kaduna_corr_tb;
       fail($sformatf("%s: irq is %b, expected %b", what, irq, level));
   endtask
 
+  // CH_STATUS of each listed channel, compared in the bits of mask
+  task automatic expect_channel_status(input int channels [$], input logic [3:0] expected, input logic [3:0] mask,
+                                       input string what);
+    logic [31:0] status;
+    foreach (channels[i]) begin
+      reg_read(channel_address(channels[i], CH_STATUS), status);
+      if ((status[3:0] & mask) !== (expected & mask) || status[31:4] !== 28'd0)
+        fail($sformatf("%s: CH_STATUS of channel %0d reads %b, expected %b in bits %b", what, channels[i],
+                       status[3:0], expected, mask));
+    end
+  endtask
+
+  task automatic expect_rate_pending(input int channel, input logic pending, input string what);
+    int one [$];
+    one.push_back(channel);
+    expect_channel_status(one, {3'd0, pending}, 4'b0001, what);
+  endtask
+
   // error injection
   function automatic logic [31:0] inject_word(input int channel, input int target, input int word, input int bit_index,
                                                input int cycle, input int count);
@@ -1165,8 +1183,10 @@ module kaduna_corr_tb;
     logic [31:0] cycles1;
     logic [31:0] status;
     channel_range(0, CHANNELS - 1, all);
+    expect_channel_status(all, 4'b0000, 4'b1111, "CH_STATUS at reset");
     enable_standard(all, 1'b1);
     wait_records(all, 2, 24, "workload");
+    expect_channel_status(all, 4'b1000, 4'b1111, "CH_STATUS after the restart took the rates");
     reg_read(REG_SEGCYC0, cycles0);
     reg_read(REG_SEGCYC1, cycles1);
     if (cycles0 == 0 || cycles1 == 0 || cycles0 > 4096 || cycles1 > 4096)
@@ -1350,6 +1370,31 @@ module kaduna_corr_tb;
       wait_segments(1.5);
       expect_counters("late mismatch", 0, 0, target + 1, target + 1, 0, 0, 0);
     end
+
+    // engine 1, a mismatch in channel 16's last run cycle while channel 17 has new rates pending
+    // the writes go where engine 1 has finished its two runs, so both meet the next segment's runs
+    wait_position(400);
+    reg_write(REG_INJECT, inject_word(16, 0, 0, 0, RUN_CYCLES - 1, 0));
+    write_rate(17, 1'b0, shadow_carrier_rate[17] - 32'd35_000);
+    expect_rate_pending(17, 1'b1, "engine 1 late mismatch");
+    wait_injection_done("engine 1 late mismatch");
+    wait_position(400);
+    expect_rate_pending(17, 1'b0, "engine 1 late mismatch");
+    expect_counters("engine 1 late mismatch", 0, 0, 4, 4, 0, 0, 0);
+
+    // engine 1, a run that takes new rates fails twice after the next channel's load has begun
+    // both replays keep the taken rates, and a rate written during the replays waits for the next segment
+    wait_position(400);
+    write_rate(16, 1'b0, shadow_carrier_rate[16] + 32'd52_000);
+    reg_write(REG_INJECT, inject_word(16, 0, 0, 0, 200, 1));
+    wait_injection_done("engine 1 take and replays");
+    write_rate(16, 1'b1, shadow_code_rate[16] + 32'h0001_8000, 1'b1);
+    expect_rate_pending(16, 1'b1, "engine 1 rate written in a replay");
+    wait_position(400);
+    expect_rate_pending(16, 1'b1, "engine 1 rate written in a replay, before the next segment");
+    wait_position(400);
+    expect_rate_pending(16, 1'b0, "engine 1 rate written in a replay, after the next segment");
+    expect_counters("engine 1 take and replays", 0, 0, 6, 6, 0, 0, 0);
     wait_records(pair, 2, 10, "late");
 
     // R4 replay start seen on the stream, as the extra delay of channel 1's commit after channel 0's
@@ -1370,7 +1415,10 @@ module kaduna_corr_tb;
         fail($sformatf("replay started %0.0f cycles after the flip, more than 16 plus 8 of pipeline", overhead));
     end
     wait_segments(1);
-    expect_counters("late end", 0, 0, 4, 4, 0, 0, 0);
+    expect_counters("late end", 0, 0, 7, 7, 0, 0, 0);
+    foreach (channels[i])
+      if (channels[i] >= 16 && resolved_take(channels[i], latest(channels[i]).carrier_rate.size() - 1) < 0)
+        fail($sformatf("channel %0d: the take of its last rates is not resolved by its records", channels[i]));
     if (resolved_take(3, latest(3).carrier_rate.size() - 1) < 0)
       fail("channel 3: the take of its last rates is not resolved by its records");
   endtask
@@ -1455,10 +1503,14 @@ module kaduna_corr_tb;
     int take_replayed;
     int replay_segment;
     int single [$];
+    int all [$];
+    bit enabled [CHANNELS];
     replay_possible = 1'b1;
     channel_range(0, 9, channels);
     channels.push_back(20);
     channels.push_back(21);
+    for (int c = 28; c < CHANNELS; c++)
+      channels.push_back(c);
     enable_standard(channels, 1'b0);
     wait_records(channels, 1, 4, "rates");
 
@@ -1504,6 +1556,27 @@ module kaduna_corr_tb;
                      replay_segment, take_replayed));
     if (resolved_take(8, latest(8).carrier_rate.size() - 1) < 0)
       fail("channel 8: straddling pair not resolved");
+
+    // R3 RATE_PENDING of every channel, set by CARR_RATE and CODE_RATE alone and cleared by the take
+    // the writes go late in a segment, after both engines have finished the previous one, so no take meets them
+    channel_range(0, CHANNELS - 1, all);
+    foreach (channels[i])
+      enabled[channels[i]] = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      wait_position(650);
+      if (round > 0)
+        foreach (all[i])
+          expect_rate_pending(all[i], !enabled[all[i]], enabled[all[i]] ? "rates taken" : "rates of a disabled channel");
+      if (round < 2)
+        foreach (all[i]) begin
+          if (round == 0)
+            write_rate(all[i], 1'b0, shadow_carrier_rate[all[i]] + 32'd5_000);
+          else
+            write_rate(all[i], 1'b1, shadow_code_rate[all[i]] + 32'h0000_8000);
+          expect_rate_pending(all[i], 1'b1, (round == 0) ? "after a CARR_RATE write" : "after a CODE_RATE write");
+        end
+    end
+    wait_more_records(channels, 1, 8, "rates after the pending checks");
     expect_counters("rates", 0, 0, 1, 1, 0, 0, 0);
   endtask
 
@@ -1552,6 +1625,7 @@ module kaduna_corr_tb;
   // a reset of one domain alone in mid-traffic (R8 for the sample domain)
   task automatic run_reset_core();
     int channels [$];
+    int all [$];
     logic [31:0] data;
     bit error;
     int tries;
@@ -1562,7 +1636,8 @@ module kaduna_corr_tb;
     wait_records(channels, 1, 4, "reset_core");
     wait_segments(1.3);
 
-    // a transfer in flight when the core domain enters reset
+    // a transfer in flight when the core domain enters reset, while engine 1 reads the ring for channel 18
+    wait_position(20);
     fork
       ahb_transfer(REG_SEGMENT, 1'b0, 32'd0, 3'b010, data, error);
       begin
@@ -1592,6 +1667,10 @@ module kaduna_corr_tb;
     if (error || data !== ID_VALUE)
       fail($sformatf("ID after the core reset reads %h", data));
     expect_read(channel_address(0, CH_CTRL), 32'd0, "CH_CTRL after the core reset");
+    foreach (channels[i])
+      expect_read(channel_address(channels[i], CH_CARR_RATE), 32'd0, "CH_CARR_RATE after the core reset");
+    channel_range(0, CHANNELS - 1, all);
+    expect_channel_status(all, 4'b0000, 4'b1111, "CH_STATUS after the core reset");
     expect_counters("after the core reset", 0, 0, 0, 0, 0, 0, 0);
     reg_write(REG_IRQ_ENABLE, 32'h3F);
     enable_standard(channels, 1'b0);
