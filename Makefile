@@ -2,7 +2,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 SIGNOFF_CONFIG := signoff/kaduna_corr.toml
 
-.PHONY: all ci bench early signoff check-lock
+.PHONY: all ci test bench function early signoff check-lock
 
 all: place
 
@@ -12,7 +12,18 @@ check-lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+# bench, coverage and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# constraints and taps on the placed database
+early: $(FLOW_BUILD)/3_2_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_2_global.odb -j $(NUM_CORES) --out build/signoff/early
+
+# what CI runs on every landing
+test: function check-cells-cases ci-flow early
 
 ci:
 	bash .ci/run

@@ -18,3 +18,22 @@ sdc = ["constraints/kaduna_corr.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# port drivers and loads, which the specification leaves to the implementation
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 5
+
+# every port in scan shift, where the tester drives all clock ports at 20 MHz
+[[timing.port]]
+name = ["smp_*", "h*", "dump_*", "irq", "scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the synthesized netlist has the ports unconnected"
