@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are at
+ss_100C_1v60 unless a record says otherwise. A dash means that the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - 76e86db
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 734,000
+   * - `place-1 <place-1.rst>`_
+     - 76e86db
+     - detailed placement
+     - -5.129
+     - -13.507
+     - -
+     - not routed (GRT-0228)
+     - -
+     - 985,370
+   * - `function-1 <function-1.rst>`_
+     - 76e86db, 56e4930
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
