@@ -245,20 +245,36 @@ module csr #(
   end
 
   // configuration read ports
+  // The channel is decoded to one select line per channel and the fields are combined with and-or terms, which
+  // take far fewer cells than a binary multiplexer tree over the same registers.
   for (genvar engine = 0; engine < 2; engine++) begin : g_config
-    logic [NCH_BITS-1:0] index;
+    logic [CPE-1:0] hit;
 
-    assign index = NCH_BITS'(engine * CPE) + NCH_BITS'(cfg_channel[engine]);
-    assign cfg_enable[engine] = ch_enable[index];
-    assign cfg_restart_pending[engine] = ch_restart_pending[index];
-    assign cfg_rate_pending[engine] = ch_rate_pending[index];
-    assign cfg_fault[engine] = ch_fault[index];
-    assign cfg_prn[engine] = ch_prn[index];
-    assign cfg_code_init[engine] = ch_code_init[index];
-    assign cfg_code_phase[engine] = ch_code_phase[index];
-    assign cfg_carr_phase[engine] = ch_carr_phase[index];
-    assign cfg_carr_rate[engine] = ch_carr_rate[index];
-    assign cfg_code_rate[engine] = ch_code_rate[index];
+    always_comb begin
+      cfg_enable[engine] = 1'b0;
+      cfg_restart_pending[engine] = 1'b0;
+      cfg_rate_pending[engine] = 1'b0;
+      cfg_fault[engine] = 1'b0;
+      cfg_prn[engine] = '0;
+      cfg_code_init[engine] = '0;
+      cfg_code_phase[engine] = '0;
+      cfg_carr_phase[engine] = '0;
+      cfg_carr_rate[engine] = '0;
+      cfg_code_rate[engine] = '0;
+      for (int local_channel = 0; local_channel < CPE; local_channel++) begin
+        hit[local_channel] = (cfg_channel[engine] == CH_BITS'(local_channel));
+        cfg_enable[engine] |= hit[local_channel] & ch_enable[engine*CPE+local_channel];
+        cfg_restart_pending[engine] |= hit[local_channel] & ch_restart_pending[engine*CPE+local_channel];
+        cfg_rate_pending[engine] |= hit[local_channel] & ch_rate_pending[engine*CPE+local_channel];
+        cfg_fault[engine] |= hit[local_channel] & ch_fault[engine*CPE+local_channel];
+        cfg_prn[engine] |= {5{hit[local_channel]}} & ch_prn[engine*CPE+local_channel];
+        cfg_code_init[engine] |= {10{hit[local_channel]}} & ch_code_init[engine*CPE+local_channel];
+        cfg_code_phase[engine] |= {32{hit[local_channel]}} & ch_code_phase[engine*CPE+local_channel];
+        cfg_carr_phase[engine] |= {32{hit[local_channel]}} & ch_carr_phase[engine*CPE+local_channel];
+        cfg_carr_rate[engine] |= {32{hit[local_channel]}} & ch_carr_rate[engine*CPE+local_channel];
+        cfg_code_rate[engine] |= {32{hit[local_channel]}} & ch_code_rate[engine*CPE+local_channel];
+      end
+    end
   end
 
   // global registers
@@ -381,6 +397,25 @@ module csr #(
     end
   end
 
+  // channel read data, selected by channel first and by register last, with and-or terms as above
+  logic [NCH-1:0] read_hit;
+  logic [6:0][31:0] read_register;
+
+  always_comb begin
+    read_register = '0;
+    for (int channel = 0; channel < NCH; channel++) begin
+      read_hit[channel] = (channel_select == NCH_BITS'(channel));
+      read_register[0] |= {32{read_hit[channel]}} & {19'd0, ch_prn[channel], 7'd0, ch_enable[channel]};
+      read_register[1] |= {32{read_hit[channel]}} & {22'd0, ch_code_init[channel]};
+      read_register[2] |= {32{read_hit[channel]}} & ch_code_phase[channel];
+      read_register[3] |= {32{read_hit[channel]}} & ch_carr_phase[channel];
+      read_register[4] |= {32{read_hit[channel]}} & ch_carr_rate[channel];
+      read_register[5] |= {32{read_hit[channel]}} & ch_code_rate[channel];
+      read_register[6] |= {32{read_hit[channel]}} & {28'd0, ch_active[channel], ch_fault[channel],
+                                                     ch_restart_pending[channel], ch_rate_pending[channel]};
+    end
+  end
+
   // read data
   always_comb begin
     rdata = 32'd0;
@@ -388,18 +423,8 @@ module csr #(
     if (!global_space) begin
       if (!channel_valid)
         unmapped = 1'b1;
-      else begin
-        case (channel_register)
-          3'd0: rdata = {19'd0, ch_prn[channel_select], 7'd0, ch_enable[channel_select]};
-          3'd1: rdata = {22'd0, ch_code_init[channel_select]};
-          3'd2: rdata = ch_code_phase[channel_select];
-          3'd3: rdata = ch_carr_phase[channel_select];
-          3'd4: rdata = ch_carr_rate[channel_select];
-          3'd5: rdata = ch_code_rate[channel_select];
-          default: rdata = {28'd0, ch_active[channel_select], ch_fault[channel_select],
-                            ch_restart_pending[channel_select], ch_rate_pending[channel_select]};
-        endcase
-      end
+      else
+        rdata = read_register[channel_register];
     end else begin
       case (addr[7:0])
         8'h00: rdata = ID_VALUE;

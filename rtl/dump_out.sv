@@ -27,7 +27,7 @@ module dump_out (
   logic                load;
   logic                take;
   logic                pop;
-  logic [255:0]        head;
+  logic [63:0]         head_word;
 
   // engine arbitration, alternating when both holding registers are full
   assign select = (hold_full == 2'b11) ? !last_engine : hold_full[1];
@@ -87,7 +87,17 @@ module dump_out (
   end
 
   // output word, kept short behind dump_ready
-  assign head = slot_data[read_slot];
+  // The slot and word are decoded to sixteen select lines with and-or terms, which need fewer cells than two
+  // multiplexer trees.
+  always_comb begin
+    head_word = '0;
+    for (int index = 0; index < 4; index++) begin
+      for (int word = 0; word < 4; word++) begin
+        head_word |= {64{read_slot == 2'(index) && word_index == 2'(word)}} & slot_data[index][64*word +: 64];
+      end
+    end
+  end
+
   assign load = !dump_valid || dump_ready;
   assign take = load && (count != 3'd0);
   assign pop = take && (word_index == 2'd3);
@@ -114,7 +124,7 @@ module dump_out (
 
   always_ff @(posedge clk) begin
     if (load)
-      dump_data <= head[word_index*64 +: 64];
+      dump_data <= head_word;
   end
 
 endmodule

@@ -226,12 +226,11 @@ module eng_sched #(
   logic [1:0]              ctx_replayed;
   logic [1:0]              ctx_last;
 
-  logic [1:0][15:0] ctx_distance;
-  logic [1:0]       ctx_bad;
+  logic [1:0] ctx_over;
+  logic [1:0] ctx_bad;
 
   for (genvar tag = 0; tag < 2; tag++) begin : g_distance
-    assign ctx_distance[tag] = written_q - ctx_segment[tag];
-    assign ctx_bad[tag] = (ctx_distance[tag] > 16'd3) || slot_lost[ctx_segment[tag][1:0]];
+    assign ctx_bad[tag] = ctx_over[tag] || slot_lost[ctx_segment[tag][1:0]];
   end
 
   // held rates, one set per run tag
@@ -280,7 +279,7 @@ module eng_sched #(
   // committer
   logic       cm_active;
   logic [1:0] cm_phase;
-  logic [2:0] cm_word;
+  logic [3:0] cm_word;
   logic       cm_tag;
   logic       cm_flip_ip;
   logic       cm_inject;
@@ -298,6 +297,7 @@ module eng_sched #(
   logic [2:0] ld_issue;
   logic [6:0] ld_have;
   logic [3:0] res_todo;
+  logic       res_live;
   logic       spread_on;
   logic       spread_done;
   logic [LANE_BITS-1:0] spread_count;
@@ -378,7 +378,7 @@ module eng_sched #(
                         || (d1_valid && d1_tag == tag)
                         || (l1_valid && l1_tag == tag);
     assign fail[tag] = (ctx_state[tag] == RUN)
-                    && (mismatch[tag] || (in_front[tag] && ctx_distance[tag] > 16'd3));
+                    && (mismatch[tag] || (in_front[tag] && ctx_over[tag]));
   end
 
   assign abort_any = fail[0] || fail[1];
@@ -404,7 +404,7 @@ module eng_sched #(
   logic commit_end;
   logic commit_event;
 
-  assign commit_end = cm_active && (cm_phase == 2'd2) && (cm_word == 3'd6);
+  assign commit_end = cm_active && (cm_phase == 2'd2) && (cm_word == 4'd6);
   assign commit_event = commit_end && !ctx_skip[cm_tag];
 
   // cursor scan and context allocation
@@ -426,6 +426,24 @@ module eng_sched #(
   assign scan_step = !cur_on && cur_complete && !follow && !abort_any;
   assign do_alloc = scan_step && want_alloc && alloc_ok;
   assign do_advance = scan_step && !want_alloc;
+
+  // The overrun distance of each context is registered from the values that the written segment and the
+  // context segment take at the same edge, so that the subtraction is off the abort path.
+  for (genvar tag = 0; tag < 2; tag++) begin : g_over
+    logic over_kept;
+    logic over_taken;
+
+    assign over_kept = (wr_segment - ctx_segment[tag]) > 16'd3;
+    assign over_taken = (wr_segment - cur_segment) > 16'd3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_over[tag] <= 1'b0;
+      end else begin
+        ctx_over[tag] <= (do_alloc && alloc_tag == 1'(tag)) ? over_taken : over_kept;
+      end
+    end
+  end
 
   // loader control
   logic cur_loading;
@@ -458,10 +476,10 @@ module eng_sched #(
   assign ld_retry = ret_bad && !ld_stop;
 
   assign spread_start = ld_busy && ld_have[0] && ld_have[1] && ctx_taken[cur_tag]
-                     && (res_todo == 4'd0) && !spread_on && !spread_done && !ret_bad;
+                     && (res_todo == 4'd0) && !res_live && !spread_on && !spread_done && !ret_bad;
   assign spread_step = spread_on && !loader_reset;
   assign jump_start = ld_busy && ld_have[0] && !jump_wait && !ret_bad && !loader_reset;
-  assign ld_complete = ld_busy && (ld_have == 7'h7f) && (res_todo == 4'd0) && spread_done
+  assign ld_complete = ld_busy && (ld_have == 7'h7f) && (res_todo == 4'd0) && !res_live && spread_done
                     && jump_wait && !jump_busy && !ret_bad && !loader_reset;
 
   // run start and skip
@@ -505,7 +523,7 @@ module eng_sched #(
   logic inj_commit_word;
   logic decide;
 
-  assign decide = cm_active && (cm_phase == 2'd0) && (cm_word == 3'd7) && !verify_fail_q;
+  assign decide = cm_active && (cm_phase == 2'd0) && (cm_word == 4'd8) && !verify_fail_q;
   assign inj_commit_ip = commit_start && inj_armed && (inj_channel == ctx_channel[pipe_tag[6]])
                       && (inj_target == 3'd7);
   assign inj_commit_word = decide && !ctx_skip[cm_tag] && inj_armed && (inj_channel == ctx_channel[cm_tag])
@@ -856,6 +874,11 @@ module eng_sched #(
   logic [6:0][56:0] wb_word;
   logic [56:0]      cm_data;
   logic [51:0]      verify_data;
+  logic             verify_take;
+  logic             verify_clock;
+  logic             verify_live;
+  logic             verify_lane;
+  logic [51:0]      verify_word;
   logic [2:0]       verify_carr_res;
   logic [1:0]       verify_low_res;
   logic [1:0]       verify_high_res;
@@ -878,33 +901,55 @@ module eng_sched #(
   assign wb_word[5] = {5'd0, wb_acc_res[3], wb_acc[3], wb_acc_res[2], wb_acc[2]};
   assign wb_word[6] = {5'd0, wb_acc_res[5], wb_acc[5], wb_acc_res[4], wb_acc[4]};
 
-  assign cm_data = wb_word[cm_word];
-  assign verify_data = cm_data[51:0] ^ ((cm_flip_ip && cm_word == 3'd5) ? (52'd1 << inj_bit) : 52'd0);
+  // word select with and-or terms, and zero beyond the last word
+  always_comb begin
+    cm_data = '0;
+    for (int word = 0; word < 7; word++) begin
+      cm_data |= {57{cm_word == 4'(word)}} & wb_word[word];
+    end
+  end
+
+  assign verify_data = cm_data[51:0] ^ ((cm_flip_ip && cm_word == 4'd5) ? (52'd1 << inj_bit) : 52'd0);
+
+  // verify stage, the selected word is registered ahead of the residue trees
+  assign verify_take = cm_active && (cm_phase == 2'd0) && (cm_word <= 4'd6);
+
+  clock_gate u_verify_gate (
+    .clk         (clk),
+    .enable      (verify_take),
+    .test_enable (test_enable),
+    .gated_clock (verify_clock)
+  );
+
+  always_ff @(posedge verify_clock) begin
+    verify_word <= verify_data;
+    verify_lane <= (cm_word <= 4'd3);
+  end
 
   residue_mod7 #(.WIDTH(32)) u_verify_phase (
-    .value   (verify_data[31:0]),
+    .value   (verify_word[31:0]),
     .residue (verify_carr_res)
   );
 
   residue_mod3 #(.WIDTH(24)) u_verify_low (
-    .value   (verify_data[23:0]),
+    .value   (verify_word[23:0]),
     .residue (verify_low_res)
   );
 
   residue_mod3 #(.WIDTH(24)) u_verify_high (
-    .value   (verify_data[49:26]),
+    .value   (verify_word[49:26]),
     .residue (verify_high_res)
   );
 
-  assign verify_bad = (cm_word <= 3'd3) ? (verify_carr_res != verify_data[34:32])
-                                        : ((verify_low_res != verify_data[25:24]) || (verify_high_res != verify_data[51:50]));
+  assign verify_bad = verify_lane ? (verify_carr_res != verify_word[34:32])
+                                  : ((verify_low_res != verify_word[25:24]) || (verify_high_res != verify_word[51:50]));
 
   assign flip_mask = (64'd1 << inj_bit) | ((inj_target == 3'd3) ? 64'd0 : (64'd1 << (inj_bit ^ 6'd1)));
-  assign flip_w = cm_inject && (cm_word == inj_word) && (inj_target == 3'd3 || inj_target == 3'd4 || inj_target == 3'd6);
-  assign flip_c = cm_inject && (cm_word == inj_word) && (inj_target == 3'd5 || inj_target == 3'd6);
+  assign flip_w = cm_inject && (cm_word[2:0] == inj_word) && (inj_target == 3'd3 || inj_target == 3'd4 || inj_target == 3'd6);
+  assign flip_c = cm_inject && (cm_word[2:0] == inj_word) && (inj_target == 3'd5 || inj_target == 3'd6);
 
   assign state_write = cm_active && (cm_phase != 2'd0);
-  assign state_write_addr = 9'({{ADDR_PAD{1'b0}}, ctx_channel[cm_tag], cm_phase == 2'd2, cm_word});
+  assign state_write_addr = 9'({{ADDR_PAD{1'b0}}, ctx_channel[cm_tag], cm_phase == 2'd2, cm_word[2:0]});
   assign state_write_data = cm_data;
   assign state_write_flip = ((cm_phase == 2'd1) ? flip_w : flip_c) ? flip_mask : 64'd0;
 
@@ -912,15 +957,17 @@ module eng_sched #(
     if (!rst_n) begin
       cm_active <= 1'b0;
       cm_phase <= 2'd0;
-      cm_word <= 3'd0;
+      cm_word <= 4'd0;
       cm_tag <= 1'b0;
       cm_flip_ip <= 1'b0;
       cm_inject <= 1'b0;
+      verify_live <= 1'b0;
       verify_fail_q <= 1'b0;
       sk_phase <= 1'b0;
       sk_tag <= 1'b0;
     end else begin
-      verify_fail_q <= cm_active && (cm_phase == 2'd0) && (cm_word != 3'd7) && verify_bad && !kill[cm_tag];
+      verify_live <= verify_take && !kill[cm_tag];
+      verify_fail_q <= verify_live && verify_bad && !kill[cm_tag];
 
       sk_phase <= skip_go;
       if (skip_go) begin
@@ -930,7 +977,7 @@ module eng_sched #(
       if (commit_start || sk_phase) begin
         cm_active <= 1'b1;
         cm_phase <= 2'd0;
-        cm_word <= 3'd0;
+        cm_word <= 4'd0;
         cm_tag <= sk_phase ? sk_tag : pipe_tag[6];
         cm_flip_ip <= inj_commit_ip;
         cm_inject <= 1'b0;
@@ -938,22 +985,22 @@ module eng_sched #(
         if (kill[cm_tag] && cm_phase == 2'd0) begin
           cm_active <= 1'b0;
         end else if (cm_phase == 2'd0) begin
-          if (cm_word == 3'd7) begin
+          if (cm_word == 4'd8) begin
             cm_phase <= 2'd1;
-            cm_word <= 3'd0;
+            cm_word <= 4'd0;
             cm_inject <= inj_commit_word;
           end else begin
-            cm_word <= cm_word + 3'd1;
+            cm_word <= cm_word + 4'd1;
           end
-        end else if (cm_word == 3'd6) begin
-          cm_word <= 3'd0;
+        end else if (cm_word == 4'd6) begin
+          cm_word <= 4'd0;
           if (cm_phase == 2'd2) begin
             cm_active <= 1'b0;
           end else begin
             cm_phase <= 2'd2;
           end
         end else begin
-          cm_word <= cm_word + 3'd1;
+          cm_word <= cm_word + 4'd1;
         end
       end
     end
@@ -989,6 +1036,11 @@ module eng_sched #(
   logic [2:0]  res_value;
   logic [31:0] res_operand;
   logic [1:0]  res_select;
+  logic        res_write;
+  logic        res_clock;
+  logic [31:0] res_word;
+  logic [1:0]  res_target;
+  logic        res_tag;
 
   always_comb begin
     res_select = 2'd3;
@@ -1005,12 +1057,35 @@ module eng_sched #(
     endcase
   end
 
+  // the selected word is registered ahead of the residue tree, and its residue is written a cycle later
+  assign res_write = ld_busy && (res_todo != 4'd0);
+
+  clock_gate u_res_gate (
+    .clk         (clk),
+    .enable      (res_write),
+    .test_enable (test_enable),
+    .gated_clock (res_clock)
+  );
+
+  always_ff @(posedge res_clock) begin
+    res_word <= res_operand;
+    res_target <= res_select;
+    res_tag <= cur_tag;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_live <= 1'b0;
+    end else begin
+      res_live <= res_write && !loader_reset;
+    end
+  end
+
   residue_mod7 #(.WIDTH(32)) u_load_residue (
-    .value   (res_operand),
+    .value   (res_word),
     .residue (res_value)
   );
 
-  logic        res_write;
   logic        cfg_load;
   logic [32:0] spread_carr_sum;
   logic [32:0] spread_code_sum;
@@ -1018,7 +1093,6 @@ module eng_sched #(
   logic [2:0]  spread_code_res;
   logic        word_take;
 
-  assign res_write = ld_busy && (res_todo != 4'd0);
   assign cfg_load = ld_start && ctx_restart[cur_tag];
   assign word_take = ret_take && !ret_bad;
   assign spread_carr_sum = {1'b0, lb_carr[LANES-1]} + {1'b0, held_carr_rate[cur_tag]};
@@ -1033,7 +1107,7 @@ module eng_sched #(
   logic lane_buffer_clock;
 
   assign lane_buffer_enable = cfg_load || (word_take && ret_index <= 3'd1) || spread_step
-                           || (res_write && res_select <= 2'd1);
+                           || (res_live && res_target <= 2'd1);
 
   clock_gate u_lane_buffer_gate (
     .clk         (clk),
@@ -1067,7 +1141,7 @@ module eng_sched #(
       lb_code[LANES-1] <= spread_code_sum[31:0];
       lb_code_res[LANES-1] <= spread_code_res;
       lb_carry[LANES-1] <= lb_carry[LANES-1] || spread_code_sum[32];
-    end else if (res_select == 2'd0) begin
+    end else if (res_target == 2'd0) begin
       lb_carr_res[LANES-1] <= res_value;
     end else begin
       lb_code_res[LANES-1] <= res_value;
@@ -1147,7 +1221,7 @@ module eng_sched #(
 
     assign take_here = (take_rates || take_restart) && cur_tag == tag;
     assign word_here = word_take && ld_rates_words && cur_tag == tag && (ret_index == 3'd2 || ret_index == 3'd3);
-    assign res_here = res_write && res_select >= 2'd2 && cur_tag == tag;
+    assign res_here = res_live && res_target >= 2'd2 && res_tag == tag;
 
     clock_gate u_held_gate (
       .clk         (clk),
@@ -1171,7 +1245,7 @@ module eng_sched #(
       end else if (word_here) begin
         code_rate <= state_read_data[31:0];
         code_res <= state_read_data[34:32];
-      end else if (res_select == 2'd2) begin
+      end else if (res_target == 2'd2) begin
         carr_res <= res_value;
       end else begin
         code_res <= res_value;
