@@ -625,7 +625,9 @@ that completed last.
    residue comparisons must pass.
 3. When the run's last comparison has passed, the run commits. The seven
    write-back words are checked against their residues as they will be
-   encoded, one word per cycle. One more cycle decides, and then the seven
+   encoded, one word per cycle. Each word is registered before its residue
+   check, so the last check ends two cycles after the last word is selected.
+   One more cycle decides, and then the seven
    words of W and the seven words of C are written on port 0, one per
    cycle. The run's record (if an epoch fell in it) is then released to the
    stream, and ACTIVE is set.
