@@ -44,3 +44,12 @@ produce the figure.
      - -
      - -
      - -
+   * - `place-2 <place-2.rst>`_
+     - 3d301bc
+     - detailed placement
+     - -0.331
+     - -0.939
+     - -
+     - global route not converged
+     - -
+     - 976,179

@@ -1,0 +1,54 @@
+# kaduna-corr
+
+kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
+
+The design is not signed off. It is placed, not yet routed.
+
+![placed layout](runs/place-2.png)
+
+## Targets
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | bench2, commit 56e4930 |
+| RTL line and branch coverage | 90% each | 99.3%, 97.5% | function-1, commit 76e86db |
+| mutants caught, all and control | 85%, 70% | 93%, 85% | function-1, commit 76e86db |
+| clk_core setup at placement (ss_100C_1v60) | WNS -0.625 ns or better | -0.331 ns | place-2, commit 3d301bc |
+| hclk and smp_clk setup at placement | no failing endpoint | none failing | place-2, commit 3d301bc |
+| cells | planned 35,000 (limits file: 70,000) | 102,199 | place-2, commit 3d301bc |
+| utilization at placement, before the tree | 45% | 47.8% | place-2, commit 3d301bc |
+| unapproved cells in any netlist | 0 | 0 (synthesis, placement) | place-2, commit 3d301bc |
+| setup and hold after routing, both modes, all corners | clean | not run | |
+| static IR drop per rail | 2.5% | not run | |
+| idle to full-load standard-cell power | 15% at most | not run | |
+| flip-flops behind clock gates | 90% at least | not measured on a netlist | |
+| hold-fix buffers | under 8% of cell area | not run | |
+
+## Using it
+
+The project needs the machine's EDA tools (Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A PDK with its SRAM macros in `$PDK_ROOT`, and the sign-off command `signoff`, which judges the design. Only `SIGNOFF PASS` from `signoff run signoff/kaduna_corr.toml` is a sign-off.
+
+The test command, which CI runs, is
+
+    make test
+
+It runs the bench, coverage and mutants through `signoff`, the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database. Other targets: `make bench`, `make synth`, `make place`, `make model` (the Murphi models of the channel state protocol, outside CI).
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `model/` | the self-checking bench, the reference model, the SRAM's simulation model, the Murphi models |
+| `constraints/` | the SDC for the `func` and `shift` modes |
+| `flow/`, `mk/`, `scripts/` | synthesis settings, the project's Tcl stages, Makefile fragments, the cell list and the project's own checks |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `doc/` | specification, interface, integration notes, review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs that the project's own checks must fail on |
+
+## Status
+
+Closed: the specification, the interface, the review table, the protocol models, the RTL at full size, the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, and the flow to a placed database with its checks.
+
+Open: the cell count (three times the plan's estimate, see runs/synth-1.rst), utilization at 45% (the outline is set at RTL freeze), congestion at global route, scan chains, the clock tree, routing, GDS and the whole sign-off run. RTL freeze has not been declared.
