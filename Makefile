@@ -23,7 +23,12 @@ early: $(FLOW_BUILD)/3_2_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_2_global.odb -j $(NUM_CORES) --out build/signoff/early
 
 # what CI runs on every landing
-test: function check-cells-cases ci-flow early
+# Each step runs after the one before it and stops the chain when it fails.
+test:
+	$(MAKE) function
+	$(MAKE) check-cases reset-x-case
+	$(MAKE) ci-flow
+	$(MAKE) early
 
 ci:
 	bash .ci/run

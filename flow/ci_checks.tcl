@@ -1,4 +1,8 @@
-read_db $::env(FLOW_BUILD)/3_2_global.odb
+set database $::env(FLOW_BUILD)/3_2_global.odb
+if {[info exists ::env(CHECK_DB)]} {
+    set database $::env(CHECK_DB)
+}
+read_db $database
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
 set failures 0
@@ -21,7 +25,13 @@ proc captured {command} {
 }
 
 # constraints that match nothing
-set messages [captured {source $::env(PROJECT_ROOT)/flow/constraints.tcl}]
+# CHECK_SDC adds constraints of a trial on top of the project's own.
+set messages [captured {
+    source $::env(PROJECT_ROOT)/flow/constraints.tcl
+    if {[info exists ::env(CHECK_SDC)]} {
+        read_sdc $::env(CHECK_SDC)
+    }
+}]
 foreach line [split $messages "\n"] {
     if {[regexp {WARNING STA-|ERROR|Error} $line]} {
         fail "constraints: [string trim $line]"

@@ -18,7 +18,12 @@ foreach port {test_mode scan_en} {
 # ties, slew, capacitance and fanout
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+# repair_design leaves nets that case analysis holds constant alone, so scan_en, which reaches every flip-flop,
+# would keep one driver. Its case analysis and that of test_mode are lifted for this step to give them buffer
+# trees, and set again before timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 4

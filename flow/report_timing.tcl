@@ -1,7 +1,39 @@
-# worst paths at the slow corner, by kind
+# worst paths at the slow corner, by path group and by kind
 estimate_parasitics -placement
 set timing_report $::env(FLOW_BUILD)/reports/${report_stage}_timing.rpt
 set summary_report $::env(FLOW_BUILD)/reports/${report_stage}_summary.rpt
+set summary [open $summary_report w]
+
+proc slack_ns {path} {
+    return [sta::time_sta_ui [$path slack]]
+}
+
+# path groups
+puts $summary [format "%-14s %10s %12s %8s" "path group" "WNS (ns)" "TNS (ns)" failing]
+set groups [lsearch -all -inline -not -exact [lsort [sta::path_group_names]] unconstrained]
+foreach group $groups {
+    set worst 0.0
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay max -corner slow -path_group [list $group] \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [slack_ns $path]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    puts $summary [format "%-14s %10.3f %12.3f %8d" $group $worst $total $failing]
+}
+
+foreach group $groups {
+    puts $summary "\nworst paths of $group"
+    utl::redirectStringBegin
+    report_checks -path_delay max -corner slow -path_group [list $group] -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -format summary -digits 3
+    puts $summary [string trimright [utl::redirectStringEnd]]
+}
+
+# kinds of path
 set sram_cells [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
 set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
 set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
@@ -18,34 +50,23 @@ foreach {from to} {hclk clk_core clk_core hclk smp_clk clk_core} {
     lappend kinds "crossing $from to $to" [list -from [get_clocks $from] -to [get_clocks $to]]
 }
 
-set summary [open $summary_report w]
+# Each kind can span several path groups, so its worst slack is the least over all of them.
+puts $summary ""
 puts $summary [format "%-32s %10s" kind "slack (ns)"]
 file delete $timing_report
 foreach {kind selection} $kinds {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack {*}$selection]
     set slack none
-    if {[llength $paths]} {
-        set slack [format %.3f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1 {*}$selection] {
+        if {$slack eq "none" || [slack_ns $path] < $slack} {
+            set slack [slack_ns $path]
+        }
+    }
+    if {$slack ne "none"} {
+        set slack [format %.3f $slack]
     }
     puts $summary [format "%-32s %10s" $kind $slack]
     report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack -fields {fanout cap slew} -digits 3 \
         {*}$selection >> $timing_report
-}
-
-puts $summary ""
-puts $summary [format "%-10s %10s %12s %10s" clock "WNS (ns)" "TNS (ns)" failing]
-foreach clock {clk_core hclk smp_clk} {
-    set worst 0.0
-    set total 0.0
-    set failing 0
-    foreach path [find_timing_paths -path_delay max -corner slow -path_group $clock \
-                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        set slack [sta::time_sta_ui [$path slack]]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
-        incr failing
-    }
-    puts $summary [format "%-10s %10.3f %12.3f %10d" $clock $worst $total $failing]
 }
 close $summary
 

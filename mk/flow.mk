@@ -99,11 +99,14 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_3_repair.odb flow/detail_place.tcl fl
 	$(call OPENROAD_STAGE,flow/detail_place.tcl,3_4_detail)
 	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt --macro $(SRAM_NAME) $(FLOW_BUILD)/3_place.v
 
-$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/layout_image.py
-	LAYOUT_DEF=$(FLOW_BUILD)/3_place.def LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
+# openroad's viewer draws offscreen, and reports a picture that it could not write only as a warning
+$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/layout_image.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$< LAYOUT_PNG=$@ openroad -exit -no_init -threads $(NUM_CORES) flow/layout_image.tcl
+	test -s $@
 
 place-congestion: $(FLOW_BUILD)/3_place.odb flow/congestion.tcl
-	$(call OPENROAD_STAGE,flow/congestion.tcl,3_place_congestion)
+	export QT_QPA_PLATFORM=offscreen && $(call OPENROAD_STAGE,flow/congestion.tcl,3_place_congestion)
 
 # checks
 check-floorplan: $(FLOW_BUILD)/3_place.odb
@@ -116,10 +119,27 @@ ci-flow: $(FLOW_BUILD)/3_2_global.odb
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# each check must fail on its bad input
-check-cases: $(CELLS_DIR)/approved.txt $(FLOW_BUILD)/3_place.odb
-	! python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt tests/cases/unapproved_cell.v
-	! python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt tests/cases/truncated_netlist.v
-	mkdir -p $(FLOW_BUILD)/cases
-	CHECK_DB=$(FLOW_BUILD)/cases/misplaced_macro.odb openroad -exit -no_init tests/cases/misplaced_macro.tcl
-	! CHECK_DB=$(FLOW_BUILD)/cases/misplaced_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# each check must fail on its bad input, with the message that the input calls for
+CASES := $(FLOW_BUILD)/cases
+
+check-cases: $(CELLS_DIR)/approved.txt $(FLOW_BUILD)/3_2_global.odb
+	mkdir -p $(CASES)
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt tests/cases/unapproved_cell.v \
+		> $(CASES)/unapproved_cell.log 2>&1; test $$? -ne 0
+	grep 'u_reg.q_reg\[0\] is sky130_fd_sc_hd__dfxtp_1, not approved' $(CASES)/unapproved_cell.log
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt tests/cases/truncated_netlist.v \
+		> $(CASES)/truncated_netlist.log 2>&1; test $$? -ne 0
+	grep 'cannot parse' $(CASES)/truncated_netlist.log
+
+	CHECK_DB=$(CASES)/misplaced_macro.odb openroad -exit -no_init tests/cases/misplaced_macro.tcl
+	CHECK_DB=$(CASES)/misplaced_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+		> $(CASES)/misplaced_macro.log 2>&1; test $$? -ne 0
+	grep 'u_eng1.*is R0, not MY' $(CASES)/misplaced_macro.log
+	grep 'u_eng0.*off the placement grid' $(CASES)/misplaced_macro.log
+
+	CHECK_DB=$(CASES)/unpowered_cell.odb openroad -exit -no_init tests/cases/unpowered_cell.tcl
+	CHECK_DB=$(CASES)/unpowered_cell.odb CHECK_SDC=tests/cases/stray_constraint.sdc \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/ci_checks.tcl > $(CASES)/unpowered_cell.log 2>&1; test $$? -ne 0
+	grep 'ci_checks: FAIL constraints: .*retired_q_reg' $(CASES)/unpowered_cell.log
+	grep 'ci_checks: FAIL 1 supply pins are not connected' $(CASES)/unpowered_cell.log
+	rm -f $(CASES)/*.odb

@@ -1,5 +1,5 @@
 # engine 1's ring turned to R0 and engine 0's ring lifted into the channel above it
-read_db $::env(FLOW_BUILD)/3_place.odb
+read_db $::env(FLOW_BUILD)/3_2_global.odb
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
