@@ -53,3 +53,21 @@ produce the figure.
      - global route not converged
      - -
      - 976,179
+   * - `place-3 <place-3.rst>`_
+     - 3d301bc
+     - detailed placement, global route
+     - +0.071
+     - 0
+     - -
+     - 109,257
+     - -
+     - 976,421
+   * - `function-2 <function-2.rst>`_
+     - 3d301bc
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

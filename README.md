@@ -4,25 +4,26 @@ kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 r
 
 The design is not signed off. It is placed, not yet routed.
 
-![placed layout](runs/place-2.png)
+![placed layout](runs/place-3.png)
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | bench2, commit 56e4930 |
-| RTL line and branch coverage | 90% each | 99.3%, 97.5% | function-1, commit 76e86db |
-| mutants caught, all and control | 85%, 70% | 93%, 85% | function-1, commit 76e86db |
-| clk_core setup at placement (ss_100C_1v60) | WNS -0.625 ns or better | -0.331 ns | place-2, commit 3d301bc |
-| hclk and smp_clk setup at placement | no failing endpoint | none failing | place-2, commit 3d301bc |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | function-2, commit 3d301bc |
+| RTL line and branch coverage | 90% each | 99.3%, 97.5% | function-2, commit 3d301bc |
+| mutants caught, all and control | 85%, 70% | 100%, 85% | function-2, commit 3d301bc |
+| clk_core setup at placement (ss_100C_1v60) | WNS -0.625 ns or better | +0.071 ns | place-3, commit 3d301bc |
+| hclk and smp_clk setup at placement | no failing endpoint | none failing | place-3, commit 3d301bc |
 | cells | planned 35,000 (limits file: 70,000) | 102,199 | place-2, commit 3d301bc |
-| utilization at placement, before the tree | 45% | 47.8% | place-2, commit 3d301bc |
-| unapproved cells in any netlist | 0 | 0 (synthesis, placement) | place-2, commit 3d301bc |
+| utilization at placement, before the tree | 45% | 47.8% | place-3, commit 3d301bc |
+| unapproved cells in any netlist | 0 | 0 (synthesis, placement) | place-3, commit 3d301bc |
 | setup and hold after routing, both modes, all corners | clean | not run | |
 | static IR drop per rail | 2.5% | not run | |
 | idle to full-load standard-cell power | 15% at most | not run | |
 | flip-flops behind clock gates | 90% at least | not measured on a netlist | |
 | hold-fix buffers | under 8% of cell area | not run | |
+| global route overflow at placement | 0 | 109,257 | place-3, commit 3d301bc |
 
 ## Using it
 
