@@ -136,9 +136,12 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        two edge strips of at least 30 um, 1,390 um in all, with 20 um side
        gaps and rows in the channels for the read registers. The arrangement
        is revisited if the 45% outline falls below the column.
-     - Floorplan check on the placed database (keep-outs, gaps, pin sides,
-       macro orientation), the congestion map and the layout picture, in the
-       flow runs in ``runs/``.
+     - ``scripts/check_floorplan.tcl`` on every placed database (keep-outs,
+       gaps, pin sides, macro orientation), passing in place-3 with strips of
+       84 and 101 um and channels of 87 and 108 um; the layout picture and the
+       congestion map of place-3. The congestion map shows overflow at the
+       port 1 pin edges of both ``u_state.u_lo`` macros, so the channels'
+       width is still open.
    * - R11
      - The 45% utilization was undefined against the tool's figure (81% with
        the macros), and taps, buffers and repair would add 7 to 10 points
@@ -147,8 +150,9 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
      - Utilization is standard-cell area over the core less the macros, on
        the placed and repaired database before CTS, 45% at RTL freeze, and
        the die area is locked from it.
-     - Utilization of the placed database at RTL freeze, in the floorplan
-       check and in ``runs/``.
+     - The floorplan check prints this figure on every placed database:
+       47.8% in place-3, over the 45% target. The outline is set from it at
+       RTL freeze, which has not been declared.
    * - S1
      - A record gave only the epoch count, so software could not tell in
        which sample an epoch fell, nor relate records to time after a skip.
