@@ -14,4 +14,16 @@ mutant check passes::
 
 Mutants 94 and 96 are the survivors of function-1, which change only values that
 are overwritten before any use. Mutant 109 is new with the registered write-back
-check and gets a better test.
+check. In its netlist only the next-state logic of ``cm_word`` changes, so the
+residue check of the write-back words is untouched; in the write phases the word
+count wraps at 8 instead of 6, so the C phase writes word 7 (never loaded) and a
+word 8 whose address is word 0 with zero data, which the correct word 0 replaces
+in the next cycle, and the commit ends two cycles later. A probe bench that
+printed every record with its arrival time (scratch, not committed) saw the same
+records, counters and SEGCYC on the real RTL and on a hand-mutated copy in every
+run; engine 0's records came 0 to 14 cycles later, and under the full stream
+buffer of the backpressure run a different record was dropped (27 in both). The
+specification fixes none of these timings, so no check at the ports can catch
+109 and it stays listed. It does show a weakness of the RTL: for one cycle per
+commit the checked copy's word 0 holds zero with valid check bits, and a core
+reset in exactly that cycle would leave it there.
