@@ -24,6 +24,4 @@ records, counters and SEGCYC on the real RTL and on a hand-mutated copy in every
 run; engine 0's records came 0 to 14 cycles later, and under the full stream
 buffer of the backpressure run a different record was dropped (27 in both). The
 specification fixes none of these timings, so no check at the ports can catch
-109 and it stays listed. It does show a weakness of the RTL: for one cycle per
-commit the checked copy's word 0 holds zero with valid check bits, and a core
-reset in exactly that cycle would leave it there.
+109 and it stays listed.
