@@ -60,9 +60,12 @@ with the product's approved cell list and six
      - width of a local channel index, log2 of ``CPE``
 
 ``LANES`` must divide the eight samples of a ring word and the 1,024 samples
-of a segment, so only 2, 4 and 8 are legal. ``LANES`` is set after the first
-synthesis to the value whose cell count comes nearest to the 35,000-cell
-estimate. All figures in this document are for ``LANES`` = 4.
+of a segment, so only 2, 4 and 8 are legal. The sizing rule sets ``LANES``
+after the first synthesis to the value whose cell count comes nearest to the
+35,000-cell estimate. The first synthesis gave 107,310 cells at ``LANES`` = 4
+and 77,878 at ``LANES`` = 2 (runs synth-1 and synth-1-l2), so the rule would
+pick 2. That gives a bank of 16 channels, and the block is the 32-channel bank,
+so ``LANES`` is 4. All figures in this document are for ``LANES`` = 4.
 
 Clocks, resets and modes
 ========================
