@@ -1,0 +1,43 @@
+read_db $::env(FLOW_BUILD)/5_1_grt.odb
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+set block [ord::get_db_block]
+
+# detailed route
+set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+    -output_drc $::env(FLOW_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 5]
+detailed_route {*}$route_arguments
+
+# antennas
+# Repair after global routing leaves few violations, so one more round of diodes and routing is the most
+# that is spent here.
+set antennas [check_antennas]
+if {$antennas > 0 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+    global_connect
+    detailed_route {*}$route_arguments
+    set antennas [check_antennas]
+}
+check_antennas -report_file $::env(FLOW_BUILD)/reports/5_route_antennas.rpt
+
+proc drc_count {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+set violations [drc_count $::env(FLOW_BUILD)/reports/5_route_drc.rpt]
+
+set summary [open $::env(FLOW_BUILD)/reports/5_route.rpt w]
+puts $summary "router violations: $violations"
+puts $summary "antenna violations: $antennas"
+close $summary
+puts "detail_route: $violations router violations, $antennas antenna violations"
+
+write_db $::env(FLOW_BUILD)/5_route.odb
+if {$violations > 0 || $antennas > 0} {
+    error "detail_route: the routed design is not clean"
+}

@@ -1,0 +1,56 @@
+FLOW_BUILD ?= $(CURDIR)/build/flow
+BACKEND_CHECK_CELLS = python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt --macro $(SRAM_NAME)
+
+.PHONY: scan cts global-route route final gds views
+
+# scan chains
+scan: $(FLOW_BUILD)/4_1_scan.odb
+
+$(FLOW_BUILD)/4_1_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan_stitch.tcl
+	$(call OPENROAD_STAGE,flow/scan_stitch.tcl,4_1_scan)
+
+# clock tree, then timing repair on the built tree
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_2_tree.odb: $(FLOW_BUILD)/4_1_scan.odb flow/cts.tcl
+	$(call OPENROAD_STAGE,flow/cts.tcl,4_2_tree)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_2_tree.odb flow/post_cts.tcl flow/slack_summary.tcl constraints/kaduna_corr.sdc
+	$(call OPENROAD_STAGE,flow/post_cts.tcl,4_3_post_cts)
+	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/4_cts.v
+
+# routing
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+
+route: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/slack_summary.tcl
+	$(call OPENROAD_STAGE,flow/global_route.tcl,5_1_grt)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
+	$(call OPENROAD_STAGE,flow/detail_route.tcl,5_2_route)
+
+# fill and the final database, DEF and netlist
+final: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
+	$(call OPENROAD_STAGE,flow/finish.tcl,6_final)
+	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/6_final.v
+
+# layout stream
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# hand-off views, one corner a session
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+views: $(VIEWS)/kaduna_corr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kaduna_corr_$(corner).lib)
+
+$(VIEWS)/kaduna_corr.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	export VIEW_CORNER=abstract && $(call OPENROAD_STAGE,flow/views.tcl,6_views_abstract)
+
+$(VIEWS)/kaduna_corr_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/kaduna_corr.sdc
+	export VIEW_CORNER=$* && $(call OPENROAD_STAGE,flow/views.tcl,6_views_$*)
