@@ -71,3 +71,12 @@ produce the figure.
      - -
      - -
      - -
+   * - `cts-1 <cts-1.rst>`_
+     - 3d301bc
+     - clock tree, global route
+     - +0.063
+     - 0
+     - +0.014 (fast)
+     - 380,135
+     - -
+     - about 1,052,000

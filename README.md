@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. It is placed, not yet routed.
+The design is not signed off. It is placed and has a clock tree; it does not route yet.
 
 ![placed layout](runs/place-3.png)
 
@@ -18,12 +18,12 @@ The design is not signed off. It is placed, not yet routed.
 | cells | planned 35,000 (limits file: 70,000) | 102,199 | place-2, commit 3d301bc |
 | utilization at placement, before the tree | 45% | 47.8% | place-3, commit 3d301bc |
 | unapproved cells in any netlist | 0 | 0 (synthesis, placement) | place-3, commit 3d301bc |
-| setup and hold after routing, both modes, all corners | clean | not run | |
+| setup and hold after routing, both modes, all corners | clean | not run (after the tree: setup +0.063 ns, fast hold +0.014 ns, flow's analysis) | cts-1, commit 3d301bc |
 | static IR drop per rail | 2.5% | not run | |
 | idle to full-load standard-cell power | 15% at most | not run | |
 | flip-flops behind clock gates | 90% at least | not measured on a netlist | |
-| hold-fix buffers | under 8% of cell area | not run | |
-| global route overflow at placement | 0 | 109,257 | place-3, commit 3d301bc |
+| hold-fix buffers | under 8% of cell area | 1.56% | cts-1, commit 3d301bc |
+| global route overflow | 0 | 109,257 at placement, 380,135 after the tree | place-3, cts-1, commit 3d301bc |
 
 ## Using it
 
@@ -33,7 +33,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench, coverage and mutants through `signoff`, the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database. Other targets: `make bench`, `make synth`, `make place`, `make model` (the Murphi models of the channel state protocol, outside CI).
+It runs the bench, coverage and mutants through `signoff`, the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database. Other targets: `make bench`, `make synth`, `make place`, `make scan`, `make cts`, `make global-route`, `make route`, `make final`, `make gds`, `make views`, `make reset-x` (the four-state reset check of the synthesized netlist in Icarus) and `make model` (the Murphi models of the channel state protocol, outside CI). The stages after global routing have run only on unrouted databases.
 
 ## Layout of the repository
 
@@ -52,4 +52,4 @@ It runs the bench, coverage and mutants through `signoff`, the project's own che
 
 Closed: the specification, the interface, the review table, the protocol models, the RTL at full size, the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, and the flow to a placed database with its checks.
 
-Open: the cell count (three times the plan's estimate, see runs/synth-1.rst), utilization at 45% (the outline is set at RTL freeze), congestion at global route, scan chains, the clock tree, routing, GDS and the whole sign-off run. RTL freeze has not been declared.
+Open: the cell count (three times the plan's estimate, see runs/synth-1.rst), utilization at 45% (the outline is set at RTL freeze), global routing (it overflows on met1 to met4 at this cell area, see runs/cts-1.rst), clock skew at the stream's port registers, detailed routing, GDS, `make signoff` and the whole sign-off run. RTL freeze has not been declared. The project's own rows stand in signoff/pending.
