@@ -26,7 +26,7 @@ early: $(FLOW_BUILD)/3_2_global.odb
 # Each step runs after the one before it and stops the chain when it fails.
 test:
 	$(MAKE) function
-	$(MAKE) check-cases reset-x-case
+	$(MAKE) check-cases reset-x-case metrics-cases
 	$(MAKE) ci-flow
 	$(MAKE) early
 
