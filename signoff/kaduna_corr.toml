@@ -1,6 +1,10 @@
-include = "signoff/kaduna_corr.limits.toml"
+include = ["signoff/kaduna_corr.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
+
+# the bench run whose activity gives power; make signoff-idle sets test=idle for the idle ratio
+[vars]
+power_run = "test=workload"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -37,3 +41,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the synthesized netlist has the ports unconnected"
+
+[power]
+workload = "$power_run"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the clock is low"
