@@ -80,3 +80,12 @@ produce the figure.
      - 380,135
      - -
      - about 1,052,000
+   * - `place-4 <place-4.rst>`_
+     - 3d301bc
+     - detailed placement, global route
+     - -1.482
+     - -3.352
+     - -
+     - 167,865
+     - -
+     - 997,279

@@ -49,3 +49,7 @@ workload = "$power_run"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the clock is low"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/wmask0*", "*/u_macro/addr1*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, which no cell meets at the slow corner, so they are held to the SDC's 1.0 ns"
