@@ -1,5 +1,5 @@
-set core_width 2301.0
-set core_height 1629.0
+set core_width 2567.0
+set core_height 1819.0
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
@@ -16,8 +16,8 @@ set site_width 0.46
 set row_height 2.72
 set margin_x [expr {44 * $site_width}]
 set margin_y [expr {8 * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width 2567.0
+set core_height 1819.0
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site unithd \

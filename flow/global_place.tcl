@@ -5,12 +5,61 @@ source $::env(PROJECT_ROOT)/flow/constraints.tcl
 # routing layers
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# channel blockages
+# The placer fills the channels between stacked macros with logic, and the global router then overflows at
+# their mouths. Soft blockages over the channels keep the placer out and still let repair buffers in.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set channels 0
+foreach lower $macros {
+    foreach upper $macros {
+        if {[$upper xMin] != [$lower xMin] || [$upper yMin] <= [$lower yMax]} {
+            continue
+        }
+        set nearer 0
+        foreach other $macros {
+            if {[$other xMin] == [$lower xMin] && [$other yMin] > [$lower yMax] && [$other yMin] < [$upper yMin]} {
+                set nearer 1
+            }
+        }
+        if {!$nearer} {
+            set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+            $blockage setSoft
+            incr channels
+        }
+    }
+}
+puts "global_place: $channels channel blockages"
+
 # global placement
-# The target density leaves the centre room for the repair buffers and for routing between the columns.
-# Timing-driven placement is left off, because its rebuffering pass took over ten minutes per 10,000 pins
-# at this size. Timing is repaired after placement instead.
+# The target density follows the free core, so that the logic spreads over the whole centre and the
+# router finds the same track supply everywhere. Timing-driven placement is left off, because its
+# rebuffering pass took over ten minutes per 10,000 pins at this size. Timing is repaired after placement.
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set free_area [expr {$free_area - $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
+}
+set density [expr {min(0.9, $cell_area / $free_area + 0.08)}]
+puts [format "global_place: %.1f%% of the free core, target density %.2f" [expr {100 * $cell_area / $free_area}] $density]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.55 -pad_left 0 -pad_right 0
+global_placement -density $density -pad_left 0 -pad_right 0
 
 global_connect
 

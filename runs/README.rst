@@ -89,3 +89,30 @@ produce the figure.
      - 167,865
      - -
      - 997,279
+   * - `place-5a <place-5.rst>`_
+     - 3d301bc
+     - detailed placement, global route
+     - -0.828
+     - -0.828
+     - -
+     - 70,871
+     - -
+     - 1,006,579
+   * - `place-5b <place-5.rst>`_
+     - 3d301bc
+     - detailed placement, global route
+     - +0.020
+     - 0
+     - -
+     - 47,877
+     - -
+     - 1,017,198
+   * - `place-5c <place-5.rst>`_
+     - 3d301bc
+     - detailed placement, global route
+     - -0.065
+     - -0.065
+     - -
+     - 48,252
+     - -
+     - -
