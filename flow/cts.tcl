@@ -119,6 +119,81 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# stream port registers
+# The builder balances the ungated branch of clk_core against the engines' gated branches with a chain of
+# delay buffers, and overshoots, so the stream's port registers arrive over 500 ps after the mean of the
+# clock's registers. Buffers are taken off the end of that chain until those registers come nearest the mean.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set stream_registers [get_fanin -to [get_ports {dump_data[*] dump_valid}] -startpoints_only -only_cells]
+lappend stream_registers {*}[get_fanout -from [get_ports dump_ready] -endpoints_only -only_cells]
+set stream_pins [get_pins -of_objects $stream_registers -filter "is_clock"]
+set offset [expr {[mean_arrival $stream_pins] - [mean_arrival [all_registers -clock clk_core -clock_pins]]}]
+
+# the delay chain above the first stream register
+set chain {}
+set net [[sta::sta_to_db_pin [lindex $stream_pins 0]] getNet]
+while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+        break
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+        lappend chain $driver
+    } elseif {[llength $chain]} {
+        break
+    }
+    set net [[$driver findITerm A] getNet]
+}
+
+if {[llength $chain] > 1} {
+    # chain holds the buffers from its end back to its start
+    set first [lindex $chain end]
+    set last [lindex $chain 0]
+    set start_arrival [get_property [get_pins [$first getName]/A] arrival_max_rise]
+    set end_arrival [get_property [get_pins [$last getName]/X] arrival_max_rise]
+    set step [expr {($end_arrival - $start_arrival) / [llength $chain]}]
+    set count [expr {min([llength $chain] - 1, max(0, int(round($offset / $step))))}]
+    puts [format "cts: stream registers %.3f ns after the mean, delay chain of %d buffers at %.3f ns, %d removed" \
+        $offset [llength $chain] $step $count]
+    if {$count > 0} {
+        set end_net [[$last findITerm X] getNet]
+        set source [[[lindex $chain $count] findITerm X] getNet]
+        set loads {}
+        foreach load [$end_net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+            set output [[$buffer findITerm X] getNet]
+            odb::dbInst_destroy $buffer
+            if {$output ne $end_net} {
+                odb::dbNet_destroy $output
+            }
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $source
+        }
+        odb::dbNet_destroy $end_net
+        estimate_parasitics -placement
+        puts [format "cts: stream registers now %.3f ns from the mean" \
+            [expr {[mean_arrival $stream_pins] - [mean_arrival [all_registers -clock clk_core -clock_pins]]}]]
+    }
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -38,6 +38,18 @@ if {[catch {
     error $message
 }
 
+# timing repair on the global routes
+# The wires of the global routes are longer than the placement's estimate, so setup and hold are
+# repaired again on them, and only the nets that the repair changed are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 0.02
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_1_grt_incremental.rpt
+
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
