@@ -140,8 +140,10 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        gaps, pin sides, macro orientation), passing in place-3 with strips of
        84 and 101 um and channels of 87 and 108 um; the layout picture and the
        congestion map of place-3. The congestion map shows overflow at the
-       port 1 pin edges of both ``u_state.u_lo`` macros, so the channels'
-       width is still open.
+       port 1 pin edges of both ``u_state.u_lo`` macros. In place-5b the
+       channels are 149 um with soft blockages and the worst tiles are still
+       at their inner corners (runs/place-5.rst), so the channels' width is
+       still open.
    * - R11
      - The 45% utilization was undefined against the tool's figure (81% with
        the macros), and taps, buffers and repair would add 7 to 10 points
@@ -150,9 +152,11 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
      - Utilization is standard-cell area over the core less the macros, on
        the placed and repaired database before CTS, 45% at RTL freeze, and
        the die area is locked from it.
-     - The floorplan check prints this figure on every placed database:
-       47.8% in place-3, over the 45% target. The outline is set from it at
-       RTL freeze, which has not been declared.
+     - The floorplan check prints this figure on every placed database, and
+       ``make metrics`` holds it to 44 to 46%. The RTL is frozen at 3d301bc.
+       The outline was set by routing, not by this rule: 34.4% in place-5b,
+       because 47.8% (place-3) and 39.5% (place-5a) overflow. Open, listed
+       in signoff/pending.
    * - S1
      - A record gave only the epoch count, so software could not tell in
        which sample an epoch fell, nor relate records to time after a skip.

@@ -3,7 +3,7 @@ kaduna_corr integration notes
 ===============================
 
 ``kaduna_corr`` is delivered as one flat hard block with six SRAM macros,
-a core of about 1,965 x 1,405 um and a single supply. It has three
+a die of 2,607.48 x 1,862.52 um and a single supply. It has three
 mutually asynchronous clock domains, each with its own reset, an AHB-Lite
 slave on ``hclk``, a level interrupt and a 64-bit valid/ready result stream
 on ``clk_core``. The ports, registers and record format are specified in

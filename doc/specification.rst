@@ -943,7 +943,8 @@ gates, and ``test_mode`` holds the synchronized resets inactive.
 Floorplan
 =========
 
-The outline is a 1.4:1 rectangle, 1,965 x 1,405 um of core. The macros stand
+The outline is a 1.4:1 rectangle, 2,567 x 1,819 um of core in a die of
+2,607.48 x 1,862.52 um (see Outline as built). The macros stand
 in two columns of three, engine 0 at the west edge and engine 1 mirrored at
 the east edge. From north to south each column holds ``u_state.u_hi``,
 ``u_state.u_lo`` and ``u_ring``. The west column is placed unrotated and the
@@ -953,9 +954,11 @@ face the center and the lanes. Port 0's side pins face a gap of at least
 
 Between the macros of a column are two channels of at least 40 um, and at the
 north and south edges two strips of at least 30 um. The channels and strips
-carry placement rows. The ``dout1`` pins are on each macro's top edge, so the
-registers that take the SRAM read data are placed in the channel or strip
-above each macro. Each engine's logic is placed in the center beside its
+carry placement rows, and the channels also carry soft blockages, so that
+they hold only repair buffers and keep their tracks for the macros' pin
+wires. The ``dout1`` pins are on each macro's top edge and the port 0 data
+and address pins on its bottom edge, so the read and write wires leave
+through the channels to the center. Each engine's logic is placed in the center beside its
 column. The shared logic sits north of center beside its pins, and
 ``smp_capture`` sits beside the sample pins.
 
@@ -1049,6 +1052,39 @@ the outline is locked. The center between the columns is 1,965 - 2 x
 density would be 60%, so it is judged at the first placement. The channels
 and strips add about 0.2 mm2 of rows.
 
+Outline as built
+----------------
+
+The figures above are the plan's. The netlist of the frozen RTL holds about
+102,000 cells, and 976,000 um2 after placement and repair, so at 45% the core
+would be about 2,390 x 1,707 um. Global routing on met1 to met4 overflows at
+that density: 109,257 at 47.8% (place-3) and 70,871 at 39.5% (place-5a). The
+outline is therefore set by routing, not by the 45% rule, and the utilization
+target is not met.
+
+.. list-table:: Outline as built (place-5b)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - die
+     - 2,607.48 x 1,862.52 um, 4,856,472 um2
+   * - core
+     - 2,567 x 1,819 um
+   * - core less the macros
+     - 2.96 mm2
+   * - standard cells after placement and repair
+     - 1,017,198 um2
+   * - utilization
+     - 34.4%
+   * - macro column floor against the core height
+     - 1,389.62 um against 1,819 um
+
+The channels between stacked macros are 149 um and carry soft placement
+blockages, so that their rows take only repair buffers and their tracks
+carry the macros' pin wires to the center.
+
 Timing
 ------
 
@@ -1116,6 +1152,14 @@ in the standard-cell figure.
 
 Verification
 ============
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d301bc, which every run from place-2 on has
+used. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and that reason goes into the commit and the run
+record that shows it.
 
 Testbench
 ---------
