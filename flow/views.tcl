@@ -21,6 +21,7 @@ read_liberty $::env(SRAM_LIB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $views/kaduna_corr_$view.spef
 
 # constraints without port drivers
 # The model would count the driving cell of the clock ports into every arc, so the views are written from

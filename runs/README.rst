@@ -116,3 +116,12 @@ produce the figure.
      - 48,252
      - -
      - -
+   * - `cts-2 <cts-2.rst>`_
+     - 82cee15
+     - clock tree
+     - -0.429
+     - -19.089
+     - +0.014 (fast)
+     - -
+     - -
+     - 1,039,458

@@ -2,9 +2,9 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. It is placed and has a clock tree; it does not route yet.
+The design is not signed off. The RTL is frozen at commit 3d301bc. The layout is placed on a 2,607.48 x 1,862.52 um die and has a clock tree; routing is the open stage (runs/route-1.rst).
 
-![placed layout](runs/place-3.png)
+![placed layout](runs/place-5.png)
 
 ## Targets
 
@@ -13,17 +13,17 @@ The design is not signed off. It is placed and has a clock tree; it does not rou
 | throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | function-2, commit 3d301bc |
 | RTL line and branch coverage | 90% each | 99.3%, 97.5% | function-2, commit 3d301bc |
 | mutants caught, all and control | 85%, 70% | 100%, 85% | function-2, commit 3d301bc |
-| clk_core setup at placement (ss_100C_1v60) | WNS -0.625 ns or better | +0.071 ns | place-3, commit 3d301bc |
-| hclk and smp_clk setup at placement | no failing endpoint | none failing | place-3, commit 3d301bc |
-| cells | planned 35,000 (limits file: 70,000) | 102,199 | place-2, commit 3d301bc |
-| utilization at placement, before the tree | 45% | 47.8% | place-3, commit 3d301bc |
-| unapproved cells in any netlist | 0 | 0 (synthesis, placement) | place-3, commit 3d301bc |
-| setup and hold after routing, both modes, all corners | clean | not run (after the tree: setup +0.063 ns, fast hold +0.014 ns, flow's analysis) | cts-1, commit 3d301bc |
+| cells | planned 35,000 (size check: 1.5 x 70,000) | 102,199 | place-2, commit 3d301bc |
+| utilization at placement, before the tree | 45% | 34.4% (outline set by routing) | place-5b, commit daa9c6b |
+| clk_core setup at placement (ss_100C_1v60, ideal clocks) | no failing endpoint | +0.020 ns | place-5b, commit daa9c6b |
+| setup and hold after the tree, flow's analysis | clean | setup -0.429 ns (70 endpoints), fast hold +0.014 ns | cts-2, commit 82cee15 |
+| flip-flops behind clock gates | 90% at least | 97.69% | cts-2, commit 82cee15 |
+| hold-fix buffers | under 8% of cell area | 1.10% | cts-2, commit 82cee15 |
+| unapproved cells in any netlist | 0 | 0 (synthesis, placement, clock tree) | cts-2, commit 82cee15 |
+| global route overflow | 0 | 47,877 at placement | place-5b, commit daa9c6b |
+| setup and hold after routing, both modes, all corners | clean | not run | |
 | static IR drop per rail | 2.5% | not run | |
 | idle to full-load standard-cell power | 15% at most | not run | |
-| flip-flops behind clock gates | 90% at least | not measured on a netlist | |
-| hold-fix buffers | under 8% of cell area | 1.56% | cts-1, commit 3d301bc |
-| global route overflow | 0 | 109,257 at placement, 380,135 after the tree | place-3, cts-1, commit 3d301bc |
 
 ## Using it
 
