@@ -3,9 +3,9 @@ source $::env(PROJECT_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
 
 # detailed route
-# Thirty rounds, against the router's default 64, bound the run on this congested layout; the few
+# Twenty rounds, against the router's default 64, bound the run on this congested layout; the few
 # markers that later rounds would clear are left to sign-off's routing check.
-set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_end_iter 30 \
+set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_end_iter 20 \
     -output_drc $::env(FLOW_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_arguments
 
