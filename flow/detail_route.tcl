@@ -5,13 +5,14 @@ set block [ord::get_db_block]
 # detailed route
 # Twenty rounds, against the router's default 64, bound the run on this congested layout; the few
 # markers that later rounds would clear are left to sign-off's routing check.
-set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_end_iter 20 \
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_arguments [list -verbose 1 -droute_end_iter 20 \
     -output_drc $::env(FLOW_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_arguments
 
 # antennas
-# Repair after global routing leaves few violations, so one more round of diodes and routing is the most
-# that is spent here.
+# Global routing leaves antenna repair to this stage, so one round of diodes and rerouting follows the
+# first route. Violations left after it are judged by sign-off's antenna check.
 set antennas [check_antennas]
 if {$antennas > 0 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
     global_connect
