@@ -125,3 +125,12 @@ produce the figure.
      - -
      - -
      - 1,039,458
+   * - `route-1 <route-1.rst>`_
+     - 82cee15
+     - global route, first round of detailed route (stopped)
+     - -5.968
+     - -1,678.099
+     - -1.048 (slow), -0.761 (fast)
+     - about 26,850
+     - 256,316 (first round)
+     - -
