@@ -134,3 +134,12 @@ produce the figure.
      - about 26,850
      - 256,316 (first round)
      - -
+   * - `place-5d <place-5.rst>`_
+     - 82cee15
+     - detailed placement, global route
+     - -0.526
+     - -0.526
+     - -
+     - 54,768
+     - -
+     - -

@@ -48,6 +48,13 @@ cut rows 12 um from the macros' sides.
      - -0.065 (1 endpoint)
      - 55.4%
      - 48,252
+   * - place-5d
+     - 2,607 x 1,863
+     - 2.96
+     - about 34%
+     - -0.526 (1 endpoint)
+     - 56.1%
+     - 54,768
 
 .. image:: place-5.png
 
@@ -58,7 +65,11 @@ where the register file sits between the engines' state macros, and the worst
 tiles at the inner corners of the channels between ``u_state.u_lo`` and
 ``u_state.u_hi`` (150 to 160% in single tiles), where the macros' top and
 bottom edge pins meet the center. Padding the register file and wider row cuts
-beside the macros changed nothing (place-5c). Each step of outline took about a
+beside the macros changed nothing (place-5c). Mirroring each ``u_state.u_hi``
+about the horizontal axis (place-5d, a scratch copy of ``flow/macros.tcl``),
+so that the upper channel carries only the two read ports and the write port
+faces the north strip, made the overflow larger, with the worst tiles still
+at the channel mouths. Each step of outline took about a
 third of the overflow away. The placed area grows with the outline, because the
 longer wires take more repair buffers (976,421, 1,006,579 and 1,017,198 um2).
 
