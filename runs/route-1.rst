@@ -109,8 +109,8 @@ What the next pass needs, in order of effect:
 
 - less wire from the register file: its engine and AHB read selects read all
   4,924 configuration flip-flops;
-- the state macros turned or moved so that their pin edges face the center
-  and not each other across a channel;
+- the state macros moved so that their pin edges face the center and not a
+  channel mouth (mirroring the upper ones alone made it worse, place-5d);
 - synthesis that keeps register names and does not recode state registers,
   so that sign-off's RTL comparison can pair every register (see below);
 - a buffer tree for the core reset, built like the one for ``scan_en``, and
