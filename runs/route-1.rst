@@ -140,3 +140,8 @@ registers named anew in each ``u_sched``, which the comparison cannot pair.
 bench on both netlists, pass. The unpaired registers come from synthesis, so
 the fix is a synthesis that keeps register names and leaves state registers
 in their RTL encoding.
+With ``SYNTH_HIERARCHICAL = 1`` the flow's synthesis script runs its first
+coarse pass (``synth -run :fine``) without ``SYNTH_ARGS``, so adding
+``-nofsm`` there would not stop the recoding. Yosys's ``fsm_encoding = "none"``
+attribute on the recoded registers would, at the price of an RTL change after
+freeze, for which this report is the reason. Neither has been tried.
