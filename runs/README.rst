@@ -143,3 +143,12 @@ produce the figure.
      - 54,768
      - -
      - -
+   * - `place-5e <place-5.rst>`_
+     - 82cee15
+     - detailed placement, global route
+     - 0
+     - 0
+     - -
+     - 51,807
+     - -
+     - -

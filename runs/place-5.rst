@@ -55,6 +55,13 @@ cut rows 12 um from the macros' sides.
      - -0.526 (1 endpoint)
      - 56.1%
      - 54,768
+   * - place-5e
+     - 2,607 x 1,863
+     - 2.96
+     - about 34%
+     - 0
+     - 53.6%
+     - 51,807
 
 .. image:: place-5.png
 
@@ -69,7 +76,11 @@ beside the macros changed nothing (place-5c). Mirroring each ``u_state.u_hi``
 about the horizontal axis (place-5d, a scratch copy of ``flow/macros.tcl``),
 so that the upper channel carries only the two read ports and the write port
 faces the north strip, made the overflow larger, with the worst tiles still
-at the channel mouths. Each step of outline took about a
+at the channel mouths. Giving the spare column height to the channels
+(place-5e, edge strips of 38 um and channels of 239 and 253 um, blocked as
+before) did not help either: the worst tile stays at the inner top corner of
+``u_eng1/u_state/u_lo`` (154.5%), where its ``dout1`` and ``addr1`` pins meet
+the center. Each step of outline took about a
 third of the overflow away. The placed area grows with the outline, because the
 longer wires take more repair buffers (976,421, 1,006,579 and 1,017,198 um2).
 
