@@ -152,3 +152,12 @@ produce the figure.
      - 51,807
      - -
      - -
+   * - `place-5f <place-5.rst>`_
+     - 82cee15
+     - detailed placement, global route
+     - 0
+     - 0
+     - -
+     - 47,625
+     - -
+     - -

@@ -62,6 +62,13 @@ cut rows 12 um from the macros' sides.
      - 0
      - 53.6%
      - 51,807
+   * - place-5f
+     - 2,607 x 1,863
+     - 2.96
+     - 34.5%
+     - 0
+     - 57.2%
+     - 47,625
 
 .. image:: place-5.png
 
@@ -80,7 +87,18 @@ at the channel mouths. Giving the spare column height to the channels
 (place-5e, edge strips of 38 um and channels of 239 and 253 um, blocked as
 before) did not help either: the worst tile stays at the inner top corner of
 ``u_eng1/u_state/u_lo`` (154.5%), where its ``dout1`` and ``addr1`` pins meet
-the center. Each step of outline took about a
+the center. With the same wide channels and no blockages over them
+(place-5f), the logic spread into the channels and the overflow was that of
+place-5b, with the worst tiles (159.1%) again at the inner top corners of both
+``u_state.u_lo`` macros.
+
+In every trial the worst tiles sit at the inner corners of the state macros,
+whatever the channels' width. There the macro's port 1 address, select and
+clock pins (``addr1``, ``csb1``, ``clk1``) lie within about 100 um of the corner
+facing the center, so their wires and the register file's meet in a few
+tiles. A hard placement blockage around those corners, or the port 1 pins
+turned away from the center's busiest band, is the next floorplan step. It
+has not been tried. Each step of outline took about a
 third of the overflow away. The placed area grows with the outline, because the
 longer wires take more repair buffers (976,421, 1,006,579 and 1,017,198 um2).
 
