@@ -3,23 +3,17 @@ source $::env(PROJECT_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
 
 # detailed route
-# Twenty rounds, against the router's default 64, bound the run on this congested layout; the few
-# markers that later rounds would clear are left to sign-off's routing check.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set route_arguments [list -verbose 1 -droute_end_iter 20 \
-    -output_drc $::env(FLOW_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 5]
-detailed_route {*}$route_arguments
-
-# antennas
-# Global routing leaves antenna repair to this stage, so one round of diodes and rerouting follows the
-# first route. Violations left after it are judged by sign-off's antenna check.
-set antennas [check_antennas]
-if {$antennas > 0 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
-    global_connect
-    detailed_route {*}$route_arguments
-    set antennas [check_antennas]
+# The rounds are bounded so that a congested layout still reaches fill, GDS and sign-off in a known time:
+# route-1's first round alone took 18 minutes on 12 threads. DRT_ITERATIONS sets the count (default 3);
+# markers that later rounds would clear are left to sign-off's routing check, which lists them.
+set iterations 3
+if {[info exists ::env(DRT_ITERATIONS)]} {
+    set iterations $::env(DRT_ITERATIONS)
 }
-check_antennas -report_file $::env(FLOW_BUILD)/reports/5_route_antennas.rpt
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_arguments [list -verbose 1 -droute_end_iter $iterations \
+    -output_drc $::env(FLOW_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 1]
+detailed_route {*}$route_arguments
 
 proc drc_count {report} {
     set count 0
@@ -33,6 +27,24 @@ proc drc_count {report} {
     return $count
 }
 set violations [drc_count $::env(FLOW_BUILD)/reports/5_route_drc.rpt]
+
+# antennas
+# Global routing leaves antenna repair to this stage, so one round of diodes and rerouting follows the
+# first route, but only on a nearly clean route: on a layout with more router markers than that, the
+# round's second detailed route would take as long as the first and mend nothing that sign-off judges.
+set antennas [check_antennas]
+if {$antennas > 0 && $violations <= 1000} {
+    if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+        global_connect
+        detailed_route {*}$route_arguments
+        set violations [drc_count $::env(FLOW_BUILD)/reports/5_route_drc.rpt]
+        set antennas [check_antennas]
+    }
+} elseif {$antennas > 0} {
+    puts "detail_route: no antenna repair, $violations router violations are over the 1,000 that allow it"
+}
+check_antennas -report_file $::env(FLOW_BUILD)/reports/5_route_antennas.rpt
+
 
 set summary [open $::env(FLOW_BUILD)/reports/5_route.rpt w]
 puts $summary "router violations: $violations"

@@ -1039,7 +1039,9 @@ module eng_sched #(
   logic        res_write;
   logic        res_clock;
   logic [31:0] res_word;
-  logic [1:0]  res_target;
+  // Kept in its RTL encoding: FSM extraction would recode it and leave its register without a partner
+  // in the RTL comparison (runs/route-1.rst).
+  (* fsm_encoding = "none" *) logic [1:0] res_target;
   logic        res_tag;
 
   always_comb begin
