@@ -182,23 +182,75 @@ proc out_and_back {items} {
     return $insts
 }
 
-# Inside a chain each clock domain forms one segment, so a chain changes domain at most twice.
-set domain_order {clk_core hclk smp_clk}
-set chains {}
+# Inside a chain each clock domain forms one segment, so a chain changes domain at most twice. The clk_core
+# segment comes last, so that every chain ends on a clk_core flip-flop, whatever the placement: scan_out
+# then carries no crossing from hclk or smp_clk.
+# A segment must end on a flip-flop that may end one. Where a wedge holds only synchronizer stages of a
+# domain, those stages join the nearest wedge that holds other flip-flops of that domain.
+set domain_order {hclk smp_clk clk_core}
+set wedges {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set end [expr {($chain + 1) * $flop_count / $chain_count}]
-    set wedge [lrange $polar $start [expr {$end - 1}]]
+    lappend wedges [lrange $polar $start [expr {$end - 1}]]
     set start $end
+}
+proc wedge_members {wedge domain} {
+    global domain_of
+    set members {}
+    foreach item $wedge {
+        if {[dict get $domain_of [lindex $item 0]] eq $domain} {
+            lappend members $item
+        }
+    }
+    return $members
+}
+proc may_end {members} {
+    global no_end
+    foreach item $members {
+        if {![dict exists $no_end [lindex $item 0]]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach domain $domain_order {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set members [wedge_members [lindex $wedges $chain] $domain]
+        if {![llength $members] || [may_end $members]} {
+            continue
+        }
+        set target ""
+        for {set distance 1} {$distance < $chain_count && $target eq ""} {incr distance} {
+            foreach other [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+                if {$other >= 0 && $other < $chain_count && [may_end [wedge_members [lindex $wedges $other] $domain]]} {
+                    set target $other
+                    break
+                }
+            }
+        }
+        if {$target eq ""} {
+            error "scan: no chain can end the $domain segment of chain $chain, which has only synchronizer stages"
+        }
+        set kept {}
+        foreach item [lindex $wedges $chain] {
+            if {[dict get $domain_of [lindex $item 0]] ne $domain} {
+                lappend kept $item
+            }
+        }
+        lset wedges $chain $kept
+        lset wedges $target [concat [lindex $wedges $target] $members]
+        puts "scan: [llength $members] synchronizer stages of $domain move from chain $chain to chain $target"
+    }
+}
+
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set wedge [lindex $wedges $chain]
 
     set segments {}
     foreach domain $domain_order {
-        set members {}
-        foreach item $wedge {
-            if {[dict get $domain_of [lindex $item 0]] eq $domain} {
-                lappend members $item
-            }
-        }
+        set members [wedge_members $wedge $domain]
         if {![llength $members]} {
             continue
         }

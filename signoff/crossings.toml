@@ -1,10 +1,4 @@
 # scan chain ends
-[[crossing]]
-scheme = "other"
-from = ["u_bridge.u_sync_acknowledge.q", "u_bridge.csr_wdata[2]", "u_irq.u_sync_irq.q", "u_smp.pack[7]"]
-to = ["scan_out"]
-reason = "test path only, as these are the last flip-flops of four scan chains (runs/route-1.rst names them) and scan_out is strobed only in shift mode, where one tester clock drives all three clock ports, so no functional scheme applies"
-
 # reset synchronizers
 [[crossing]]
 scheme = "reset"
