@@ -1,4 +1,3 @@
-# scan chain ends
 # reset synchronizers
 [[crossing]]
 scheme = "reset"
