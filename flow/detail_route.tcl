@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 
 # detailed route
 # The rounds are bounded so that a congested layout still reaches fill, GDS and sign-off in a known time:
-# route-1's first round alone took 18 minutes on 12 threads. DRT_ITERATIONS sets the count (default 3);
-# markers that later rounds would clear are left to sign-off's routing check, which lists them.
-set iterations 3
+# route-1's first round alone took 18 minutes on 12 threads, and ended at 361,483 markers. The router runs
+# rounds 0 to DRT_ITERATIONS (default 6); markers that later rounds would clear are left to sign-off's
+# routing check, which lists them.
+set iterations 6
 if {[info exists ::env(DRT_ITERATIONS)]} {
     set iterations $::env(DRT_ITERATIONS)
 }

@@ -36,6 +36,20 @@ foreach lower $macros {
 }
 puts "global_place: $channels channel blockages"
 
+# synthesis buffers
+# ABC buffers high-fanout nets with no knowledge of where the loads will sit, so each of its buffers drives
+# loads spread over the whole register file or engine: on place-5b its buffer nets carried 1.21 m of the
+# 5.54 m of placement wire. They are removed here, and repair_design buffers the nets again by position.
+set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__*buf_*"]]
+remove_buffers
+set buffers_after [llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__*buf_*"]]
+puts "global_place: [expr {$buffers_before - $buffers_after}] synthesis buffers removed, $buffers_after kept"
+
+source $::env(PROJECT_ROOT)/flow/csr_array.tcl
+if {[csr_array_enabled]} {
+    csr_array_place
+}
+
 # global placement
 # The target density follows the free core, so that the logic spreads over the whole centre and the
 # router finds the same track supply everywhere. Timing-driven placement is left off, because its
@@ -60,6 +74,9 @@ set density [expr {min(0.9, $cell_area / $free_area + 0.08)}]
 puts [format "global_place: %.1f%% of the free core, target density %.2f" [expr {100 * $cell_area / $free_area}] $density]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density $density -pad_left 0 -pad_right 0
+if {[csr_array_enabled]} {
+    csr_array_release
+}
 
 global_connect
 

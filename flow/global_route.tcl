@@ -21,24 +21,25 @@ if {[llength $lockup_outputs]} {
 
 # routing layers
 # The reductions are set here and not before placement, because the placer reads them too and packed the
-# centre until it overflowed. They are lighter than the 0.45, 0.35 and 0.1 that routed a smaller flat
-# block with six SRAMs, because with those the router was still resolving overflow after 50 minutes here.
+# centre until it overflowed. With the synthesis buffers removed before placement, the placed block routes
+# with these reductions and about 50 of overflow (place-6), so the guides leave the detailed router the
+# room that it needs; on route-1, whose placement overflowed, they had to be 0.2, 0.15 and 0.05.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 
 # global route
 # Overflow left after the rerouting rounds is written to the report and the database goes on to detailed
 # routing, whose own checks and sign-off's routing check judge what is left.
 pin_access
-global_route -allow_congestion -congestion_iterations 10 \
+global_route -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $::env(FLOW_BUILD)/reports/5_1_grt_congestion.rpt
 
 # antennas
-# Diodes are inserted after detailed routing only, because each round of repair here rerouted its nets
-# through the congested grid for over ten minutes.
+# Diodes are inserted after detailed routing only, because on route-1 each round of repair here rerouted
+# its nets through the congested grid for over ten minutes.
 set antennas [check_antennas -report_file $::env(FLOW_BUILD)/reports/5_1_grt_antennas.rpt]
 
 # timing on the global routes

@@ -15,6 +15,10 @@ foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name ${port}_buffer
 }
 
+# reset trees, ahead of repair_design, which would chain the reset nets' repeaters
+source $::env(PROJECT_ROOT)/flow/reset_tree.tcl
+reset_tree_build
+
 # ties, slew, capacitance and fanout
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI

@@ -21,7 +21,11 @@ read_liberty $::env(SRAM_LIB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+file delete $views/kaduna_corr_$view.spef
 write_spef $views/kaduna_corr_$view.spef
+if {![file exists $views/kaduna_corr_$view.spef]} {
+    error "views: no SPEF for $view, the extraction found no routed wires"
+}
 
 # constraints without port drivers
 # The model would count the driving cell of the clock ports into every arc, so the views are written from
