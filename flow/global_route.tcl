@@ -18,6 +18,10 @@ set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
     set_false_path -through $lockup_outputs
 }
+# The scan inputs are timed against clk_core, and a chain whose first segment is in hclk or smp_clk then
+# shows a path between asynchronous clocks into its first flip-flop's scan input. It is a shift path only,
+# which sign-off times in shift mode, where one tester clock drives all three clock ports.
+set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 
 # routing layers
 # The reductions are set here and not before placement, because the placer reads them too and packed the

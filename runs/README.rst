@@ -161,3 +161,21 @@ produce the figure.
      - 47,625
      - -
      - -
+   * - `place-6 arr2 <place-6.rst>`_
+     - c6eb083 netlist, working tree
+     - global placement (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `place-6 rb1 <place-6.rst>`_
+     - c6eb083 netlist, a87177d flow
+     - detailed placement, global route
+     - -1.098
+     - -1.225
+     - -
+     - 50
+     - -
+     - 992,801
