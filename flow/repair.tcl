@@ -16,8 +16,13 @@ foreach port {test_mode scan_en} {
 }
 
 # reset trees, ahead of repair_design, which would chain the reset nets' repeaters
+# FANOUT_TREE = N also gives every other net of more than N loads a tree by position; tried with 32 in
+# place-6 (ft1) and left off: after the tree their wire left 19,329 of overflow, against 2,578 in route-2.
 source $::env(PROJECT_ROOT)/flow/reset_tree.tcl
 reset_tree_build
+if {[info exists ::env(FANOUT_TREE)]} {
+    fanout_tree_build $::env(FANOUT_TREE)
+}
 
 # ties, slew, capacitance and fanout
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO

@@ -179,3 +179,21 @@ produce the figure.
      - 50
      - -
      - 992,801
+   * - `place-6 o45 <place-6.rst>`_
+     - c6eb083 netlist, a87177d flow, 45% outline
+     - detailed placement, global route
+     - -0.579
+     - -0.662
+     - -
+     - 4,821
+     - -
+     - 973,919
+   * - `place-6 ft1 <place-6.rst>`_
+     - c6eb083 netlist, a87177d flow, FANOUT_TREE = 32
+     - clock tree, global route
+     - -20.916
+     - -2,061.505
+     - -1.527 (slow), -1.061 (fast)
+     - 19,329
+     - -
+     - -

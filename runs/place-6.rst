@@ -143,6 +143,50 @@ tree was not tried in this session.
 
 .. image:: place-6-o45-congestion.png
 
+ft1: buffer trees by position for every net of high fanout (rejected)
+----------------------------------------------------------------------
+
+With the synthesis buffers gone, repair_design buffers each net of high
+fanout as a chain of ``buf_16`` repeaters along its loads, as it did for the
+reset: ``u_bridge.csr_wdata[0]`` ran through six in series. ft1 starts from
+rb1's globally placed database and gives every signal net of more than 32
+loads (376 nets, scan enable and test mode left to repair_design) a tree by
+position before repair_design, as flow/reset_tree.tcl does for the reset
+(``FANOUT_TREE = 32``). It was taken through the tree and global routing on
+the flow of a87177d with that one setting, 4 threads. Its netlist differs from
+route-2's only by the ``fsm_encoding`` attribute on ``res_target``::
+
+    fanout_tree: 376 nets of more than 32 loads, 1937 buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rb1 or route-2 (chains)
+     - ft1 (trees)
+   * - clk_core setup after placement repair
+     - -1.098 ns (rb1)
+     - -0.376 ns
+   * - global-route overflow at placement
+     - 50 (rb1)
+     - 2,437
+   * - slow setup after the tree and its repair
+     - -1.757 ns (route-2, at u_csr.u_global_gate)
+     - -0.666 ns
+   * - hold buffers
+     - 4,566, 2.23% (route-2)
+     - 3,287, 1.65%
+   * - tiles over capacity after global routing, overflow
+     - 2,512, 2,578 (route-2)
+     - 15,801, 19,329
+   * - slow setup on the global routes
+     - see route-2
+     - -20.916 ns, 1,882 endpoints
+
+The trees' upper levels run long nets across the engines, and with them the
+global routes overflow as on route-1. The trees stay off (``FANOUT_TREE``
+unset); the chains' delay is left to timing repair.
+
 Decision
 --------
 
