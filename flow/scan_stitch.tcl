@@ -184,7 +184,9 @@ proc out_and_back {items} {
 
 # Inside a chain each clock domain forms one segment, so a chain changes domain at most twice. The clk_core
 # segment comes last, so that every chain ends on a clk_core flip-flop, whatever the placement: scan_out
-# then carries no crossing from hclk or smp_clk.
+# then carries no crossing from hclk or smp_clk. The scan inputs are timed against clk_core as well, so a
+# chain that holds hclk or smp_clk flip-flops also starts with a few clk_core ones: with an smp_clk
+# flip-flop first, route-2's sign-off timed scan_in[7] into its scan input across clocks (-12.184 ns).
 # A segment must end on a flip-flop that may end one. Where a wedge holds only synchronizer stages of a
 # domain, those stages join the nearest wedge that holds other flip-flops of that domain.
 set domain_order {hclk smp_clk clk_core}
@@ -249,12 +251,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set wedge [lindex $wedges $chain]
 
     set segments {}
-    foreach domain $domain_order {
-        set members [wedge_members $wedge $domain]
-        if {![llength $members]} {
+    set head_count 0
+    if {[llength [wedge_members $wedge clk_core]] < [llength $wedge]} {
+        set head_count 8
+    }
+    set core_order [out_and_back [wedge_members $wedge clk_core]]
+    foreach domain [concat clk_core_head $domain_order] {
+        if {$domain eq "clk_core_head"} {
+            if {!$head_count} {
+                continue
+            }
+            set order [lrange $core_order 0 [expr {$head_count - 1}]]
+            set domain clk_core
+        } elseif {$domain eq "clk_core"} {
+            set order [lrange $core_order $head_count end]
+        } else {
+            set members [wedge_members $wedge $domain]
+            if {![llength $members]} {
+                continue
+            }
+            set order [out_and_back $members]
+        }
+        if {![llength $order]} {
             continue
         }
-        set order [out_and_back $members]
 
         # move the last flip-flop that may end a segment to its end
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {

@@ -36,6 +36,14 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# the scan ports in func mode: the SDC keeps their shift budgets there, and scan_en = 0 holds them out of
+# every functional path, but sign-off still times a scan input into its chain's first flip-flop
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

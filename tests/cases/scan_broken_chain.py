@@ -26,11 +26,17 @@ for match in instance_pattern.finditer(text):
         if pin in outputs:
             drivers[net] = name
 
-# walk the chain back from its output through buffers and lockup latches
+# a port whose net has another name is joined to it by an assign
+aliases = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M))
+
+# walk the chain back from its output through assigns, buffers and lockup latches
 chain = arguments.cut if arguments.cut is not None else arguments.bypass[0]
 net = f"scan_out[{chain}]"
 flops = []
 while not net.startswith("scan_in["):
+    if net not in drivers and net in aliases:
+        net = aliases[net]
+        continue
     if net not in drivers:
         sys.exit(f"chain {chain}: {net} has no driver")
     name = drivers[net]
