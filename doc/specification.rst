@@ -1161,6 +1161,12 @@ used. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and that reason goes into the commit and the run
 record that shows it.
 
+One change has been made since: commit 2a10bcb gives ``res_target`` in
+``eng_sched`` the attribute ``fsm_encoding = "none"``, because synthesis
+recoded it as a state machine and sign-off's RTL comparison could not pair
+56 registers (runs/route-1.rst). The function is unchanged; route-2's run of
+the bench, coverage and mutants on the RTL passes as before.
+
 Testbench
 ---------
 

@@ -197,3 +197,12 @@ produce the figure.
      - 19,329
      - -
      - -
+   * - `route-2 <route-2.rst>`_
+     - a87177d
+     - GDS, views, whole sign-off run
+     - -12.184 (a shift path in func mode; see the record)
+     - -854.5
+     - -0.048 (slow), -0.121 (fast)
+     - 2,578
+     - 6,507 router markers; 1,136 DRC markers in sign-off
+     - 1,041,520

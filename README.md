@@ -2,30 +2,30 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit 3d301bc. The layout is placed on a 2,607.48 x 1,862.52 um die, has a clock tree and is globally routed with overflow; detailed routing does not converge yet (runs/route-1.rst).
+The design is not signed off. The RTL is frozen at commit 3d301bc (one attribute added since, for the RTL comparison). The layout is placed on a 2,607.48 x 1,862.52 um die and routed to GDS with open markers: the first whole sign-off run, on route-2 (commit a87177d), passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst).
 
-![placed layout](runs/place-5.png)
+![routed layout of route-2](runs/route-2.png)
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | function-2, commit 3d301bc |
-| RTL line and branch coverage | 90% each | 99.3%, 97.5% | function-2, commit 3d301bc |
-| mutants caught, all and control | 85%, 70% | 100%, 85% | function-2, commit 3d301bc |
-| cells | planned 35,000 (size check: 1.5 x 70,000) | 102,199 | place-2, commit 3d301bc |
-| utilization at placement, before the tree | 45% | 34.4% (outline set by routing) | place-5b, commit daa9c6b |
-| clk_core setup at placement (ss_100C_1v60, ideal clocks) | no failing endpoint | +0.020 ns | place-5b, commit daa9c6b |
-| setup and hold after the tree, flow's analysis | clean | setup -0.429 ns (70 endpoints), fast hold +0.014 ns | cts-2, commit 82cee15 |
-| flip-flops behind clock gates | 90% at least | 97.69% | cts-2, commit 82cee15 |
-| hold-fix buffers | under 8% of cell area | 1.10% | cts-2, commit 82cee15 |
-| unapproved cells in any netlist | 0 | 0 (synthesis, placement, clock tree) | cts-2, commit 82cee15 |
-| global route overflow | 0 | 47,877 at placement; about 26,850 after the tree | place-5b, route-1, commit 82cee15 |
-| detailed route violations | 0 | 256,316 in the first round, stopped | route-1, commit 82cee15 |
-| setup and hold on the global routes (flow's analysis) | clean | setup -5.968 ns, hold -1.048 ns (slow) | route-1, commit 82cee15 |
-| setup and hold after routing, both modes, all corners | clean | not run | |
-| static IR drop per rail | 2.5% | not run | |
-| idle to full-load standard-cell power | 15% at most | not run | |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | route-2, commit a87177d |
+| RTL line and branch coverage | 90% each | 99.3%, 97.5% | route-2, commit a87177d |
+| mutants caught, all and control | 85%, 70% | 100%, 85% | route-2, commit a87177d |
+| cells | planned 35,000 (size check: 1.5 x 70,000) | 102,344 at synthesis (sign-off's count) | route-2, commit a87177d |
+| utilization at placement, before the tree | 45% | 33.54% (outline set by routing); 44.16% on the 45% outline, which overflows | route-2, commit a87177d; place-6 o45 |
+| global route overflow after the tree | 0 | 2,578 (2,512 tiles) | route-2, commit a87177d |
+| detailed route markers | 0 | 6,507 (router); 1,136 DRC markers and 172 LVS shorts in sign-off | route-2, commit a87177d |
+| antenna | no violation | 166 nets | route-2, commit a87177d |
+| setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -12.184 ns at ss (a scan input into its chain's first flip-flop), 1,195 endpoints; hold -0.121 ns at ff (80 endpoints) | route-2, commit a87177d |
+| clk_core port skew of the stream registers | 0.5 ns | 0.825 ns at ss | route-2, commit a87177d |
+| flip-flops behind clock gates | 90% at least | 97.69% | route-2, commit a87177d |
+| hold-fix buffers | under 8% of cell area | 1.78% | route-2, commit a87177d |
+| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | route-2, commit a87177d |
+| static IR drop per rail | 2.5% | 0.038% (0.685 mV), an estimate: the SRAMs are taken at 5 mW each and their view is typical only | route-2, commit a87177d |
+| standard-cell and macro power, full load | none | 100.3 mW, of it 56.3 mW in the SRAMs (an estimate, typical-only SRAM view) | route-2, commit a87177d |
+| idle to full-load standard-cell power | 15% at most | 19.78% (8.696 of 43.966 mW) | route-2, commit a87177d |
 
 ## Using it
 
@@ -39,7 +39,7 @@ It runs the bench, coverage and mutants through `signoff`, the project's own che
 
     make signoff
 
-builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist and the SDC), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt. It has not yet run to its end, because detailed routing does not converge.
+builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist and the SDC), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt. It has run once from a clean checkout, on commit a87177d (runs/route-2.rst): about 2 h 40 min to the views on 8 threads, then 32 minutes for the whole sign-off run. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 6), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
 
 Other targets: `make bench`, `make synth`, `make place`, `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
 
@@ -58,8 +58,8 @@ Other targets: `make bench`, `make synth`, `make place`, `make place-congestion`
 
 ## Status
 
-Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at 3d301bc), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow to a clock tree with its checks, and the project's own scripts, each seen failing on a bad input.
+Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at 3d301bc), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow from synthesis to GDS and the hand-off views with its checks, and the project's own scripts, each seen failing on a bad input.
 
-Sign-off checks that need no routed wires pass on the globally routed database of route-1 (lock, design, size, structure, equiv, crossings, placement, grid, macros, bench, coverage, gatesim). The rest of the whole run waits for a routed layout.
+The first whole sign-off run, on route-2 (commit a87177d), passes design, size, structure, equiv, bench, crossings, placement, coverage, grid, macros, mutants and goals, and gatesim (23 items), power, ir, corners, parasitics, constrained and exceptions have no failing item: they were marked failed only because signoff/pending still listed them from route-1, and those rows are gone. Open, each with its figure in signoff/pending: routing, DRC, LVS and antenna (the register file's routes), setup, hold and electrical rules (the register file's clock gate enables and the stream registers), the clock tree's port skew and slew, the RTL comparison (16 lane registers that synthesis renamed), the record file, the idle power ratio (19.78% against 15%), utilization (the outline is set by routing) and the cell count.
 
-Open: detailed routing and everything after it (GDS, views, `make signoff`, the whole sign-off run, power and IR drop), the RTL comparison (synthesis recodes some state registers), utilization (34.4% against 45%, the outline is set by routing), and the cell count. runs/route-1.rst gives the diagnosis and the next steps, and signoff/pending lists every miss.
+Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). The next pass, in order of effect: antenna repair at global routing instead of after detailed routing (the antenna round cost route-2 a second detailed route and left 6,507 markers against 539), less wire in the register file, the clock tree balanced between the gated and ungated branches, and the outline taken back towards 45% (runs/place-6.rst, runs/route-2.rst).
