@@ -180,14 +180,14 @@ produce the figure.
      - -
      - 992,801
    * - `place-6 o45 <place-6.rst>`_
-     - c6eb083 netlist, a87177d flow, 45% outline
-     - detailed placement, global route
-     - -0.579
-     - -0.662
+     - c6eb083 netlist, f36d983 flow, 45% outline
+     - clock tree, global route
+     - -13.172
+     - -1,796.612
+     - -1.334 (slow), -0.884 (fast)
+     - 4,821 at placement, 26,702 after the tree
      - -
-     - 4,821
-     - -
-     - 973,919
+     - 973,919 (at placement)
    * - `place-6 ft1 <place-6.rst>`_
      - c6eb083 netlist, a87177d flow, FANOUT_TREE = 32
      - clock tree, global route

@@ -138,8 +138,33 @@ everything else as committed in a87177d. From the floorplan on, 4 threads::
 clk_core setup after placement repair is -0.579 ns (4 endpoints). The worst
 tiles (123 to 130%) are again at the state macros' inner corners. Before the
 buffers came out, the 47.8% outline of place-3 overflowed by 109,257; at 45%
-the overflow is now 4,821, mostly on met2. Whether that much routes after the
-tree was not tried in this session.
+the overflow is now 4,821, mostly on met2.
+
+o45 was then taken through scan, the tree, its repair and global routing on
+the flow of f36d983, 6 threads; detailed routing was stopped in its first
+round to free the cores for route-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-2 (34.4% outline)
+     - o45 (45% outline)
+   * - slow setup after the tree and its repair
+     - -1.757 ns (25 endpoints)
+     - -1.017 ns (6 endpoints)
+   * - hold buffers
+     - 4,566, 2.23%
+     - 5,190, 2.54%
+   * - tiles over capacity after global routing, overflow
+     - 2,512, 2,578
+     - 18,882, 26,702
+   * - slow setup on the global routes (flow's report)
+     - -11.745 ns, of it a shift path (see route-2)
+     - -13.172 ns, 1,588 endpoints
+
+After the tree the 45% outline overflows about as much as route-1 did, so it
+does not route on this flow.
 
 .. image:: place-6-o45-congestion.png
 
@@ -193,6 +218,6 @@ Decision
 Synthesis buffers are removed before placement from commit a87177d on, and
 global routing goes back to reductions of 0.45, 0.35 and 0.1 with 30 rounds.
 This pass keeps the 34.4% outline, which placement now routes with 50 of
-overflow. The 45% outline (o45) places at 44.16% with 4,821 of overflow; the
-next pass takes it through the tree and global routing, and the outline is
-set again from that run.
+overflow. The 45% outline (o45) places at 44.16% with 4,821 of overflow and
+overflows by 26,702 after the tree, so it waits for less wire in the register
+file.

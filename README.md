@@ -14,7 +14,7 @@ The design is not signed off. The RTL is frozen at commit 3d301bc (one attribute
 | RTL line and branch coverage | 90% each | 99.3%, 97.5% | route-2, commit a87177d |
 | mutants caught, all and control | 85%, 70% | 100%, 85% | route-2, commit a87177d |
 | cells | planned 35,000 (size check: 1.5 x 70,000) | 102,344 at synthesis (sign-off's count) | route-2, commit a87177d |
-| utilization at placement, before the tree | 45% | 33.54% (outline set by routing); 44.16% on the 45% outline, which overflows | route-2, commit a87177d; place-6 o45 |
+| utilization at placement, before the tree | 45% | 33.54% (outline set by routing); 44.16% on the 45% outline, which overflows by 26,702 after the tree | route-2, commit a87177d; place-6 o45 |
 | global route overflow after the tree | 0 | 2,578 (2,512 tiles) | route-2, commit a87177d |
 | detailed route markers | 0 | 6,507 (router); 1,136 DRC markers and 172 LVS shorts in sign-off | route-2, commit a87177d |
 | antenna | no violation | 166 nets | route-2, commit a87177d |
