@@ -197,8 +197,8 @@ The Makefile builds the hand-off views from the final routed database.
      - abstract with the outline, the signal pins, the met5 supply straps
        as pins and obstructions on met1 to met5
    * - Liberty
-     - timing model of the ports in ``func`` mode at the slow and fast
-       corners
+     - timing model of the ports in ``func`` mode at the slow, typical and
+       fast corners, each written in a session of its own
    * - netlist
      - gate-level Verilog with the scan chains and the six SRAM instances
    * - SPEF

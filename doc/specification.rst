@@ -1060,7 +1060,10 @@ The figures above are the plan's. The netlist of the frozen RTL holds about
 would be about 2,390 x 1,707 um. Global routing on met1 to met4 overflows at
 that density: 109,257 at 47.8% (place-3) and 70,871 at 39.5% (place-5a). The
 outline is therefore set by routing, not by the 45% rule, and the utilization
-target is not met.
+target is not met. With the synthesis buffers removed before placement
+(place-6), this outline routes globally with 2,578 of overflow after the tree
+(route-2), while the 45% outline still overflows by 26,702 there (place-6,
+o45).
 
 .. list-table:: Outline as built (place-5b)
    :header-rows: 1
