@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are at
+Each run that decided something has a record beside this table. signoff.csv
+holds the main figures of the last whole sign-off run, route-2's, written by
+``signoff run signoff/kaduna_corr.toml --record``; sign-off's ``record`` check
+holds later runs to it. Figures are at
 ss_100C_1v60 unless a record says otherwise. A dash means that the stage did not
 produce the figure.
 

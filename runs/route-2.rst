@@ -122,7 +122,11 @@ placement, coverage (99.3% of lines, 97.5% of branches), grid, macros, mutants
 power, ir, corners, parasitics, constrained and exceptions have no failing
 item of their own: each was marked failed only because signoff/pending still
 held its row from route-1, and those rows are removed. ``record`` needs
-runs/signoff.csv, which no run had written.
+runs/signoff.csv, which no run had written: a second whole run in the same
+clone on the same layout, ``signoff run signoff/kaduna_corr.toml --record -j 6``
+(38 minutes beside the power runs), wrote it, and it is committed as that
+command wrote it. Its figures are route-2's, setup slack -12.184 ns among
+them, so the next layout run records again.
 
 Open, with the tool's first lines:
 
