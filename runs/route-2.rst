@@ -36,7 +36,7 @@ Stages
    * - clock tree
      - 2,251 buffers for 12,727 sinks; clk_core arrivals from 1.9 ns (engine root gates) to 7.2 ns (ring writer)
    * - repair after the tree
-     - 4,566 hold buffers (22,912 um2, 2.23% of cell area); fast hold +0.034 ns; slow setup -1.757 ns (25 endpoints)
+     - 4,566 hold buffers (22,912 um2, 2.23% of cell area); fast hold +0.034 ns; slow setup in the flow's report -11.724 ns over 25 endpoints, -1.757 ns without the shift path below
    * - global route
      - 2,512 tiles over capacity and 2,578 of overflow in all (route-1: about 26,850); 1,150 antenna violations
    * - detailed route, first pass
@@ -134,9 +134,9 @@ Open, with the tool's first lines:
   markers, 1,698 shorted net pairs; the tool counts 5,674 router violations.
 - drc: 1,136 markers: m1.2 567, m2.2 463, m3.2 35, m1.7 32, m2.7 23, m1.1 6,
   m4.2 4, ct.2 3, via.2 3. They sit where the routing's shorts do, in the
-  register file and beside ``u_eng1.u_state``.
+  register file and at the corners of ``u_eng1.u_state.u_hi``.
 - lvs: 172 shorts, the routing's, among them one that joins VDD and VSS; and
-  15 wires touching the met1 of ``u_eng1.u_state.u_lo`` at its edge.
+  15 wires touching the met1 of ``u_eng1.u_state.u_hi`` at its west edge.
 - antenna: 166 nets, worst ``csr_rdata[26]`` on met4 (4,213.84 against
   3,346.28).
 - slack: func setup at ss is -12.184 ns at ``scan_in[7]`` into
@@ -144,7 +144,7 @@ Open, with the tool's first lines:
   smp_clk while the scan inputs are timed against clk_core; 1,195 of 25,484
   endpoints miss, by 854.5 ns in all. Shift setup at ss is -1.010 ns on the
   same kind of path (``scan_in[4]`` into hclk). Hold misses are small: -0.048 ns
-  at ss (5 endpoints, into the engines' write-back scan inputs) and -0.118 and
+  at ss (5 endpoints, the worst into a write-back register's scan input) and -0.118 and
   -0.121 ns at tt and ff on ``u_dump.dump_data[0]`` (39 and 80 endpoints).
 - clocks: clk_core port skew 0.825 ns at ss against 0.5 (6 of the 85 stream
   registers), and clock slew 714 ps at tt against 150 on 1,135 pins.
@@ -155,7 +155,7 @@ Open, with the tool's first lines:
   each ``u_sched``. The 56 rate-take residue registers of route-1 now pair, so
   the ``fsm_encoding`` attribute did what it was for.
 - sdc: the SDC gives the scan ports [0, 5] ns in func mode too, which no
-  [[timing.port]] named for func.
+  [[timing.port]] named for func (mended after the run, below).
 
 Figures: power at full load 100.3 mW, of it 56.3 mW in the SRAMs, 19.5 mW
 in the clock network and 0.11 mW of leakage, and IR drop 0.038% (0.685 mV); both
@@ -195,7 +195,7 @@ Own checks
 What was changed after this run
 -------------------------------
 
-Not yet run through a layout:
+None of these has been through a layout run yet:
 
 - flow/scan_stitch.tcl starts each chain that holds hclk or smp_clk
   flip-flops with eight clk_core ones, so that no scan input reaches another
