@@ -163,44 +163,23 @@ module eng_sched #(
             gen[8:0], gen[2] ^ gen[9]};
   endfunction
 
+  // The table is written as masks of a one-hot PRN, because a case table becomes a ROM in synthesis, which
+  // then moves the PRN register behind it and leaves registers that the RTL does not have.
   function automatic logic [9:0] prn_taps(input logic [4:0] prn);
-    int first;
-    int second;
-    case (prn)
-      5'd0: begin first = 2; second = 6; end
-      5'd1: begin first = 3; second = 7; end
-      5'd2: begin first = 4; second = 8; end
-      5'd3: begin first = 5; second = 9; end
-      5'd4: begin first = 1; second = 9; end
-      5'd5: begin first = 2; second = 10; end
-      5'd6: begin first = 1; second = 8; end
-      5'd7: begin first = 2; second = 9; end
-      5'd8: begin first = 3; second = 10; end
-      5'd9: begin first = 2; second = 3; end
-      5'd10: begin first = 3; second = 4; end
-      5'd11: begin first = 5; second = 6; end
-      5'd12: begin first = 6; second = 7; end
-      5'd13: begin first = 7; second = 8; end
-      5'd14: begin first = 8; second = 9; end
-      5'd15: begin first = 9; second = 10; end
-      5'd16: begin first = 1; second = 4; end
-      5'd17: begin first = 2; second = 5; end
-      5'd18: begin first = 3; second = 6; end
-      5'd19: begin first = 4; second = 7; end
-      5'd20: begin first = 5; second = 8; end
-      5'd21: begin first = 6; second = 9; end
-      5'd22: begin first = 1; second = 3; end
-      5'd23: begin first = 4; second = 6; end
-      5'd24: begin first = 5; second = 7; end
-      5'd25: begin first = 6; second = 8; end
-      5'd26: begin first = 7; second = 9; end
-      5'd27: begin first = 8; second = 10; end
-      5'd28: begin first = 1; second = 6; end
-      5'd29: begin first = 2; second = 7; end
-      5'd30: begin first = 3; second = 8; end
-      default: begin first = 4; second = 9; end
-    endcase
-    return (10'd1 << (first - 1)) | (10'd1 << (second - 1));
+    logic [31:0] selected;
+    selected = 32'd1 << prn;
+    return {
+      |(selected & 32'h08008120),
+      |(selected & 32'h8420c098),
+      |(selected & 32'h4a106044),
+      |(selected & 32'h25083002),
+      |(selected & 32'h12a41801),
+      |(selected & 32'h01120808),
+      |(selected & 32'h80890404),
+      |(selected & 32'h40440702),
+      |(selected & 32'h200202a1),
+      |(selected & 32'h10410050)
+    };
   endfunction
 
   // segment tracking
