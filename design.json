@@ -14,6 +14,7 @@
     "rtl/acc_bank.sv",
     "rtl/state_store.sv",
     "rtl/dump_stage.sv",
+    "rtl/csr_bank.sv",
     "rtl/eng_sched.sv",
     "rtl/corr_engine.sv",
     "rtl/smp_capture.sv",

@@ -42,6 +42,7 @@ module ahb_bridge (
   logic        request_seen;
   logic        armed;
   logic        take;
+  logic        finish;
   logic        acknowledge;
   logic        request_clock;
   logic [31:0] response_rdata;
@@ -149,25 +150,29 @@ module ahb_bridge (
   );
 
   // after a core reset a request is served only once the request has been seen low, so a transfer from before the reset is never executed
-  assign take = armed && request_seen && !acknowledge && !csr_req;
+  // W0 is the cycle of csr_req and W1 the cycle of finish, and no request is taken in either
+  assign take = armed && request_seen && !acknowledge && !csr_req && !finish;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
       csr_req <= 1'b0;
+      finish <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (!request_seen)
         armed <= 1'b1;
       csr_req <= take;
-      if (csr_req)
+      finish <= csr_req;
+      if (finish)
         acknowledge <= 1'b1;
       else if (!request_seen)
         acknowledge <= 1'b0;
     end
   end
 
-  // address and direction are copied into the core domain, so that csr decodes its clock gate enables from core flops only
+  // The request fields and the write data are copied into the core domain, so that csr and the banks decode
+  // their clock gate enables and write their registers from core flops only.
   clock_gate u_request_gate (
     .clk         (clk_core),
     .enable      (take),
@@ -178,13 +183,12 @@ module ahb_bridge (
   always_ff @(posedge request_clock) begin
     csr_write <= held_write;
     csr_addr <= held_addr;
+    csr_wdata <= held_wdata;
   end
-
-  assign csr_wdata = held_wdata;
 
   clock_gate u_response_gate (
     .clk         (clk_core),
-    .enable      (csr_req),
+    .enable      (finish),
     .test_enable (test_enable),
     .gated_clock (response_clock)
   );

@@ -17,24 +17,12 @@ module corr_engine #(
   input  logic [15:0]        wr_segment,
   input  logic [3:0]         slot_lost,
 
-  output logic [CH_BITS-1:0] cfg_channel,
-  input  logic               cfg_enable,
-  input  logic               cfg_restart_pending,
-  input  logic               cfg_rate_pending,
-  input  logic               cfg_fault,
-  input  logic [4:0]         cfg_prn,
-  input  logic [9:0]         cfg_code_init,
-  input  logic [31:0]        cfg_code_phase,
-  input  logic [31:0]        cfg_carr_phase,
-  input  logic [31:0]        cfg_carr_rate,
-  input  logic [31:0]        cfg_code_rate,
-  input  logic               any_enabled,
+  input  logic               csr_req,
+  input  logic               csr_write,
+  input  logic [9:0]         csr_addr,
+  input  logic [31:0]        csr_wdata,
+  output logic [31:0]        bank_rdata,
 
-  output logic [CH_BITS-1:0] evt_channel,
-  output logic               evt_take_rates,
-  output logic               evt_take_restart,
-  output logic               evt_fault,
-  output logic               evt_commit,
   output logic               cnt_corrected,
   output logic               cnt_uncorrectable,
   output logic               cnt_mismatch,
@@ -60,6 +48,7 @@ module corr_engine #(
   // root clock gate, the ring's write port stays on the free-running clock
   logic clk;
   logic busy;
+  logic any_enabled;
 
   assign clock_running = any_enabled || busy;
 
@@ -142,6 +131,59 @@ module corr_engine #(
     .read_uncorrectable (state_read_uncorrectable)
   );
 
+  // channel registers of this engine
+  logic [CH_BITS-1:0]     cfg_channel;
+  logic [CH_BITS-1:0]     view_channel;
+  logic                   view_enable;
+  logic                   view_restart;
+  logic                   take;
+  logic                   take_tag;
+  logic                   take_skip;
+  logic [CPE-1:0]         stopped;
+  logic                   taken_drop;
+  logic                   taken_restart;
+  logic                   taken_rates;
+  logic [31:0]            taken_carr_rate;
+  logic [31:0]            taken_code_rate;
+  logic [1:0][4:0]        kept_prn;
+  logic [1:0][9:0]        kept_code_init;
+  logic [1:0][31:0]       kept_code_phase;
+  logic [1:0][31:0]       kept_carr_phase;
+  logic                   commit;
+  logic [CH_BITS-1:0]     commit_channel;
+
+  csr_bank #(.LANES(LANES), .ENGINE(ENGINE)) u_bank (
+    .clk_core        (clk_core),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (scan_en),
+    .req             (csr_req),
+    .write           (csr_write),
+    .addr            (csr_addr),
+    .wdata           (csr_wdata),
+    .rdata           (bank_rdata),
+    .any_enabled     (any_enabled),
+    .cfg_channel     (cfg_channel),
+    .view_channel    (view_channel),
+    .view_enable     (view_enable),
+    .view_restart    (view_restart),
+    .take            (take),
+    .take_tag        (take_tag),
+    .take_skip       (take_skip),
+    .stopped         (stopped),
+    .taken_drop      (taken_drop),
+    .taken_restart   (taken_restart),
+    .taken_rates     (taken_rates),
+    .taken_carr_rate (taken_carr_rate),
+    .taken_code_rate (taken_code_rate),
+    .kept_prn        (kept_prn),
+    .kept_code_init  (kept_code_init),
+    .kept_code_phase (kept_code_phase),
+    .kept_carr_phase (kept_carr_phase),
+    .commit          (commit),
+    .commit_channel  (commit_channel)
+  );
+
   // scheduler
   logic [COUNT_BITS-1:0]  run_cycle;
   logic                   lane_step;
@@ -214,21 +256,24 @@ module corr_engine #(
     .any_enabled              (any_enabled),
     .busy                     (busy),
     .cfg_channel              (cfg_channel),
-    .cfg_enable               (cfg_enable),
-    .cfg_restart_pending      (cfg_restart_pending),
-    .cfg_rate_pending         (cfg_rate_pending),
-    .cfg_fault                (cfg_fault),
-    .cfg_prn                  (cfg_prn),
-    .cfg_code_init            (cfg_code_init),
-    .cfg_code_phase           (cfg_code_phase),
-    .cfg_carr_phase           (cfg_carr_phase),
-    .cfg_carr_rate            (cfg_carr_rate),
-    .cfg_code_rate            (cfg_code_rate),
-    .evt_channel              (evt_channel),
-    .evt_take_rates           (evt_take_rates),
-    .evt_take_restart         (evt_take_restart),
-    .evt_fault                (evt_fault),
-    .evt_commit               (evt_commit),
+    .view_channel             (view_channel),
+    .view_enable              (view_enable),
+    .view_restart             (view_restart),
+    .take                     (take),
+    .take_tag                 (take_tag),
+    .take_skip                (take_skip),
+    .stopped                  (stopped),
+    .taken_drop               (taken_drop),
+    .taken_restart            (taken_restart),
+    .taken_rates              (taken_rates),
+    .taken_carr_rate          (taken_carr_rate),
+    .taken_code_rate          (taken_code_rate),
+    .kept_prn                 (kept_prn),
+    .kept_code_init           (kept_code_init),
+    .kept_code_phase          (kept_code_phase),
+    .kept_carr_phase          (kept_carr_phase),
+    .commit                   (commit),
+    .commit_channel           (commit_channel),
     .cnt_corrected            (cnt_corrected),
     .cnt_uncorrectable        (cnt_uncorrectable),
     .cnt_mismatch             (cnt_mismatch),

@@ -2,8 +2,7 @@ module csr #(
   parameter int LANES = 4,
   localparam int CPE = 4 * LANES,
   localparam int NCH = 2 * CPE,
-  localparam int CH_BITS = $clog2(CPE),
-  localparam int NCH_BITS = $clog2(NCH)
+  localparam int CH_BITS = $clog2(CPE)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -20,24 +19,8 @@ module csr #(
   input  logic [8:0]              wr_pointer,
   input  logic                    smp_in_reset,
 
-  input  logic [1:0][CH_BITS-1:0] cfg_channel,
-  output logic [1:0]              cfg_enable,
-  output logic [1:0]              cfg_restart_pending,
-  output logic [1:0]              cfg_rate_pending,
-  output logic [1:0]              cfg_fault,
-  output logic [1:0][4:0]         cfg_prn,
-  output logic [1:0][9:0]         cfg_code_init,
-  output logic [1:0][31:0]        cfg_code_phase,
-  output logic [1:0][31:0]        cfg_carr_phase,
-  output logic [1:0][31:0]        cfg_carr_rate,
-  output logic [1:0][31:0]        cfg_code_rate,
-  output logic [1:0]              any_enabled,
+  input  logic [1:0][31:0]        bank_rdata,
 
-  input  logic [1:0][CH_BITS-1:0] evt_channel,
-  input  logic [1:0]              evt_take_rates,
-  input  logic [1:0]              evt_take_restart,
-  input  logic [1:0]              evt_fault,
-  input  logic [1:0]              evt_commit,
   input  logic [1:0]              cnt_corrected,
   input  logic [1:0]              cnt_uncorrectable,
   input  logic [1:0]              cnt_mismatch,
@@ -74,208 +57,12 @@ module csr #(
   logic                global_space;
   logic                write_global;
   logic [6:0]          channel_index;
-  logic [NCH_BITS-1:0] channel_select;
   logic                channel_valid;
-  logic [2:0]          channel_register;
-  logic                write_channel;
 
   assign global_space = (addr[9:8] == 2'b00);
   assign write_global = req && write && global_space;
   assign channel_index = addr[9:3] - 7'd32;
-  assign channel_select = channel_index[NCH_BITS-1:0];
-  assign channel_register = addr[2:0];
-  assign channel_valid = !global_space && (channel_index < 7'(NCH)) && (channel_register != 3'd7);
-  assign write_channel = req && write && channel_valid;
-
-  // channel registers
-  logic [NCH-1:0]       ch_enable;
-  logic [NCH-1:0][4:0]  ch_prn;
-  logic [NCH-1:0][9:0]  ch_code_init;
-  logic [NCH-1:0][31:0] ch_code_phase;
-  logic [NCH-1:0][31:0] ch_carr_phase;
-  logic [NCH-1:0][31:0] ch_carr_rate;
-  logic [NCH-1:0][31:0] ch_code_rate;
-  logic [NCH-1:0]       ch_rate_pending;
-  logic [NCH-1:0]       ch_restart_pending;
-  logic [NCH-1:0]       ch_fault;
-  logic [NCH-1:0]       ch_active;
-
-  logic [1:0] evt_any;
-  assign evt_any = evt_take_rates | evt_take_restart | evt_fault | evt_commit;
-
-  for (genvar channel = 0; channel < NCH; channel++) begin : g_channel
-    localparam int ENGINE = channel / CPE;
-    localparam logic [CH_BITS-1:0] LOCAL = CH_BITS'(channel % CPE);
-
-    logic       hit_event;
-    logic       hit_write;
-    logic       write_ctrl;
-    logic       write_rate;
-    logic       take_rates;
-    logic       take_restart;
-    logic [5:0] load;
-    logic [5:0] register_clock;
-    logic       status_clock;
-
-    assign hit_event = (evt_channel[ENGINE] == LOCAL);
-    assign hit_write = write_channel && (channel_select == NCH_BITS'(channel));
-    assign write_ctrl = load[0];
-    assign write_rate = load[4] || load[5];
-    assign take_rates = evt_take_rates[ENGINE] && hit_event;
-    assign take_restart = evt_take_restart[ENGINE] && hit_event;
-
-    // one gate per register, so that the register needs no load multiplexer
-    for (genvar index = 0; index < 6; index++) begin : g_register
-      assign load[index] = hit_write && (channel_register == 3'(index));
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load[index]),
-        .test_enable (test_enable),
-        .gated_clock (register_clock[index])
-      );
-    end
-
-    clock_gate u_status_gate (
-      .clk         (clk),
-      .enable      (write_ctrl || write_rate || (evt_any[ENGINE] && hit_event)),
-      .test_enable (test_enable),
-      .gated_clock (status_clock)
-    );
-
-    logic        enable;
-    logic [4:0]  prn;
-    logic [9:0]  code_init;
-    logic [31:0] code_phase;
-    logic [31:0] carr_phase;
-    logic [31:0] carr_rate;
-    logic [31:0] code_rate;
-    logic        rate_pending;
-    logic        restart_pending;
-    logic        fault;
-    logic        active;
-
-    always_ff @(posedge register_clock[0] or negedge rst_n) begin
-      if (!rst_n) begin
-        enable <= 1'b0;
-        prn <= 5'd0;
-      end else begin
-        enable <= wdata[0];
-        prn <= wdata[12:8];
-      end
-    end
-
-    always_ff @(posedge register_clock[1] or negedge rst_n) begin
-      if (!rst_n)
-        code_init <= 10'd0;
-      else
-        code_init <= wdata[9:0];
-    end
-
-    always_ff @(posedge register_clock[2] or negedge rst_n) begin
-      if (!rst_n)
-        code_phase <= 32'd0;
-      else
-        code_phase <= wdata;
-    end
-
-    always_ff @(posedge register_clock[3] or negedge rst_n) begin
-      if (!rst_n)
-        carr_phase <= 32'd0;
-      else
-        carr_phase <= wdata;
-    end
-
-    always_ff @(posedge register_clock[4] or negedge rst_n) begin
-      if (!rst_n)
-        carr_rate <= 32'd0;
-      else
-        carr_rate <= wdata;
-    end
-
-    always_ff @(posedge register_clock[5] or negedge rst_n) begin
-      if (!rst_n)
-        code_rate <= 32'd0;
-      else
-        code_rate <= wdata;
-    end
-
-    always_ff @(posedge status_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        rate_pending <= 1'b0;
-        restart_pending <= 1'b0;
-        fault <= 1'b0;
-        active <= 1'b0;
-      end else begin
-        // a rate write in the cycle of a take stays pending for the next segment
-        if (write_rate)
-          rate_pending <= 1'b1;
-        else if (take_rates || take_restart)
-          rate_pending <= 1'b0;
-
-        // a disable drops a restart not yet taken, so that a disabled engine can stop its clock
-        if (write_ctrl && wdata[0] && !enable)
-          restart_pending <= 1'b1;
-        else if (take_restart || (write_ctrl && !wdata[0]))
-          restart_pending <= 1'b0;
-
-        if (evt_fault[ENGINE] && hit_event)
-          fault <= 1'b1;
-        else if (take_restart)
-          fault <= 1'b0;
-
-        if (take_restart)
-          active <= 1'b0;
-        else if (evt_commit[ENGINE] && hit_event)
-          active <= 1'b1;
-      end
-    end
-
-    assign ch_enable[channel] = enable;
-    assign ch_prn[channel] = prn;
-    assign ch_code_init[channel] = code_init;
-    assign ch_code_phase[channel] = code_phase;
-    assign ch_carr_phase[channel] = carr_phase;
-    assign ch_carr_rate[channel] = carr_rate;
-    assign ch_code_rate[channel] = code_rate;
-    assign ch_rate_pending[channel] = rate_pending;
-    assign ch_restart_pending[channel] = restart_pending;
-    assign ch_fault[channel] = fault;
-    assign ch_active[channel] = active;
-  end
-
-  // configuration read ports
-  // The channel is decoded to one select line per channel and the fields are combined with and-or terms, which
-  // take far fewer cells than a binary multiplexer tree over the same registers.
-  for (genvar engine = 0; engine < 2; engine++) begin : g_config
-    logic [CPE-1:0] hit;
-
-    always_comb begin
-      cfg_enable[engine] = 1'b0;
-      cfg_restart_pending[engine] = 1'b0;
-      cfg_rate_pending[engine] = 1'b0;
-      cfg_fault[engine] = 1'b0;
-      cfg_prn[engine] = '0;
-      cfg_code_init[engine] = '0;
-      cfg_code_phase[engine] = '0;
-      cfg_carr_phase[engine] = '0;
-      cfg_carr_rate[engine] = '0;
-      cfg_code_rate[engine] = '0;
-      for (int local_channel = 0; local_channel < CPE; local_channel++) begin
-        hit[local_channel] = (cfg_channel[engine] == CH_BITS'(local_channel));
-        cfg_enable[engine] |= hit[local_channel] & ch_enable[engine*CPE+local_channel];
-        cfg_restart_pending[engine] |= hit[local_channel] & ch_restart_pending[engine*CPE+local_channel];
-        cfg_rate_pending[engine] |= hit[local_channel] & ch_rate_pending[engine*CPE+local_channel];
-        cfg_fault[engine] |= hit[local_channel] & ch_fault[engine*CPE+local_channel];
-        cfg_prn[engine] |= {5{hit[local_channel]}} & ch_prn[engine*CPE+local_channel];
-        cfg_code_init[engine] |= {10{hit[local_channel]}} & ch_code_init[engine*CPE+local_channel];
-        cfg_code_phase[engine] |= {32{hit[local_channel]}} & ch_code_phase[engine*CPE+local_channel];
-        cfg_carr_phase[engine] |= {32{hit[local_channel]}} & ch_carr_phase[engine*CPE+local_channel];
-        cfg_carr_rate[engine] |= {32{hit[local_channel]}} & ch_carr_rate[engine*CPE+local_channel];
-        cfg_code_rate[engine] |= {32{hit[local_channel]}} & ch_code_rate[engine*CPE+local_channel];
-      end
-    end
-  end
+  assign channel_valid = !global_space && (channel_index < 7'(NCH)) && (addr[2:0] != 3'd7);
 
   // global registers
   logic [6:0][15:0] counter;
@@ -375,6 +162,11 @@ module csr #(
     end
   end
 
+  // the channel registers take the write data in the banks
+  logic unused_wdata;
+
+  assign unused_wdata = ^{wdata[30], wdata[7:6]};
+
   // injection routed to the engine that owns the channel
   assign inj_armed[0] = inject_armed && (inject_channel < 6'(CPE));
   assign inj_armed[1] = inject_armed && (inject_channel >= 6'(CPE)) && ({1'b0, inject_channel} < 7'(NCH));
@@ -389,34 +181,12 @@ module csr #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_level <= 1'b0;
-      any_enabled <= 2'b00;
     end else begin
       irq_level <= |(irq_status & irq_enable);
-      any_enabled[0] <= |ch_enable[CPE-1:0];
-      any_enabled[1] <= |ch_enable[NCH-1:CPE];
     end
   end
 
-  // channel read data, selected by channel first and by register last, with and-or terms as above
-  logic [NCH-1:0] read_hit;
-  logic [6:0][31:0] read_register;
-
-  always_comb begin
-    read_register = '0;
-    for (int channel = 0; channel < NCH; channel++) begin
-      read_hit[channel] = (channel_select == NCH_BITS'(channel));
-      read_register[0] |= {32{read_hit[channel]}} & {19'd0, ch_prn[channel], 7'd0, ch_enable[channel]};
-      read_register[1] |= {32{read_hit[channel]}} & {22'd0, ch_code_init[channel]};
-      read_register[2] |= {32{read_hit[channel]}} & ch_code_phase[channel];
-      read_register[3] |= {32{read_hit[channel]}} & ch_carr_phase[channel];
-      read_register[4] |= {32{read_hit[channel]}} & ch_carr_rate[channel];
-      read_register[5] |= {32{read_hit[channel]}} & ch_code_rate[channel];
-      read_register[6] |= {32{read_hit[channel]}} & {28'd0, ch_active[channel], ch_fault[channel],
-                                                     ch_restart_pending[channel], ch_rate_pending[channel]};
-    end
-  end
-
-  // read data
+  // read data in W1, a channel register from the read word of its bank
   always_comb begin
     rdata = 32'd0;
     unmapped = 1'b0;
@@ -424,7 +194,7 @@ module csr #(
       if (!channel_valid)
         unmapped = 1'b1;
       else
-        rdata = read_register[channel_register];
+        rdata = bank_rdata[channel_index[CH_BITS]];
     end else begin
       case (addr[7:0])
         8'h00: rdata = ID_VALUE;

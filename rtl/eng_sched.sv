@@ -17,22 +17,26 @@ module eng_sched #(
   output logic                    busy,
 
   output logic [CH_BITS-1:0]      cfg_channel,
-  input  logic                    cfg_enable,
-  input  logic                    cfg_restart_pending,
-  input  logic                    cfg_rate_pending,
-  input  logic                    cfg_fault,
-  input  logic [4:0]              cfg_prn,
-  input  logic [9:0]              cfg_code_init,
-  input  logic [31:0]             cfg_code_phase,
-  input  logic [31:0]             cfg_carr_phase,
-  input  logic [31:0]             cfg_carr_rate,
-  input  logic [31:0]             cfg_code_rate,
+  input  logic [CH_BITS-1:0]      view_channel,
+  input  logic                    view_enable,
+  input  logic                    view_restart,
 
-  output logic [CH_BITS-1:0]      evt_channel,
-  output logic                    evt_take_rates,
-  output logic                    evt_take_restart,
-  output logic                    evt_fault,
-  output logic                    evt_commit,
+  output logic                    take,
+  output logic                    take_tag,
+  output logic                    take_skip,
+  output logic [CPE-1:0]          stopped,
+  input  logic                    taken_drop,
+  input  logic                    taken_restart,
+  input  logic                    taken_rates,
+  input  logic [31:0]             taken_carr_rate,
+  input  logic [31:0]             taken_code_rate,
+  input  logic [1:0][4:0]         kept_prn,
+  input  logic [1:0][9:0]         kept_code_init,
+  input  logic [1:0][31:0]        kept_code_phase,
+  input  logic [1:0][31:0]        kept_carr_phase,
+
+  output logic                    commit,
+  output logic [CH_BITS-1:0]      commit_channel,
   output logic                    cnt_corrected,
   output logic                    cnt_uncorrectable,
   output logic                    cnt_mismatch,
@@ -222,6 +226,8 @@ module eng_sched #(
   logic [1:0]              ctx_checked;
   logic [1:0]              ctx_skip;
   logic [1:0]              ctx_taken;
+  logic [1:0]              ctx_held;
+  logic [1:0]              ctx_due;
   logic [1:0][1:0]         ctx_failures;
   logic [1:0]              ctx_replayed;
   logic [1:0]              ctx_last;
@@ -345,9 +351,10 @@ module eng_sched #(
   logic [10:0]      wb_carr_wraps;
   logic [10:0]      wb_chips;
 
-  // fault event waiting for the event port
-  logic               fault_pending;
-  logic [CH_BITS-1:0] fault_channel;
+  // take outcome waiting to be recorded
+  logic rec_pending;
+  logic rec_tag;
+  logic rec_drop;
 
   // mismatch attribution and abort
   logic       lane_fail;
@@ -400,14 +407,17 @@ module eng_sched #(
                 || (l1_valid && l1_first)
                 || ((pipe_valid[4:1] & pipe_first[4:1]) != '0);
 
-  // commit end and the event port
+  // commit end, reported to the bank for ACTIVE
   logic commit_end;
   logic commit_event;
 
   assign commit_end = cm_active && (cm_phase == 2'd2) && (cm_word == 4'd6);
   assign commit_event = commit_end && !ctx_skip[cm_tag];
+  assign commit = commit_event;
+  assign commit_channel = ctx_channel[cm_tag];
 
   // cursor scan and context allocation
+  logic view_here;
   logic runnable;
   logic want_alloc;
   logic alloc_tag;
@@ -417,13 +427,15 @@ module eng_sched #(
   logic do_advance;
   logic follow;
 
-  assign runnable = cfg_enable && (cfg_restart_pending || !cfg_fault);
-  assign want_alloc = runnable && !(cfg_restart_pending && cur_bad);
+  // the view is registered from the cursor, so it is used only once it shows the cursor's channel
+  assign view_here = (view_channel == cur_channel);
+  assign runnable = view_enable && (view_restart || !stopped[cur_channel]);
+  assign want_alloc = runnable && !(view_restart && cur_bad);
   assign alloc_tag = (ctx_state[0] == FREE) ? 1'b0 : 1'b1;
   assign alloc_ok = (ctx_state[alloc_tag] == FREE)
                  && !(ctx_state[!alloc_tag] != FREE && ctx_channel[!alloc_tag] == cur_channel);
   assign follow = !any_enabled && !cur_on && (ctx_state[0] == FREE) && (ctx_state[1] == FREE);
-  assign scan_step = !cur_on && cur_complete && !follow && !abort_any;
+  assign scan_step = !cur_on && cur_complete && !follow && !abort_any && view_here;
   assign do_alloc = scan_step && want_alloc && alloc_ok;
   assign do_advance = scan_step && !want_alloc;
 
@@ -448,9 +460,6 @@ module eng_sched #(
   // loader control
   logic cur_loading;
   logic ld_start;
-  logic ld_fresh;
-  logic take_restart;
-  logic take_rates;
   logic ret_take;
   logic ret_bad;
   logic [2:0] ret_index;
@@ -464,10 +473,15 @@ module eng_sched #(
   logic ld_complete;
 
   assign cur_loading = cur_on && (ctx_state[cur_tag] == LOAD);
-  assign ld_fresh = !ctx_taken[cur_tag];
-  assign ld_start = cur_loading && !ld_busy && !ld_ready && !lb_hold && !commit_event && !abort_any;
-  assign take_restart = ld_start && ctx_restart[cur_tag] && ld_fresh;
-  assign take_rates = ld_start && !ctx_restart[cur_tag] && ld_fresh && cfg_rate_pending && !ctx_skip[cur_tag];
+
+  // One take per context, the cycle after its allocation or when it is resumed untaken. Replays, reruns and
+  // loads started again keep the outcome recorded from it.
+  assign take = cur_loading && !ctx_taken[cur_tag] && !rec_pending && !abort_any;
+  assign take_tag = cur_tag;
+  assign take_skip = ctx_skip[cur_tag] || ctx_bad[cur_tag];
+  assign rec_drop = rec_pending && taken_drop;
+
+  assign ld_start = cur_loading && ctx_taken[cur_tag] && !ld_busy && !ld_ready && !lb_hold && !abort_any;
 
   assign ret_take = ret_live[1] && state_read_valid && !loader_reset;
   assign ret_index = ret_word[1];
@@ -475,7 +489,7 @@ module eng_sched #(
   assign ld_stop = ret_bad && (ctx_checked[cur_tag] || ctx_failures[cur_tag] == 2'd2);
   assign ld_retry = ret_bad && !ld_stop;
 
-  assign spread_start = ld_busy && ld_have[0] && ld_have[1] && ctx_taken[cur_tag]
+  assign spread_start = ld_busy && ld_have[0] && ld_have[1] && ctx_held[cur_tag]
                      && (res_todo == 4'd0) && !res_live && !spread_on && !spread_done && !ret_bad;
   assign spread_step = spread_on && !loader_reset;
   assign jump_start = ld_busy && ld_have[0] && !jump_wait && !ret_bad && !loader_reset;
@@ -499,7 +513,7 @@ module eng_sched #(
                   && front_free && !abort_any;
   assign skip_go = cur_loading && ld_ready && (ctx_skip[cur_tag] || ctx_bad[cur_tag])
                 && quiet && !abort_any;
-  assign cur_leave = start_run || skip_go || ld_stop;
+  assign cur_leave = start_run || skip_go || ld_stop || (rec_drop && cur_on && cur_tag == rec_tag);
   assign leave_tag = cur_tag;
 
   // write-back captures and commit start
@@ -553,6 +567,8 @@ module eng_sched #(
       ctx_checked <= '0;
       ctx_skip <= '0;
       ctx_taken <= '0;
+      ctx_held <= '0;
+      ctx_due <= '0;
       ctx_failures <= '0;
       ctx_replayed <= '0;
       ctx_last <= '0;
@@ -575,8 +591,9 @@ module eng_sched #(
       jump_wait <= 1'b0;
       ret_live <= '0;
       ret_word <= '0;
-      fault_pending <= 1'b0;
-      fault_channel <= '0;
+      rec_pending <= 1'b0;
+      rec_tag <= 1'b0;
+      stopped <= '0;
     end else begin
       ret_live <= (loader_reset || ret_bad) ? 2'b00 : {ret_live[0], state_read};
       ret_word <= {ret_word[0], read_word};
@@ -603,10 +620,12 @@ module eng_sched #(
         ctx_state[alloc_tag] <= LOAD;
         ctx_channel[alloc_tag] <= cur_channel;
         ctx_segment[alloc_tag] <= cur_segment;
-        ctx_restart[alloc_tag] <= cfg_restart_pending;
+        ctx_restart[alloc_tag] <= 1'b0;
         ctx_checked[alloc_tag] <= 1'b0;
         ctx_skip[alloc_tag] <= cur_bad;
         ctx_taken[alloc_tag] <= 1'b0;
+        ctx_held[alloc_tag] <= 1'b0;
+        ctx_due[alloc_tag] <= 1'b0;
         ctx_failures[alloc_tag] <= 2'd0;
         ctx_replayed[alloc_tag] <= 1'b0;
         ctx_last[alloc_tag] <= 1'b0;
@@ -614,24 +633,32 @@ module eng_sched #(
         cur_tag <= alloc_tag;
       end
 
+      // take outcome, recorded in the cycle after the take edge
+      if (take) begin
+        rec_tag <= cur_tag;
+      end
+      rec_pending <= take;
+
+      if (rec_pending) begin
+        ctx_taken[rec_tag] <= 1'b1;
+        ctx_restart[rec_tag] <= taken_restart;
+        if (taken_restart || taken_rates) begin
+          ctx_held[rec_tag] <= 1'b1;
+          ctx_due[rec_tag] <= 1'b1;
+        end
+      end
+
       // load sequence
       if (ld_start) begin
         ld_busy <= 1'b1;
         ld_config <= ctx_restart[cur_tag];
-        ld_rates_words <= !ctx_restart[cur_tag] && ld_fresh && !take_rates;
+        ld_rates_words <= !ctx_restart[cur_tag] && !ctx_held[cur_tag];
         ld_have <= ctx_restart[cur_tag] ? 7'h7f : 7'h00;
         ld_issue <= ctx_restart[cur_tag] ? 3'd7 : 3'd1;
         spread_on <= 1'b0;
         spread_done <= 1'b0;
         jump_wait <= 1'b0;
-        if (ctx_restart[cur_tag]) begin
-          res_todo <= ld_fresh ? 4'b1111 : 4'b0011;
-        end else begin
-          res_todo <= take_rates ? 4'b1100 : 4'b0000;
-        end
-        if (take_restart || take_rates) begin
-          ctx_taken[cur_tag] <= 1'b1;
-        end
+        res_todo <= {ctx_due[cur_tag], ctx_due[cur_tag], ctx_restart[cur_tag], ctx_restart[cur_tag]};
       end else if (ld_busy && ld_issue != 3'd7) begin
         ld_issue <= ld_issue + 3'd1;
       end
@@ -643,8 +670,13 @@ module eng_sched #(
       if (ret_take && !ret_bad) begin
         ld_have[ret_index] <= 1'b1;
         if (ret_index == 3'd3 && ld_rates_words) begin
-          ctx_taken[cur_tag] <= 1'b1;
+          ctx_held[cur_tag] <= 1'b1;
         end
+      end
+
+      // the residues of taken rates stay due until both are written, also across an aborted load
+      if (res_live && res_target == 2'd3) begin
+        ctx_due[res_tag] <= 1'b0;
       end
 
       if (spread_start) begin
@@ -759,31 +791,21 @@ module eng_sched #(
         end
       end
 
-      // fault events wait for a free event port
-      if (abort_any && abort_stop) begin
-        fault_pending <= 1'b1;
-        fault_channel <= ctx_channel[abort_tag];
-      end else if (ld_stop) begin
-        fault_pending <= 1'b1;
-        fault_channel <= ctx_channel[cur_tag];
-      end else if (fault_pending && !commit_event && !take_rates && !take_restart) begin
-        fault_pending <= 1'b0;
+      // a dropped channel frees its context, also when an abort would have made it wait
+      if (rec_drop) begin
+        ctx_state[rec_tag] <= FREE;
       end
-    end
-  end
 
-  // event port, commit first, then the take, then a fault
-  always_comb begin
-    evt_commit = commit_event;
-    evt_take_restart = take_restart && !commit_event;
-    evt_take_rates = take_rates && !commit_event;
-    evt_fault = fault_pending && !commit_event && !take_rates && !take_restart;
-    if (commit_event) begin
-      evt_channel = ctx_channel[cm_tag];
-    end else if (take_rates || take_restart) begin
-      evt_channel = cur_channel;
-    end else begin
-      evt_channel = fault_channel;
+      // stopped bits, set at the stop and cleared in the cycle after a restart's take edge
+      if (abort_any && abort_stop) begin
+        stopped[ctx_channel[abort_tag]] <= 1'b1;
+      end
+      if (ld_stop) begin
+        stopped[ctx_channel[cur_tag]] <= 1'b1;
+      end
+      if (rec_pending && taken_restart) begin
+        stopped[ctx_channel[rec_tag]] <= 1'b0;
+      end
     end
   end
 
@@ -1120,8 +1142,8 @@ module eng_sched #(
 
   always_ff @(posedge lane_buffer_clock) begin
     if (cfg_load) begin
-      lb_carr[LANES-1] <= cfg_carr_phase;
-      lb_code[LANES-1] <= cfg_code_phase;
+      lb_carr[LANES-1] <= kept_carr_phase[cur_tag];
+      lb_code[LANES-1] <= kept_code_phase[cur_tag];
       lb_carry[LANES-1] <= 1'b0;
     end else if (word_take && ret_index == 3'd0) begin
       lb_carr[LANES-1] <= state_read_data[31:0];
@@ -1165,8 +1187,8 @@ module eng_sched #(
 
   always_ff @(posedge shared_buffer_clock) begin
     if (cfg_load) begin
-      lb_chip <= (cfg_code_init == 10'd1023) ? 10'd0 : cfg_code_init;
-      lb_prn <= cfg_prn;
+      lb_chip <= (kept_code_init[cur_tag] == 10'd1023) ? 10'd0 : kept_code_init[cur_tag];
+      lb_prn <= kept_prn[cur_tag];
       lb_prev <= 1'b0;
       lb_epoch <= 8'd0;
       lb_lost <= 1'b0;
@@ -1221,7 +1243,7 @@ module eng_sched #(
     logic res_here;
     logic held_clock;
 
-    assign take_here = (take_rates || take_restart) && cur_tag == tag;
+    assign take_here = rec_pending && (taken_restart || taken_rates) && rec_tag == tag;
     assign word_here = word_take && ld_rates_words && cur_tag == tag && (ret_index == 3'd2 || ret_index == 3'd3);
     assign res_here = res_live && res_target >= 2'd2 && res_tag == tag;
 
@@ -1239,8 +1261,8 @@ module eng_sched #(
 
     always_ff @(posedge held_clock) begin
       if (take_here) begin
-        carr_rate <= cfg_carr_rate;
-        code_rate <= cfg_code_rate;
+        carr_rate <= taken_carr_rate;
+        code_rate <= taken_code_rate;
       end else if (word_here && ret_index == 3'd2) begin
         carr_rate <= state_read_data[31:0];
         carr_res <= state_read_data[34:32];
@@ -1508,7 +1530,7 @@ module eng_sched #(
 
   assign busy = cur_on || (ctx_state[0] != FREE) || (ctx_state[1] != FREE)
              || fr_active || d1_valid || l1_valid || (pipe_valid != '0)
-             || cm_active || sk_phase || fault_pending
+             || cm_active || sk_phase || rec_pending
              || (cur_segment != wr_segment) || (cur_channel != '0);
 
 endmodule

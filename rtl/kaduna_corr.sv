@@ -137,23 +137,7 @@ module kaduna_corr #(
   );
 
   // engine connections
-  logic [1:0][CH_BITS-1:0] cfg_channel;
-  logic [1:0]              cfg_enable;
-  logic [1:0]              cfg_restart_pending;
-  logic [1:0]              cfg_rate_pending;
-  logic [1:0]              cfg_fault;
-  logic [1:0][4:0]         cfg_prn;
-  logic [1:0][9:0]         cfg_code_init;
-  logic [1:0][31:0]        cfg_code_phase;
-  logic [1:0][31:0]        cfg_carr_phase;
-  logic [1:0][31:0]        cfg_carr_rate;
-  logic [1:0][31:0]        cfg_code_rate;
-  logic [1:0]              any_enabled;
-  logic [1:0][CH_BITS-1:0] evt_channel;
-  logic [1:0]              evt_take_rates;
-  logic [1:0]              evt_take_restart;
-  logic [1:0]              evt_fault;
-  logic [1:0]              evt_commit;
+  logic [1:0][31:0]        bank_rdata;
   logic [1:0]              cnt_corrected;
   logic [1:0]              cnt_uncorrectable;
   logic [1:0]              cnt_mismatch;
@@ -187,23 +171,7 @@ module kaduna_corr #(
     .wr_segment          (wr_segment),
     .wr_pointer          (wr_pointer),
     .smp_in_reset        (smp_in_reset),
-    .cfg_channel         (cfg_channel),
-    .cfg_enable          (cfg_enable),
-    .cfg_restart_pending (cfg_restart_pending),
-    .cfg_rate_pending    (cfg_rate_pending),
-    .cfg_fault           (cfg_fault),
-    .cfg_prn             (cfg_prn),
-    .cfg_code_init       (cfg_code_init),
-    .cfg_code_phase      (cfg_code_phase),
-    .cfg_carr_phase      (cfg_carr_phase),
-    .cfg_carr_rate       (cfg_carr_rate),
-    .cfg_code_rate       (cfg_code_rate),
-    .any_enabled         (any_enabled),
-    .evt_channel         (evt_channel),
-    .evt_take_rates      (evt_take_rates),
-    .evt_take_restart    (evt_take_restart),
-    .evt_fault           (evt_fault),
-    .evt_commit          (evt_commit),
+    .bank_rdata          (bank_rdata),
     .cnt_corrected       (cnt_corrected),
     .cnt_uncorrectable   (cnt_uncorrectable),
     .cnt_mismatch        (cnt_mismatch),
@@ -235,23 +203,11 @@ module kaduna_corr #(
     .ring_wdata          (ring_wdata),
     .wr_segment          (wr_segment),
     .slot_lost           (slot_lost),
-    .cfg_channel         (cfg_channel[0]),
-    .cfg_enable          (cfg_enable[0]),
-    .cfg_restart_pending (cfg_restart_pending[0]),
-    .cfg_rate_pending    (cfg_rate_pending[0]),
-    .cfg_fault           (cfg_fault[0]),
-    .cfg_prn             (cfg_prn[0]),
-    .cfg_code_init       (cfg_code_init[0]),
-    .cfg_code_phase      (cfg_code_phase[0]),
-    .cfg_carr_phase      (cfg_carr_phase[0]),
-    .cfg_carr_rate       (cfg_carr_rate[0]),
-    .cfg_code_rate       (cfg_code_rate[0]),
-    .any_enabled         (any_enabled[0]),
-    .evt_channel         (evt_channel[0]),
-    .evt_take_rates      (evt_take_rates[0]),
-    .evt_take_restart    (evt_take_restart[0]),
-    .evt_fault           (evt_fault[0]),
-    .evt_commit          (evt_commit[0]),
+    .csr_req             (csr_req),
+    .csr_write           (csr_write),
+    .csr_addr            (csr_addr),
+    .csr_wdata           (csr_wdata),
+    .bank_rdata          (bank_rdata[0]),
     .cnt_corrected       (cnt_corrected[0]),
     .cnt_uncorrectable   (cnt_uncorrectable[0]),
     .cnt_mismatch        (cnt_mismatch[0]),
@@ -282,23 +238,11 @@ module kaduna_corr #(
     .ring_wdata          (ring_wdata),
     .wr_segment          (wr_segment),
     .slot_lost           (slot_lost),
-    .cfg_channel         (cfg_channel[1]),
-    .cfg_enable          (cfg_enable[1]),
-    .cfg_restart_pending (cfg_restart_pending[1]),
-    .cfg_rate_pending    (cfg_rate_pending[1]),
-    .cfg_fault           (cfg_fault[1]),
-    .cfg_prn             (cfg_prn[1]),
-    .cfg_code_init       (cfg_code_init[1]),
-    .cfg_code_phase      (cfg_code_phase[1]),
-    .cfg_carr_phase      (cfg_carr_phase[1]),
-    .cfg_carr_rate       (cfg_carr_rate[1]),
-    .cfg_code_rate       (cfg_code_rate[1]),
-    .any_enabled         (any_enabled[1]),
-    .evt_channel         (evt_channel[1]),
-    .evt_take_rates      (evt_take_rates[1]),
-    .evt_take_restart    (evt_take_restart[1]),
-    .evt_fault           (evt_fault[1]),
-    .evt_commit          (evt_commit[1]),
+    .csr_req             (csr_req),
+    .csr_write           (csr_write),
+    .csr_addr            (csr_addr),
+    .csr_wdata           (csr_wdata),
+    .bank_rdata          (bank_rdata[1]),
     .cnt_corrected       (cnt_corrected[1]),
     .cnt_uncorrectable   (cnt_uncorrectable[1]),
     .cnt_mismatch        (cnt_mismatch[1]),

@@ -34,8 +34,9 @@ reason = "held from the address phase until the acknowledge is seen, and copied 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.csr_wdata"]
-reason = "held_wdata is loaded in the data phase, last in the edge that raises the request, and held until the acknowledge is seen, and csr writes it only under csr_req, which follows the synchronized request"
+from = ["u_bridge.held_wdata"]
+to = ["u_bridge.csr_wdata"]
+reason = "held_wdata is loaded in the data phase, last in the edge that raises the request, and is copied with the address into the core flip-flops csr_wdata by the u_request_gate clock, whose enable take follows the synchronized request, so csr and the banks write from core flip-flops only"
 
 # register response, clk_core to hclk
 [[crossing]]
@@ -46,7 +47,7 @@ reason = "four-phase acknowledge level into u_bridge.u_sync_acknowledge, raised 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.response_rdata", "u_bridge.response_error"]
-reason = "response loaded by the u_response_gate clock under csr_req in the edge that raises the acknowledge, held until the next request, and read on hclk only in WAIT once the synchronized acknowledge is high"
+reason = "response loaded by the u_response_gate clock at the end of W1, in the edge that raises the acknowledge, held until the next request, and read on hclk only in WAIT once the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "synchroniser"
