@@ -94,19 +94,49 @@ module csr_bank #(
   logic [CPE-1:0]       ch_restart_pending;
   logic [CPE-1:0]       ch_active;
 
-  // take decision from the live bits of the channel under the cursor
-  logic live_enable;
-  logic live_restart;
-  logic live_rate;
-  logic live_stopped;
+  // channel under the cursor, selected with and-or terms, which take far fewer cells than a multiplexer tree
+  logic        live_enable;
+  logic        live_restart;
+  logic        live_rate;
+  logic        live_stopped;
+  logic [4:0]  live_prn;
+  logic [9:0]  live_code_init;
+  logic [31:0] live_code_phase;
+  logic [31:0] live_carr_phase;
+  logic [31:0] live_carr_rate;
+  logic [31:0] live_code_rate;
+
+  always_comb begin
+    live_enable = 1'b0;
+    live_restart = 1'b0;
+    live_rate = 1'b0;
+    live_stopped = 1'b0;
+    live_prn = '0;
+    live_code_init = '0;
+    live_code_phase = '0;
+    live_carr_phase = '0;
+    live_carr_rate = '0;
+    live_code_rate = '0;
+    for (int channel = 0; channel < CPE; channel++) begin
+      logic hit;
+      hit = (cfg_channel == CH_BITS'(channel));
+      live_enable |= hit & ch_enable[channel];
+      live_restart |= hit & ch_restart_pending[channel];
+      live_rate |= hit & ch_rate_pending[channel];
+      live_stopped |= hit & stopped[channel];
+      live_prn |= {5{hit}} & ch_prn[channel];
+      live_code_init |= {10{hit}} & ch_code_init[channel];
+      live_code_phase |= {32{hit}} & ch_code_phase[channel];
+      live_carr_phase |= {32{hit}} & ch_carr_phase[channel];
+      live_carr_rate |= {32{hit}} & ch_carr_rate[channel];
+      live_code_rate |= {32{hit}} & ch_code_rate[channel];
+    end
+  end
+
+  // take decision from the live bits
   logic decide_drop;
   logic decide_restart;
   logic decide_rates;
-
-  assign live_enable = ch_enable[cfg_channel];
-  assign live_restart = ch_restart_pending[cfg_channel];
-  assign live_rate = ch_rate_pending[cfg_channel];
-  assign live_stopped = stopped[cfg_channel];
 
   assign decide_drop = take_skip ? (!live_enable || live_restart || live_stopped)
                                  : (!live_enable || (live_stopped && !live_restart));
@@ -282,8 +312,8 @@ module csr_bank #(
   end
 
   always_ff @(posedge take_clock) begin
-    taken_carr_rate <= ch_carr_rate[cfg_channel];
-    taken_code_rate <= ch_code_rate[cfg_channel];
+    taken_carr_rate <= live_carr_rate;
+    taken_code_rate <= live_code_rate;
   end
 
   // the scheduler clears the stopped bit one cycle after the take edge, and FAULT is masked in that cycle
@@ -311,10 +341,10 @@ module csr_bank #(
     logic [31:0] carr_phase;
 
     always_ff @(posedge kept_clock) begin
-      prn <= ch_prn[cfg_channel];
-      code_init <= ch_code_init[cfg_channel];
-      code_phase <= ch_code_phase[cfg_channel];
-      carr_phase <= ch_carr_phase[cfg_channel];
+      prn <= live_prn;
+      code_init <= live_code_init;
+      code_phase <= live_code_phase;
+      carr_phase <= live_carr_phase;
     end
 
     assign kept_prn[tag] = prn;
