@@ -133,6 +133,17 @@ module csr_bank #(
     end
   end
 
+  // The channel registers and their status bits sit behind one bank gate, so that their own gates are
+  // clocked only in W1 of a write, at a take and at a commit.
+  logic bank_clock;
+
+  clock_gate u_bank_gate (
+    .clk         (clk_core),
+    .enable      ((channel_strobe != '0) || take || commit),
+    .test_enable (test_enable),
+    .gated_clock (bank_clock)
+  );
+
   // take decision from the live bits
   logic decide_drop;
   logic decide_restart;
@@ -159,7 +170,7 @@ module csr_bank #(
     // one gate per register, opened by the two strobes alone
     for (genvar index = 0; index < 6; index++) begin : g_register
       clock_gate u_gate (
-        .clk         (clk_core),
+        .clk         (bank_clock),
         .enable      (channel_strobe[channel] && register_strobe[index]),
         .test_enable (test_enable),
         .gated_clock (register_clock[index])
@@ -167,7 +178,7 @@ module csr_bank #(
     end
 
     clock_gate u_status_gate (
-      .clk         (clk_core),
+      .clk         (bank_clock),
       .enable      (write_ctrl || write_rate || take_hit || commit_hit),
       .test_enable (test_enable),
       .gated_clock (status_clock)
