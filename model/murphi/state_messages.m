@@ -3,20 +3,28 @@ const
   DEPTH: 2;
   SEGMENTS: 4;
   GENERATIONS: 2;
+  FIELDS: 2;
   RETRIES: 3;
   FAULTS: 1;
-  RATE_WRITES: 1;
-  ENABLE_WRITES: 1;
+  WRITES: 2;
   QUEUE: 4;
 
   -- a run may not be dispatched for a channel that still has a run in flight
   INTERLOCK: true;
+
+  -- self-check of the properties, 0 for the protocol as specified. Each other
+  -- value puts back one fault of the design review and must fail: 1 copies the
+  -- rates at the take from the bank's registered output (V1), 2 decides the take
+  -- from it (V2), 3 selects and takes from a FAULT copy in the bank that follows
+  -- the stopped bits late (V3), and 4 loads from the live start fields (F1).
+  SELF_CHECK: 0;
 
 type
   channel_t: 0..CHANNELS-1;
   segment_t: 0..SEGMENTS-1;
   distance_t: 0..DEPTH;
   generation_t: 0..GENERATIONS-1;
+  field_t: 0..FIELDS-1;
   context_t: 0..1;
   index_t: 0..CHANNELS;
   count_t: 0..QUEUE;
@@ -52,8 +60,9 @@ type
   end;
 
   kind_t: enum { FIRST, REPLAY, RERUN, SKIP };
-  phase_t: enum { IDLE, LOADING, LOADED, RUNNING, FINISHING, WRITING_W, WRITING_C, WAITING };
+  phase_t: enum { IDLE, TAKING, LOADING, LOADED, RUNNING, FINISHING, WRITING_W, WRITING_C, WAITING };
   source_t: enum { FROM_W, FROM_C, FROM_CONFIG };
+  outcome_t: enum { DROPPED, RESTARTED, NEW_RATES, OWN_RATES };
 
   run_t: record
     phase: phase_t;
@@ -61,12 +70,18 @@ type
     channel: channel_t;
     segment: segment_t;
     source: source_t;
+    outcome: outcome_t;
     took: boolean;
     generation: generation_t;
+    field: field_t;
     start: state_t;
     epoch: boolean;
     failures: 0..RETRIES;
     stale: 0..2;
+    enabled: boolean;
+    seen_enable: boolean;
+    seen_restart: boolean;
+    seen_rate: generation_t;
   end;
 
   slot_entry_t: record
@@ -85,7 +100,8 @@ var
   restart_pending: array [channel_t] of boolean;
   rate_pending: array [channel_t] of boolean;
   rate: array [channel_t] of generation_t;
-  fault: array [channel_t] of boolean;
+  start_field: array [channel_t] of field_t;
+  bank_fault: array [channel_t] of boolean;
 
   -- state store
   working: array [channel_t] of word_t;
@@ -98,6 +114,7 @@ var
   dispatch_segment: segment_t;
   next_channel: index_t;
   abandoned: boolean;
+  stopped: array [channel_t] of boolean;
   run: array [context_t] of run_t;
   oldest: context_t;
 
@@ -106,8 +123,7 @@ var
 
   -- environment budgets
   faults_left: 0..FAULTS;
-  rate_writes_left: 0..RATE_WRITES;
-  enable_writes_left: 0..ENABLE_WRITES;
+  writes_left: 0..WRITES;
 
   -- reference
   reference: array [channel_t] of state_t;
@@ -141,7 +157,7 @@ end;
 
 function prefetching(c: context_t): boolean;
 begin
-  return run[c].phase = LOADING | run[c].phase = LOADED | run[c].phase = WAITING;
+  return run[c].phase = TAKING | run[c].phase = LOADING | run[c].phase = LOADED | run[c].phase = WAITING;
 end;
 
 function draining(c: context_t): boolean;
@@ -152,6 +168,20 @@ end;
 function younger(c: context_t): boolean;
 begin
   return active(c) & active(other(c)) & oldest = other(c);
+end;
+
+function taking(): boolean;
+begin
+  return exists c: context_t do run[c].phase = TAKING endexists;
+end;
+
+function halted(ch: channel_t): boolean;
+begin
+  if SELF_CHECK = 3 then
+    return bank_fault[ch];
+  else
+    return stopped[ch];
+  endif;
 end;
 
 -- queues
@@ -298,8 +328,15 @@ begin
 end;
 
 procedure start_load(c: context_t);
+var field: field_t;
 begin
   if run[c].source = FROM_CONFIG then
+    if SELF_CHECK = 4 then
+      field := start_field[run[c].channel];
+    else
+      field := run[c].field;
+    endif;
+    assert field = run[c].field "load from the configuration differs from the restart's take";
     run[c].start := config_state(c);
     check_start(c);
     if run[c].kind = SKIP then
@@ -336,7 +373,7 @@ end;
 
 procedure stop_channel(c: context_t);
 begin
-  fault[run[c].channel] := true;
+  stopped[run[c].channel] := true;
   drop_record(c);
   clear_run(c);
 end;
@@ -365,7 +402,9 @@ procedure to_skip(c: context_t);
 begin
   drop_record(c);
   run[c].kind := SKIP;
-  if run[c].phase = WAITING then
+  if run[c].phase = TAKING then
+    -- taken as a skip
+  elsif run[c].phase = WAITING then
     if run[c].source = FROM_C then
       run[c].source := FROM_W;
     endif;
@@ -385,7 +424,9 @@ begin
     restart_pending[ch] := ch = 0;
     rate_pending[ch] := false;
     rate[ch] := 0;
-    fault[ch] := false;
+    start_field[ch] := 0;
+    bank_fault[ch] := false;
+    stopped[ch] := false;
     undefine working[ch].data;
     working[ch].written := false;
     working[ch].uncorrectable := false;
@@ -420,8 +461,7 @@ begin
   endfor;
   oldest := 0;
   faults_left := FAULTS;
-  rate_writes_left := RATE_WRITES;
-  enable_writes_left := ENABLE_WRITES;
+  writes_left := WRITES;
 end;
 
 -- ring writer
@@ -439,7 +479,7 @@ begin
   for c: context_t do
     if active(c) & run[c].segment = target & run[c].kind != SKIP then
       switch run[c].phase
-      case LOADING, LOADED, RUNNING, FINISHING, WAITING:
+      case TAKING, LOADING, LOADED, RUNNING, FINISHING, WAITING:
         to_skip(c);
       else
       endswitch;
@@ -452,25 +492,32 @@ end;
 
 -- software
 
+-- a write is a step of its own, so one that lands at a take edge comes after the take
 ruleset ch: channel_t do
   rule "software writes the rates"
-    rate_writes_left > 0
+    writes_left > 0
   ==>
   begin
-    rate_writes_left := rate_writes_left - 1;
+    writes_left := writes_left - 1;
     rate[ch] := (rate[ch] + 1) % GENERATIONS;
     rate_pending[ch] := true;
   end;
 
   rule "software writes ENABLE"
-    enable_writes_left > 0
+    writes_left > 0
   ==>
   begin
-    enable_writes_left := enable_writes_left - 1;
-    if !enable[ch] then
-      restart_pending[ch] := true;
-    endif;
+    writes_left := writes_left - 1;
+    restart_pending[ch] := !enable[ch];
     enable[ch] := !enable[ch];
+  end;
+
+  rule "software writes the start fields"
+    writes_left > 0
+  ==>
+  begin
+    writes_left := writes_left - 1;
+    start_field[ch] := (start_field[ch] + 1) % FIELDS;
   end;
 
   rule "uncorrectable word in W"
@@ -488,14 +535,25 @@ ruleset ch: channel_t do
     faults_left := faults_left - 1;
     checked[ch].uncorrectable := true;
   end;
+
+  rule "the stop reaches the bank FAULT copy"
+    SELF_CHECK = 3 & bank_fault[ch] != stopped[ch]
+  ==>
+  begin
+    bank_fault[ch] := stopped[ch];
+  end;
 endruleset;
 
--- dispatch
+-- selection
 
+-- the scheduler's view is the channel's ENABLE and RESTART_PENDING in the step
+-- that selects, and the take is a later step, so software writes that land
+-- between the view and the take edge come in any order
 rule "channel passed over"
-  next_channel < CHANNELS & distance() >= 1 &
-  (!enable[next_channel] | (fault[next_channel] & !restart_pending[next_channel]) |
-   (abandoned & restart_pending[next_channel]))
+  next_channel < CHANNELS & distance() >= 1 & !taking() &
+  (!enable[next_channel] |
+   (!abandoned & halted(next_channel) & !restart_pending[next_channel]) |
+   (abandoned & (halted(next_channel) | restart_pending[next_channel])))
 ==>
 begin
   next_channel := next_channel + 1;
@@ -512,58 +570,107 @@ end;
 
 ruleset c: context_t do
   rule "dispatch"
-    run[c].phase = IDLE & next_channel < CHANNELS & distance() >= 1 &
-    enable[next_channel] & (!fault[next_channel] | restart_pending[next_channel]) &
-    !(abandoned & restart_pending[next_channel]) &
+    run[c].phase = IDLE & next_channel < CHANNELS & distance() >= 1 & !taking() &
+    enable[next_channel] &
+    (abandoned -> (!halted(next_channel) & !restart_pending[next_channel])) &
+    (!abandoned -> (!halted(next_channel) | restart_pending[next_channel])) &
     !prefetching(other(c)) &
     !(INTERLOCK & active(other(c)) & run[other(c)].channel = next_channel)
   ==>
-  var ch: channel_t;
   begin
-    ch := next_channel;
     undefine run[c];
-    run[c].channel := ch;
+    run[c].phase := TAKING;
+    run[c].channel := next_channel;
     run[c].segment := dispatch_segment;
     run[c].epoch := false;
     run[c].failures := 0;
     run[c].stale := 0;
     run[c].took := false;
+    if abandoned then
+      run[c].kind := SKIP;
+    else
+      run[c].kind := FIRST;
+    endif;
+    if SELF_CHECK = 1 | SELF_CHECK = 2 then
+      run[c].seen_enable := enable[next_channel];
+      run[c].seen_restart := restart_pending[next_channel];
+      run[c].seen_rate := rate[next_channel];
+    endif;
     if !active(other(c)) then
       oldest := c;
     endif;
+  end;
 
-    if abandoned then
-      run[c].kind := SKIP;
-      run[c].source := FROM_W;
-      start_load(c);
-    elsif restart_pending[ch] then
+  -- the take is one event in the bank, decided from the live bits
+  rule "take"
+    run[c].phase = TAKING
+  ==>
+  var ch: channel_t;
+  var enabled: boolean;
+  var restart: boolean;
+  var rates: generation_t;
+  begin
+    ch := run[c].channel;
+    enabled := enable[ch];
+    restart := restart_pending[ch];
+    rates := rate[ch];
+    if SELF_CHECK = 1 then
+      rates := run[c].seen_rate;
+    elsif SELF_CHECK = 2 then
+      enabled := run[c].seen_enable;
+      restart := run[c].seen_restart;
+    endif;
+    run[c].enabled := enable[ch];
+
+    if run[c].kind = SKIP then
+      if !enabled | restart | halted(ch) then
+        run[c].outcome := DROPPED;
+      else
+        run[c].outcome := OWN_RATES;
+      endif;
+    elsif !enabled | (halted(ch) & !restart) then
+      run[c].outcome := DROPPED;
+    elsif restart then
+      run[c].outcome := RESTARTED;
       restart_pending[ch] := false;
       rate_pending[ch] := false;
-      fault[ch] := false;
-      run[c].kind := FIRST;
       run[c].took := true;
-      run[c].generation := rate[ch];
-      run[c].source := FROM_CONFIG;
+      run[c].generation := rates;
+      run[c].field := start_field[ch];
       committed[ch] := false;
-      last_taken[ch] := rate[ch];
+      last_taken[ch] := rates;
       took_since_reset[ch] := true;
       lost_owed[ch] := false;
-      expected_start[ch].segment := dispatch_segment;
-      expected_start[ch].generation := rate[ch];
+      expected_start[ch].segment := run[c].segment;
+      expected_start[ch].generation := rates;
       expected_start[ch].lost := false;
+    elsif rate_pending[ch] then
+      run[c].outcome := NEW_RATES;
+      rate_pending[ch] := false;
+      run[c].took := true;
+      run[c].generation := rates;
+      last_taken[ch] := rates;
+    else
+      run[c].outcome := OWN_RATES;
+    endif;
+
+    if run[c].outcome != DROPPED & run[c].outcome != RESTARTED then
+      assert !stopped[ch] "stopped channel dispatched again before a restart";
+    endif;
+
+    -- outcome recorded, nothing can see the stopped bit before it is cleared
+    next_channel := next_channel + 1;
+    switch run[c].outcome
+    case DROPPED:
+      clear_run(c);
+    case RESTARTED:
+      stopped[ch] := false;
+      run[c].source := FROM_CONFIG;
       start_load(c);
     else
-      run[c].kind := FIRST;
-      if rate_pending[ch] then
-        rate_pending[ch] := false;
-        run[c].took := true;
-        run[c].generation := rate[ch];
-        last_taken[ch] := rate[ch];
-      endif;
       run[c].source := FROM_W;
       start_load(c);
-    endif;
-    next_channel := next_channel + 1;
+    endswitch;
   end;
 
   rule "run starts"
@@ -616,6 +723,17 @@ ruleset c: context_t do
     faults_left := faults_left - 1;
     fail(c);
   end;
+
+  -- the first two failures are left out, because their replays restore the
+  -- start state that the third one starts from
+  rule "third failure of the segment"
+    faults_left > 0 & (run[c].phase = RUNNING | run[c].phase = FINISHING) & run[c].kind != SKIP
+  ==>
+  begin
+    faults_left := faults_left - 1;
+    run[c].failures := RETRIES - 1;
+    fail(c);
+  end;
 endruleset;
 
 -- state store
@@ -655,6 +773,7 @@ begin
   c := m.context;
   assert m.data.segment = (expected_start[ch].segment + 1) % SEGMENTS "committed segment differs from the reference";
   assert m.data.generation = last_taken[ch] "committed rates are not the last taken";
+  assert run[c].enabled "run committed for a channel disabled before its take edge";
   if m.copy = WORKING then
     assert run[c].phase = WRITING_W "W written by a run that has not passed";
     working[ch].written := true;
