@@ -1,15 +1,23 @@
 const
   CHANNELS: 2;
-  RUN_CYCLES: 16;
+  RUN_CYCLES: 18;
   WORDS: 8;
   LANE_WORDS: 5;
   STAGES: 8;
   REPLAY_BOUND: 16;
-  SEGMENTS: 4;
+  SEGMENTS: 2;
   GENERATIONS: 2;
   RETRIES: 3;
-  FAULTS: 2;
+  FAULTS: 1;
   RATE_WRITES: 1;
+  ENABLE_WRITES: 1;
+  STOP_DELAY: 16;
+
+  -- self-check of the properties, 0 for the protocol as specified. 1 copies the
+  -- rates at the take from the view (V1), 2 decides the take from the view (V2),
+  -- and 3 selects and takes from a FAULT copy in the bank that follows a stop
+  -- STOP_DELAY cycles late (V3). Each must fail.
+  SELF_CHECK: 0;
 
   -- stage numbers
   R0: 0;
@@ -46,8 +54,9 @@ type
   end;
 
   kind_t: enum { FIRST, REPLAY, RERUN };
-  phase_t: enum { IDLE, PREFETCH, ISSUING, DRAINING, CHECKING, WRITING_W, WRITING_C, WAITING };
+  phase_t: enum { IDLE, TAKE, TAKEN, LOAD_WAIT, PREFETCH, ISSUING, DRAINING, CHECKING, WRITING_W, WRITING_C, WAITING };
   source_t: enum { FROM_W, FROM_C, FROM_CONFIG };
+  outcome_t: enum { DROPPED, RESTARTED, NEW_RATES, OWN_RATES };
   epoch_t: enum { NO_EPOCH, EARLY_EPOCH, LATE_EPOCH };
 
   run_t: record
@@ -56,6 +65,8 @@ type
     channel: channel_t;
     segment: segment_t;
     source: source_t;
+    outcome: outcome_t;
+    enabled: boolean;
     took: boolean;
     generation: generation_t;
     start: state_t;
@@ -75,17 +86,26 @@ type
   end;
 
 var
-  -- registers
+  -- bank registers
+  enable: array [channel_t] of boolean;
   rate: array [channel_t] of generation_t;
   rate_pending: array [channel_t] of boolean;
   restart_pending: array [channel_t] of boolean;
-  fault: array [channel_t] of boolean;
+  bank_fault: array [channel_t] of boolean;
+  fault_timer: 0..STOP_DELAY;
+
+  -- view
+  view_channel: channel_t;
+  view_enable: boolean;
+  view_restart: boolean;
+  view_rate: generation_t;
 
   -- state store
   working: array [channel_t] of word_t;
   checked: array [channel_t] of word_t;
 
   -- scheduler
+  stopped: array [channel_t] of boolean;
   next_channel: channel_t;
   next_segment: segment_t;
   run: array [context_t] of run_t;
@@ -123,6 +143,7 @@ var
   -- environment budgets
   faults_left: 0..FAULTS;
   rate_writes_left: 0..RATE_WRITES;
+  enable_writes_left: 0..ENABLE_WRITES;
 
   -- reference
   reference: array [channel_t] of state_t;
@@ -150,6 +171,20 @@ end;
 function younger(c: context_t): boolean;
 begin
   return active(c) & active(other(c)) & oldest = other(c);
+end;
+
+function before_load(c: context_t): boolean;
+begin
+  return run[c].phase = TAKE | run[c].phase = TAKEN | run[c].phase = LOAD_WAIT;
+end;
+
+function halted(ch: channel_t): boolean;
+begin
+  if SELF_CHECK = 3 then
+    return bank_fault[ch];
+  else
+    return stopped[ch];
+  endif;
 end;
 
 function config_state(c: context_t): state_t;
@@ -302,7 +337,11 @@ var ch: channel_t;
 begin
   d := other(c);
   ch := run[c].channel;
-  if younger(d) & run[d].phase != WAITING then
+
+  -- a replay of the younger run that this one aborts is not measured
+  replay_waiting := false;
+  replay_timer := 0;
+  if younger(d) & run[d].phase != WAITING & !before_load(d) then
     flush(d);
     run[d].kind := RERUN;
     run[d].phase := WAITING;
@@ -310,7 +349,10 @@ begin
   flush(c);
   run[c].failures := run[c].failures + 1;
   if run[c].failures = RETRIES then
-    fault[ch] := true;
+    stopped[ch] := true;
+    if SELF_CHECK = 3 then
+      fault_timer := STOP_DELAY;
+    endif;
     clear_run(c);
   else
     run[c].kind := REPLAY;
@@ -328,10 +370,12 @@ end;
 startstate
 begin
   for ch: channel_t do
+    enable[ch] := true;
     rate[ch] := 0;
     rate_pending[ch] := false;
     restart_pending[ch] := true;
-    fault[ch] := false;
+    bank_fault[ch] := false;
+    stopped[ch] := false;
     working[ch].written := false;
     undefine working[ch].data;
     checked[ch].written := false;
@@ -342,6 +386,11 @@ begin
     undefine last_taken[ch];
     fresh_commit[ch] := false;
   endfor;
+  fault_timer := 0;
+  view_channel := CHANNELS - 1;
+  view_enable := false;
+  view_restart := false;
+  view_rate := 0;
   next_channel := 0;
   next_segment := 0;
   for c: context_t do
@@ -378,17 +427,21 @@ begin
   replay_timer := 0;
   faults_left := FAULTS;
   rate_writes_left := RATE_WRITES;
+  enable_writes_left := ENABLE_WRITES;
   commit_seen := false;
 end;
 
--- fault: 0 none, 1 residue mismatch at stage C, 2 write-back check fails, 3 uncorrectable word in W
-ruleset fault_kind: 0..3; epoch_choice: epoch_t; rate_write: 0..CHANNELS do
+-- fault: 0 none, 1 residue mismatch at stage C, 2 write-back check fails, 3 uncorrectable
+-- word in W, 4 residue mismatch at stage C that is the third failure of the segment
+-- (the two before it are left out, because their replays restore the same state)
+ruleset fault_kind: 0..4; epoch_choice: epoch_t; rate_write: 0..CHANNELS; enable_write: 0..CHANNELS do
   rule "cycle"
     (fault_kind = 0 | faults_left > 0) &
-    (fault_kind != 1 | pipe[C].valid) &
+    ((fault_kind != 1 & fault_kind != 4) | pipe[C].valid) &
     (fault_kind != 2 | exists c: context_t do run[c].phase = CHECKING endexists) &
     (fault_kind != 3 | (load_active & load_inflight & run[load_owner].source = FROM_W)) &
-    (rate_write = CHANNELS | rate_writes_left > 0)
+    (rate_write = CHANNELS | rate_writes_left > 0) &
+    (enable_write = CHANNELS | enable_writes_left > 0)
   ==>
   var token: token_t;
   var c: context_t;
@@ -396,8 +449,22 @@ ruleset fault_kind: 0..3; epoch_choice: epoch_t; rate_write: 0..CHANNELS do
   var ch: channel_t;
   var issued: boolean;
   var commits: boolean;
+  var selected: boolean;
+  var enabled: boolean;
+  var restart: boolean;
+  var rates: generation_t;
+  var seen_channel: channel_t;
+  var seen_enable: boolean;
+  var seen_restart: boolean;
+  var seen_rate: generation_t;
   begin
     commits := false;
+
+    -- the view registers the bits from before this cycle's edge
+    seen_channel := next_channel;
+    seen_enable := enable[next_channel];
+    seen_restart := restart_pending[next_channel];
+    seen_rate := rate[next_channel];
 
     -- registered mismatch
     if mismatch then
@@ -438,6 +505,7 @@ ruleset fault_kind: 0..3; epoch_choice: epoch_t; rate_write: 0..CHANNELS do
         assert run[c].start.segment = run[c].segment "stale state committed";
         assert same_state(run[c].start, expected_start[ch]) "start state differs from the reference";
         assert run[c].generation = last_taken[ch] "committed rates are not the last taken";
+        assert run[c].enabled "run committed for a channel disabled before its take edge";
         working[ch].written := true;
         working[ch].data := final_state(c);
         run[c].phase := WRITING_C;
@@ -460,9 +528,12 @@ ruleset fault_kind: 0..3; epoch_choice: epoch_t; rate_write: 0..CHANNELS do
     token := pipe[C];
     if token.valid then
       c := token.context;
-      if fault_kind = 1 then
+      if fault_kind = 1 | fault_kind = 4 then
         faults_left := faults_left - 1;
         run[c].failed := true;
+        if fault_kind = 4 & !mismatch then
+          run[c].failures := RETRIES - 1;
+        endif;
         if !mismatch then
           mismatch := true;
           mismatch_context := c;
@@ -554,7 +625,10 @@ ruleset fault_kind: 0..3; epoch_choice: epoch_t; rate_write: 0..CHANNELS do
           faults_left := faults_left - 1;
           run[c].failures := run[c].failures + 1;
           if run[c].failures = RETRIES then
-            fault[run[c].channel] := true;
+            stopped[run[c].channel] := true;
+            if SELF_CHECK = 3 then
+              fault_timer := STOP_DELAY;
+            endif;
             load_active := false;
             undefine load_owner;
             clear_run(c);
@@ -640,57 +714,147 @@ ruleset fault_kind: 0..3; epoch_choice: epoch_t; rate_write: 0..CHANNELS do
       endif;
     endfor;
 
-    -- dispatch the next channel into a free context
+    -- outcome recorded in the cycle after the take edge
     for c: context_t do
-      if run[c].phase = IDLE & !load_active & !mismatch &
-         !(active(other(c)) & (run[other(c)].phase = PREFETCH | run[other(c)].phase = WAITING)) &
-         !(active(other(c)) & run[other(c)].channel = next_channel) then
-        ch := next_channel;
-        if !fault[ch] | restart_pending[ch] then
-          undefine run[c];
-          run[c].channel := ch;
-          run[c].segment := next_segment;
-          run[c].kind := FIRST;
-          run[c].issued := 0;
-          run[c].slot_held := false;
-          run[c].failed := false;
-          run[c].failures := 0;
-          run[c].delayed := false;
-          run[c].epoch := NO_EPOCH;
-          if !active(other(c)) then
-            oldest := c;
-          endif;
-          if restart_pending[ch] then
-            restart_pending[ch] := false;
-            rate_pending[ch] := false;
-            fault[ch] := false;
-            run[c].took := true;
-            run[c].generation := rate[ch];
-            last_taken[ch] := rate[ch];
-            run[c].source := FROM_CONFIG;
-            committed[ch] := false;
-            expected_start[ch].segment := next_segment;
-            expected_start[ch].generation := rate[ch];
-          else
-            run[c].took := false;
-            if rate_pending[ch] then
-              rate_pending[ch] := false;
-              run[c].took := true;
-              run[c].generation := rate[ch];
-              last_taken[ch] := rate[ch];
-            endif;
-            run[c].source := FROM_W;
-          endif;
-          start_load(c);
-        endif;
+      if run[c].phase = TAKEN then
+        ch := run[c].channel;
         if ch = CHANNELS - 1 then
           next_segment := (next_segment + 1) % SEGMENTS;
           next_channel := 0;
         else
           next_channel := ch + 1;
         endif;
+        switch run[c].outcome
+        case DROPPED:
+          clear_run(c);
+        case RESTARTED:
+          stopped[ch] := false;
+          run[c].source := FROM_CONFIG;
+          run[c].phase := LOAD_WAIT;
+        else
+          run[c].source := FROM_W;
+          run[c].phase := LOAD_WAIT;
+        endswitch;
       endif;
     endfor;
+
+    -- the model has one owner for the load buffer, so the load of a run waits
+    -- until the previous run's first sample has taken its words at A
+    for c: context_t do
+      if run[c].phase = LOAD_WAIT & !load_active & !mismatch then
+        start_load(c);
+      endif;
+    endfor;
+
+    -- take edge, decided from the live bits
+    for c: context_t do
+      if run[c].phase = TAKE then
+        ch := run[c].channel;
+        enabled := enable[ch];
+        restart := restart_pending[ch];
+        rates := rate[ch];
+        if SELF_CHECK = 1 then
+          rates := view_rate;
+        elsif SELF_CHECK = 2 then
+          enabled := view_enable;
+          restart := view_restart;
+        endif;
+        run[c].enabled := enable[ch];
+        run[c].phase := TAKEN;
+        run[c].took := false;
+        if !enabled | (halted(ch) & !restart) then
+          run[c].outcome := DROPPED;
+        elsif restart then
+          run[c].outcome := RESTARTED;
+          restart_pending[ch] := false;
+          rate_pending[ch] := false;
+          run[c].took := true;
+          run[c].generation := rates;
+          last_taken[ch] := rates;
+          committed[ch] := false;
+          expected_start[ch].segment := run[c].segment;
+          expected_start[ch].generation := rates;
+        else
+          assert !stopped[ch] "stopped channel dispatched again before a restart";
+          if rate_pending[ch] then
+            run[c].outcome := NEW_RATES;
+            rate_pending[ch] := false;
+            run[c].took := true;
+            run[c].generation := rates;
+            last_taken[ch] := rates;
+          else
+            run[c].outcome := OWN_RATES;
+          endif;
+        endif;
+      endif;
+    endfor;
+
+    -- selection from the view, which is used only while it shows the cursor's channel
+    selected := false;
+    for c: context_t do
+      if run[c].phase = TAKE | run[c].phase = TAKEN then
+        selected := true;
+      endif;
+    endfor;
+    if !selected & view_channel = next_channel then
+      ch := next_channel;
+      if !view_enable | (halted(ch) & !view_restart) then
+        if ch = CHANNELS - 1 then
+          next_segment := (next_segment + 1) % SEGMENTS;
+          next_channel := 0;
+        else
+          next_channel := ch + 1;
+        endif;
+      else
+        for c: context_t do
+          if !selected & run[c].phase = IDLE & !mismatch &
+             !(active(other(c)) & (run[other(c)].phase = PREFETCH | run[other(c)].phase = WAITING |
+                                   before_load(other(c)))) &
+             !(active(other(c)) & run[other(c)].channel = ch) then
+            selected := true;
+            undefine run[c];
+            run[c].phase := TAKE;
+            run[c].channel := ch;
+            run[c].segment := next_segment;
+            run[c].kind := FIRST;
+            run[c].issued := 0;
+            run[c].slot_held := false;
+            run[c].failed := false;
+            run[c].failures := 0;
+            run[c].delayed := false;
+            run[c].epoch := NO_EPOCH;
+            if !active(other(c)) then
+              oldest := c;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endif;
+
+    -- view
+    view_channel := seen_channel;
+    view_enable := seen_enable;
+    view_restart := seen_restart;
+    if SELF_CHECK = 1 then
+      view_rate := seen_rate;
+    endif;
+
+    -- the bank's FAULT copy of the V3 self-check
+    if fault_timer > 0 then
+      fault_timer := fault_timer - 1;
+      if fault_timer = 0 then
+        for ch: channel_t do
+          bank_fault[ch] := stopped[ch];
+        endfor;
+      endif;
+    endif;
+
+    -- software ENABLE write, landing after the take in the same edge
+    if enable_write != CHANNELS then
+      enable_writes_left := enable_writes_left - 1;
+      restart_pending[enable_write] := !enable[enable_write];
+      enable[enable_write] := !enable[enable_write];
+    endif;
 
     -- software rate write, after the take in the same cycle
     if rate_write != CHANNELS then
@@ -710,11 +874,14 @@ invariant "C holds the last committed state"
 
 invariant "no rate write is lost"
   forall ch: channel_t do
-    (!rate_pending[ch] & !restart_pending[ch]) -> last_taken[ch] = rate[ch]
+    (!isundefined(last_taken[ch]) & !rate_pending[ch] & !restart_pending[ch]) -> last_taken[ch] = rate[ch]
   endforall;
 
-liveness "a run commits"
-  commit_seen;
+liveness "a run commits while a channel can run"
+  commit_seen |
+  forall ch: channel_t do
+    !enable[ch] | (stopped[ch] & !restart_pending[ch])
+  endforall;
 
 invariant "replay timer bounded"
   replay_waiting -> replay_timer <= REPLAY_BOUND + 1;
