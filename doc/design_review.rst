@@ -285,26 +285,31 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
      - The take is one event in the bank. It copies the live fields at the
        take edge and clears the pending flag unless a rate write lands in
        that edge.
-     - To be written: ``rate_take_window``, rate writes in every cycle from
-       three before to three after a take, both engines, dumps against the
-       model.
+     - Message and pipeline models (no rate write is lost), which fail
+       with the take copying from the view. To be written:
+       ``rate_take_window``, rate writes in every cycle from three before to
+       three after a take, both engines, dumps against the model.
    * - V2
      - A disable clears ENABLE and RESTART_PENDING, but the registered output
        still shows them, so the restart is taken and committed for a
        disabled channel.
      - medium
      - The run and the restart are decided from the live bits at the take.
-     - To be written: ``disable_restart_window``, a disable with a restart
-       pending in each cycle around selection, and the protocol models
-       extended with ENABLE writes.
+     - Message and pipeline models with ENABLE writes in any step or cycle
+       (no run or restart committed for a channel disabled at its take
+       edge), which fail with the take decided from the view. To be written:
+       ``disable_restart_window``, a disable with a restart pending in each
+       cycle around selection.
    * - V3
      - After a third failure stops the only enabled channel, the bank's
        FAULT reaches the scheduler late and the stopped channel is
        dispatched again from a stale W.
      - medium
      - A stopped bit per channel in the scheduler.
-     - To be written: ``stop_behind``, one enabled channel failing three
-       times while the engine is a segment behind.
+     - Message and pipeline models (no stopped channel taken before a
+       restart), which fail with a late FAULT copy in the bank. To be
+       written: ``stop_behind``, one enabled channel failing three times
+       while the engine is a segment behind.
    * - V4
      - At eight lanes the replay of a first run after restart waits for a
        bank read and starts 17 cycles after the mismatch.

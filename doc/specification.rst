@@ -1575,39 +1575,46 @@ or time-out.
      - run time
    * - ``state_messages.m``
      - 1
-     - 3,913,938
-     - 52 s
+     - 9,714,922
+     - about 150 s
    * - ``state_messages.m``
-     - 2
+     - 1, with four software writes
      -
-     - 310 s, over the limit, so not the default
+     - over 300 s (57 million states without finishing), so not the default
+   * - ``sched_pipeline.m``
+     - 1
+     - 2,174,522
+     - about 130 s
    * - ``sched_pipeline.m``
      - 2
-     - 2,207,842
-     - 69 s
-   * - ``sched_pipeline.m``
-     - 3
      -
-     - 255 s, the only run that reaches the third-failure stop
+     - over 280 s (14 million states without finishing), so not the default
 
 Four counterexamples found with the models (Design review, rows M1 to M4)
 fixed the interlock, the rates of a skip, the uncorrectable W word after
 the first sample and the first ring read of a run. The rules in Channel
-state protocol are those under which both models pass.
+state protocol are those under which both models pass. Both models follow
+the register file revision: selection from the view, one take per channel
+and segment decided from the live bits, ENABLE and rate writes at any time
+(a write at the take edge after the take), the scheduler's stopped bits and
+the kept start fields. Each has a self-check constant that puts back the
+faults of rows V1 to V3 (and F1 in the message model), and each of those
+fails.
 
 The models leave out:
 
 * in the message model, cycle timing and ring reads, a second overrun
-  while the engine is still skipping, and more than two rate generations.
-  Segments are counted modulo 4, and dump staging takes effect in the step
-  that sends it.
-* in the pipeline model, overrun, skips and ENABLE writes, and the port 0
-  schedule (each copy is written in one cycle). A run is 16 cycles and a
-  copy 8 words. No idle cycle at a switch is checked only for first runs
-  whose prefetch was not delayed.
+  while the engine is still skipping, more than two rate generations and
+  more than two software writes. Segments are counted modulo 4, and dump
+  staging takes effect in the step that sends it.
+* in the pipeline model, overrun, skips, start field writes and the port 0
+  schedule (each copy is written in one cycle). A run is 18 cycles, a copy
+  8 words, and segments are counted modulo 2. The load buffer has one
+  owner, so a load waits for the previous run's first sample at A. No idle
+  cycle at a switch is checked only for first runs whose prefetch was not
+  delayed.
 * in both, fairness in the liveness checks, the second engine, the stream
-  buffer and dropped records, and configuration writes during a restarted
-  channel's first run.
+  buffer and dropped records, CH_STATUS reads, and a second fault.
 
 Implementation results
 ----------------------
