@@ -677,7 +677,9 @@ ruleset fault_kind: 0..4; epoch_choice: epoch_t; rate_write: 0..CHANNELS; enable
         if run[c].issued = RUN_CYCLES then
           run[c].phase := DRAINING;
           d := other(c);
-          if younger(d) & run[d].phase = PREFETCH & run[d].kind = FIRST & !run[d].delayed then
+          if younger(d) & run[d].kind = FIRST & !run[d].delayed &
+             (run[d].phase = PREFETCH | run[d].phase = LOAD_WAIT |
+              (run[d].phase = TAKEN & run[d].outcome != DROPPED)) then
             assert load_active & load_owner = d & load_words + 2 >= LANE_WORDS "idle cycle at a channel switch";
           endif;
         endif;
