@@ -726,9 +726,10 @@ CH_STATUS.FAULT reads the stopped bit, so it is set in the same edge. The
 scheduler uses the bit to select channels, and the bank uses it at the take,
 so a stopped channel takes no further runs and no skips until a restart is
 taken. The scheduler clears the bit in the cycle after the restart's take
-edge. The bank masks it in CH_STATUS with the restart outcome that it
-registered at that edge, so FAULT reads 0 from the take edge on, together
-with RESTART_PENDING and ACTIVE. Two channels that stop in the same cycle
+edge. In that cycle the bank masks it in CH_STATUS with the restart
+outcome that it registered at the take edge, so FAULT reads 0 from the take
+edge on, together with RESTART_PENDING and ACTIVE. The mask lasts that one
+cycle only, so a restarted channel that stops again shows FAULT. Two channels that stop in the same cycle
 are both stopped and both show FAULT.
 
 Enable and restart
@@ -886,7 +887,7 @@ Bank registers
      - loaded
    * - channel registers: ENABLE, PRN, CODE_INIT, CODE_PHASE, CARR_PHASE,
        CARR_RATE, CODE_RATE
-     - 16 x 143
+     - 16 x 144
      - ``clk_core``, one gate per register
      - at the end of W1 of a write
    * - RATE_PENDING, RESTART_PENDING, ACTIVE
@@ -1460,8 +1461,9 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d301bc, which every run from place-2 on has
-used. A later change to ``rtl/`` needs a reason from a report, a review
+The RTL is frozen at commit f7381d3, the register file revision, which
+place-8 and every later run use. It was frozen before at commit 3d301bc,
+which the runs from place-2 to place-7 used. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and that reason goes into the commit and the run
 record that shows it.
 
@@ -1482,8 +1484,10 @@ edge, one take per channel and segment, FAULT masked from the take edge and
 the write data copied into the core. Sign-off's rtl check of route-2 left
 each lane's ``chip_cur_q`` and ``chip_prev_q`` unmatched, because synthesis
 turned ``prn_taps`` on the load buffer's ``lb_prn`` into a ROM whose read
-port absorbed that register, so the taps are now a constant table that
-synthesis does not map to a ROM.
+port absorbed that register and left eight unnamed registers in each
+scheduler. The taps are now masks of a one-hot PRN (commit 1ce75e6), which
+synthesis does not map to a ROM, and the synthesis of the frozen RTL has no
+unnamed register (runs/synth-2.rst).
 
 Testbench
 ---------
