@@ -352,4 +352,185 @@ package kaduna_ref_pkg;
     return next;
   endfunction
 
+  // register transfers in the core
+  // A transfer takes W0 and W1. A global write acts at the end of W0, a channel register write at the end of
+  // W1, and a read returns the bits as they are before the edge that ends W0.
+  localparam int TRANSFER_CYCLES = 2;
+  localparam int GLOBAL_WRITE_CYCLE = 0;
+  localparam int CHANNEL_WRITE_CYCLE = 1;
+  localparam int TAKE_TO_LOAD = 2;
+
+  // channel register offsets
+  localparam logic [4:0] OFFSET_CTRL = 5'h00;
+  localparam logic [4:0] OFFSET_CODE_INIT = 5'h04;
+  localparam logic [4:0] OFFSET_CODE_PHASE = 5'h08;
+  localparam logic [4:0] OFFSET_CARR_PHASE = 5'h0C;
+  localparam logic [4:0] OFFSET_CARR_RATE = 5'h10;
+  localparam logic [4:0] OFFSET_CODE_RATE = 5'h14;
+
+  typedef enum logic [2:0] {
+    TAKE_DROPPED,
+    TAKE_RESTART,
+    TAKE_NEW_RATES,
+    TAKE_OWN_RATES,
+    TAKE_SKIP
+  } take_outcome_t;
+
+  typedef struct packed {
+    logic [4:0]  prn;
+    logic [9:0]  code_init;
+    logic [31:0] code_phase;
+    logic [31:0] carrier_phase;
+  } start_fields_t;
+
+  typedef struct packed {
+    logic        enable;
+    start_fields_t fields;
+    logic [31:0] carrier_rate;
+    logic [31:0] code_rate;
+    logic        rate_pending;
+    logic        restart_pending;
+    logic        active;
+  } bank_channel_t;
+
+  typedef struct packed {
+    take_outcome_t outcome;
+    logic [31:0]   carrier_rate;
+    logic [31:0]   code_rate;
+    start_fields_t kept;
+  } take_t;
+
+  function automatic bank_channel_t bank_reset();
+    bank_channel_t channel;
+    channel = '0;
+    return channel;
+  endfunction
+
+  // a channel register write as it lands
+  function automatic bank_channel_t bank_write(input bank_channel_t channel, input logic [4:0] offset,
+                                               input logic [31:0] data);
+    bank_channel_t next;
+    next = channel;
+    case (offset)
+      OFFSET_CTRL: begin
+        next.enable = data[0];
+        next.fields.prn = data[12:8];
+        if (!data[0])
+          next.restart_pending = 1'b0;
+        else if (!channel.enable)
+          next.restart_pending = 1'b1;
+      end
+      OFFSET_CODE_INIT: next.fields.code_init = data[9:0];
+      OFFSET_CODE_PHASE: next.fields.code_phase = data;
+      OFFSET_CARR_PHASE: next.fields.carrier_phase = data;
+      OFFSET_CARR_RATE: begin
+        next.carrier_rate = data;
+        next.rate_pending = 1'b1;
+      end
+      OFFSET_CODE_RATE: begin
+        next.code_rate = data;
+        next.rate_pending = 1'b1;
+      end
+      default: ;
+    endcase
+    return next;
+  endfunction
+
+  // outcome from the live bits at the take edge
+  function automatic take_outcome_t take_outcome(input logic enable, input logic restart_pending,
+                                                 input logic rate_pending, input logic stopped, input logic skip);
+    if (skip)
+      return (enable && !restart_pending && !stopped) ? TAKE_SKIP : TAKE_DROPPED;
+    if (!enable || (stopped && !restart_pending))
+      return TAKE_DROPPED;
+    if (restart_pending)
+      return TAKE_RESTART;
+    return rate_pending ? TAKE_NEW_RATES : TAKE_OWN_RATES;
+  endfunction
+
+  // the take alone, from the values before the edge
+  function automatic take_t bank_take(input bank_channel_t channel, input logic stopped, input logic skip,
+                                      output bank_channel_t next);
+    take_t take;
+    next = channel;
+    take.outcome = take_outcome(channel.enable, channel.restart_pending, channel.rate_pending, stopped, skip);
+    take.carrier_rate = channel.carrier_rate;
+    take.code_rate = channel.code_rate;
+    take.kept = channel.fields;
+    case (take.outcome)
+      TAKE_RESTART: begin
+        next.restart_pending = 1'b0;
+        next.rate_pending = 1'b0;
+        next.active = 1'b0;
+      end
+      TAKE_NEW_RATES: next.rate_pending = 1'b0;
+      default: ;
+    endcase
+    return take;
+  endfunction
+
+  // One edge of a bank channel. The take acts on the values from before the edge, and a write that lands in
+  // the same edge is ordered after it. A commit never meets a take of its own channel.
+  function automatic take_t bank_edge(input bank_channel_t channel, input logic stopped, input logic take_valid,
+                                      input logic skip, input logic write_valid, input logic [4:0] offset,
+                                      input logic [31:0] data, input logic commit, output bank_channel_t next);
+    take_t take;
+    bank_channel_t after_take;
+    take = '0;
+    take.outcome = TAKE_DROPPED;
+    after_take = channel;
+    if (take_valid)
+      take = bank_take(channel, stopped, skip, after_take);
+    next = write_valid ? bank_write(after_take, offset, data) : after_take;
+    if (commit)
+      next.active = 1'b1;
+    return take;
+  endfunction
+
+  // The two outcomes of a write that lands near a take: landing before the take edge or in it.
+  function automatic take_t take_with_write(input bank_channel_t channel, input logic stopped, input logic skip,
+                                            input logic [4:0] offset, input logic [31:0] data,
+                                            input logic write_before, output bank_channel_t next);
+    bank_channel_t written;
+    if (write_before) begin
+      written = bank_write(channel, offset, data);
+      return bank_edge(written, stopped, 1'b1, skip, 1'b0, offset, data, 1'b0, next);
+    end
+    return bank_edge(channel, stopped, 1'b1, skip, 1'b1, offset, data, 1'b0, next);
+  endfunction
+
+  // CH_STATUS, where FAULT reads 0 from the edge of a restart's take
+  function automatic logic [3:0] channel_status(input bank_channel_t channel, input logic stopped,
+                                                input logic restart_taken);
+    return {channel.active, stopped && !restart_taken, channel.restart_pending, channel.rate_pending};
+  endfunction
+
+  // Dispatches that take: the first of a channel in a segment, or a skip of a channel with no take there.
+  // A replay, a rerun, a load started again and the skip after an aborted run keep the segment's take.
+  typedef enum logic [2:0] {
+    DISPATCH_FIRST,
+    DISPATCH_REPLAY,
+    DISPATCH_RERUN,
+    DISPATCH_RELOAD,
+    DISPATCH_SKIP
+  } dispatch_t;
+
+  function automatic logic dispatch_takes(input dispatch_t dispatch, input logic taken_in_segment);
+    case (dispatch)
+      DISPATCH_FIRST: return !taken_in_segment;
+      DISPATCH_SKIP: return !taken_in_segment;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Until its first commit a restarted channel loads from the kept start fields of its take, with the
+  // take's rates, whatever is written after the take edge.
+  function automatic channel_t start_from_take(input take_t take);
+    return restart_channel(take.kept.code_init, take.kept.code_phase, take.kept.carrier_phase);
+  endfunction
+
+  function automatic int take_prn(input take_t take);
+    return int'(take.kept.prn) + 1;
+  endfunction
+
 endpackage
