@@ -80,7 +80,8 @@
       "+test=restart",
       "+test=reset_core",
       "+test=reset_hclk",
-      "+test=reset_smp"
+      "+test=reset_smp",
+      "+test=rate_take_window,disable_window,enable_take_window,restart_replay_fields,take_once_rerun,replay_first_run,closed_sum_epoch,restart_status_read,csr_clear_event,stop_behind +watchdog_us=6000"
     ]
   },
   "spec": "doc/specification.rst",

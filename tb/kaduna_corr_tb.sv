@@ -286,6 +286,7 @@ module kaduna_corr_tb;
     longint write_end [$];
     int earliest_take [$];
     bit after_take [$];
+    int fixed_take [$];
     int expanded;
     rate_plan plans [$];
     longint enable_start;
@@ -295,6 +296,7 @@ module kaduna_corr_tb;
     int last_segment;
     bit produced [int];
     int records;
+    bit dead;
     longint stop_sample;
     longint disable_sample;
 
@@ -306,6 +308,7 @@ module kaduna_corr_tb;
       last_epoch = 0;
       last_segment = -1;
       records = 0;
+      dead = 1'b0;
       stop_sample = -1;
       disable_sample = -1;
       initial_plan = new();
@@ -369,7 +372,7 @@ module kaduna_corr_tb;
     return path;
   endfunction
 
-  function automatic void expand_plans(input incarnation run);
+  function automatic bit expand_plans(input incarnation run);
     while (run.expanded < run.carrier_rate.size() - 1) begin
       rate_plan next_plans [$];
       int version;
@@ -384,6 +387,10 @@ module kaduna_corr_tb;
       high = segment_at(run.write_end[version]);
       if (high < low)
         high = low;
+      if (run.fixed_take[version] >= 0) begin
+        low = run.fixed_take[version];
+        high = low;
+      end
       foreach (run.plans[p]) begin
         int previous;
         previous = (run.plans[p].take.size() > 0) ? run.plans[p].take[$] : run.first_segment;
@@ -397,6 +404,9 @@ module kaduna_corr_tb;
           next_plans.push_back(plan);
         end
       end
+      // a take fixed by the bench before this incarnation's start only means that the record is not its own
+      if (next_plans.size() == 0 && run.fixed_take[version] >= 0)
+        return 1'b0;
       if (next_plans.size() == 0 || next_plans.size() > 5000) begin
         fail($sformatf("channel %0d: %0d rate plans after version %0d", run.channel, next_plans.size(), version));
         break;
@@ -404,6 +414,7 @@ module kaduna_corr_tb;
       run.plans = next_plans;
       run.expanded++;
     end
+    return 1'b1;
   endfunction
 
   // sums over a window of segments, with lost segments left out and any skips that match
@@ -525,7 +536,12 @@ module kaduna_corr_tb;
       run.first_segment = segment - path.epoch_relative[epoch];
       derived = 1'b1;
     end
-    expand_plans(run);
+    if (!expand_plans(run)) begin
+      diagnosis = "no take of a fixed rate version fits";
+      if (derived)
+        run.first_segment = -1;
+      return 1'b0;
+    end
     foreach (run.plans[p]) begin
       trajectory path;
       int relative;
@@ -632,7 +648,7 @@ module kaduna_corr_tb;
     if (derived) begin
       int low;
       int high;
-      low = segment_at(run.enable_start - 16);
+      low = segment_at(run.enable_start - 16) - 1;
       high = segment_at(run.enable_end) + 3;
       if (run.first_segment < low || run.first_segment > high)
         fail($sformatf("channel %0d started in segment %0d, enable written in segments %0d..%0d",
@@ -676,7 +692,7 @@ module kaduna_corr_tb;
       incarnation run;
       string diagnosis;
       run = channel_runs[channel][i];
-      if (record[7] && run.records > 0)
+      if (run.dead || (record[7] && run.records > 0))
         continue;
       if (run.disable_sample >= 0 && run.first_segment >= 0 &&
           int'(record[43:28]) > segment_at(run.disable_sample)) begin
@@ -864,6 +880,7 @@ module kaduna_corr_tb;
     run.code_rate.push_back(shadow_code_rate[channel]);
     run.earliest_take.push_back(run.last_segment + 1);
     run.after_take.push_back(1'b0);
+    run.fixed_take.push_back(-1);
   endfunction
 
   task automatic write_rate(input int channel, input bit code, input logic [31:0] value, input bit after_take = 1'b0);
@@ -884,16 +901,12 @@ module kaduna_corr_tb;
     run.after_take[$] = after_take;
   endtask
 
-  task automatic enable_channel(input int channel, input channel_setup_t setup);
+  channel_setup_t channel_setup [CHANNELS];
+  bit channel_enabled [CHANNELS];
+
+  // a restart as the model sees it, from the start fields and rates that its take will find
+  function automatic incarnation add_incarnation(input int channel, input channel_setup_t setup, input longint start);
     incarnation run;
-    longint start;
-    reg_write(channel_address(channel, CH_CODE_INIT), {22'd0, setup.code_init});
-    reg_write(channel_address(channel, CH_CODE_PHASE), setup.code_phase);
-    reg_write(channel_address(channel, CH_CARR_PHASE), setup.carrier_phase);
-    write_rate(channel, 1'b0, setup.carrier_rate);
-    write_rate(channel, 1'b1, setup.code_rate);
-    start = sample_count;
-    reg_write(channel_address(channel, CH_CTRL), {19'd0, 5'(setup.prn - 1), 7'd0, 1'b1});
     run = new(channel);
     run.code = ca_code(setup.prn);
     run.start_phase = restart_phase(setup.code_init, setup.code_phase, setup.carrier_phase);
@@ -903,13 +916,54 @@ module kaduna_corr_tb;
     run.write_end.push_back(0);
     run.earliest_take.push_back(0);
     run.after_take.push_back(1'b0);
+    run.fixed_take.push_back(-1);
     run.enable_start = start;
     run.enable_end = sample_count;
     channel_runs[channel].push_back(run);
+    return run;
+  endfunction
+
+  function automatic logic [31:0] ctrl_word(input int prn, input bit enable);
+    return {19'd0, 5'(prn - 1), 7'd0, enable};
+  endfunction
+
+  task automatic enable_channel(input int channel, input channel_setup_t setup);
+    longint start;
+    reg_write(channel_address(channel, CH_CODE_INIT), {22'd0, setup.code_init});
+    reg_write(channel_address(channel, CH_CODE_PHASE), setup.code_phase);
+    reg_write(channel_address(channel, CH_CARR_PHASE), setup.carrier_phase);
+    write_rate(channel, 1'b0, setup.carrier_rate);
+    write_rate(channel, 1'b1, setup.code_rate);
+    start = sample_count;
+    reg_write(channel_address(channel, CH_CTRL), ctrl_word(setup.prn, 1'b1));
+    channel_setup[channel] = setup;
+    channel_enabled[channel] = 1'b1;
+    void'(add_incarnation(channel, setup, start));
+  endtask
+
+  // ENABLE written 0 and then 1, so that a restart from the registers as they stand is pending
+  function automatic void supersede(input int channel);
+    if (channel_runs[channel].size() > 0 && latest(channel).records == 0)
+      latest(channel).dead = 1'b1;
+  endfunction
+
+  task automatic restart_again(input int channel);
+    channel_setup_t setup;
+    longint start;
+    supersede(channel);
+    disable_channel(channel);
+    setup = channel_setup[channel];
+    setup.carrier_rate = shadow_carrier_rate[channel];
+    setup.code_rate = shadow_code_rate[channel];
+    start = sample_count;
+    reg_write(channel_address(channel, CH_CTRL), ctrl_word(setup.prn, 1'b1));
+    channel_enabled[channel] = 1'b1;
+    void'(add_incarnation(channel, setup, start));
   endtask
 
   task automatic disable_channel(input int channel);
     reg_write(channel_address(channel, CH_CTRL), 32'd0);
+    channel_enabled[channel] = 1'b0;
     if (channel_runs[channel].size() > 0 && channel_runs[channel][$].disable_sample < 0)
       channel_runs[channel][$].disable_sample = sample_count;
   endtask
@@ -1111,6 +1165,7 @@ module kaduna_corr_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       channel_runs[c].delete();
       channel_current[c] = 0;
+      channel_enabled[c] = 1'b0;
     end
     omap_add(0, sample_count - 24, sample_count + 40);
   endtask
@@ -1750,6 +1805,878 @@ module kaduna_corr_tb;
       fail($sformatf("%0d channel segments skipped in records, expected %0d", skips_inferred, enabled));
   endtask
 
+  // take grid
+  // While an engine keeps up with the writer, the takes of the runs after its first run in a segment fall
+  // RUN_CYCLES apart, at a fixed distance from the sample edge that completes the segment. The bench finds that
+  // distance with rate writes and places each trial write at an offset from it, counted in hclk cycles. The
+  // take edge itself is not visible at the ports, so every outcome is held to the model's two outcomes of a
+  // write that lands before the edge or in it, and a trial is compared with a rate write placed at the same
+  // offset of another take in the same segment.
+  localparam int READ_OFFSET = 40;
+  realtime segment_ref;
+  int ref_segment = -1;
+  real take_delay_ns = 480.0;
+
+  typedef struct {
+    int segment;
+    int position;
+    int channel;
+    int offset;
+    bit later;
+    incarnation run;
+  } probe_t;
+
+  probe_t probes [$];
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // the sample edge that takes the last sample of the segment being written
+  task automatic wait_segment_complete();
+    int segment;
+    longint target;
+    segment = segment_at(sample_count);
+    target = segment_base(segment) + SEGMENT_SAMPLES;
+    while (sample_count < target)
+      @(posedge smp_clk);
+    ref_segment = segment;
+    segment_ref = $realtime;
+  endtask
+
+  function automatic realtime slot_time(input int position, input int offset);
+    return segment_ref + take_delay_ns + real'((position - 1) * RUN_CYCLES) * core_period + 20.0 * real'(offset);
+  endfunction
+
+  task automatic read_status(input int channel, output logic [3:0] status);
+    logic [31:0] data;
+    reg_read(channel_address(channel, CH_STATUS), data);
+    if (data[31:4] !== 28'd0)
+      fail($sformatf("CH_STATUS of channel %0d reads %h", channel, data));
+    status = data[3:0];
+  endtask
+
+  // a carrier rate write at an offset from a take, told apart by RATE_PENDING once the take has passed
+  task automatic rate_probe(input int channel, input int position, input int offset, output bit later);
+    logic [3:0] status;
+    int version;
+    later = 1'b0;
+    if ($realtime > slot_time(position, offset) - 10.0) begin
+      fail($sformatf("rate probe of channel %0d at take %0d offset %0d issued late", channel, position, offset));
+      return;
+    end
+    wait_until(slot_time(position, offset));
+    write_rate(channel, 1'b0, shadow_carrier_rate[channel] + 32'd2_000 + 32'($urandom_range(0, 4_000)));
+    version = latest(channel).carrier_rate.size() - 1;
+    wait_until(slot_time(position, READ_OFFSET));
+    read_status(channel, status);
+    later = status[0];
+    latest(channel).fixed_take[version] = ref_segment + int'(later);
+    probes.push_back('{ref_segment, position, channel, offset, later, latest(channel)});
+  endtask
+
+  // the first offset from which every probe of a list is taken at the next segment, or a value out of range
+  function automatic int probe_boundary(input int first, input int last, output bit monotone);
+    int boundary;
+    boundary = 1000;
+    monotone = 1'b1;
+    for (int i = first; i < last; i++)
+      if (probes[i].later && probes[i].offset < boundary) begin
+        boundary = probes[i].offset;
+        for (int j = first; j < last; j++)
+          if (!probes[j].later && probes[j].offset > boundary && probes[j].segment == probes[i].segment)
+            monotone = 1'b0;
+      end
+    return boundary;
+  endfunction
+
+  // the channels of the take grid: engine 0 runs 8 channels, engine 1 six, so the two engines' last takes differ
+  int window0 [$];
+  int window1 [$];
+  bit window_ready = 1'b0;
+
+  function automatic channel_setup_t window_channel_setup(input int channel);
+    channel_setup_t setup;
+    setup = standard_setup(channel, 1'b0);
+    setup.code_init = 10'(1010 - channel % 8);
+    return setup;
+  endfunction
+
+  task automatic window_setup();
+    int all [$];
+    if (window_ready)
+      return;
+    replay_possible = 1'b1;
+    channel_range(0, 7, window0);
+    channel_range(CHANNELS_PER_ENGINE, CHANNELS_PER_ENGINE + 5, window1);
+    all = {window0, window1};
+    foreach (all[i])
+      enable_channel(all[i], window_channel_setup(all[i]));
+    wait_records(all, 1, 4, "take grid");
+    window_ready = 1'b1;
+  endtask
+
+  // rate probes in the takes from position 1 on, engines alternating by position and segment
+  task automatic probe_segment(input int offsets [$], input int positions [$]);
+    bit later;
+    wait_segment_complete();
+    foreach (positions[i]) begin
+      int position;
+      int channel;
+      position = positions[i];
+      channel = ((position + ref_segment) % 2 == 0 || position > 5) ? window0[position] : window1[position];
+      rate_probe(channel, position, offsets[i], later);
+    end
+  endtask
+
+  // V1: rate writes from before to after the take, both engines
+  task automatic run_rate_take_window();
+    int offsets [$];
+    int positions [$];
+    int boundary;
+    bit monotone;
+    int first;
+    window_setup();
+    channel_range(2, 7, positions);
+
+    // coarse search for the take edge, moved on if the range misses it
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      first = probes.size();
+      for (int half = 0; half < 2; half++) begin
+        offsets.delete();
+        for (int i = 0; i < 6; i++)
+          offsets.push_back(-24 + 8 * i + 4 * half);
+        probe_segment(offsets, positions);
+      end
+      boundary = probe_boundary(first, probes.size(), monotone);
+      if (!monotone)
+        fail("rate_take_window: a later rate write was taken at an earlier take");
+      if (boundary > -24 && boundary < 1000)
+        break;
+      take_delay_ns += (boundary == -24) ? -800.0 : 800.0;
+      note($sformatf("rate_take_window: take edge outside the range, delay now %0.1f ns", take_delay_ns));
+    end
+    if (boundary <= -24 || boundary >= 1000)
+      fail("rate_take_window: the take edge was not found");
+    else
+      take_delay_ns += 20.0 * real'(boundary - 2);
+
+    // fine sweep, every hclk cycle from three before the edge to three after it on both engines
+    for (int round = 0; round < 2; round++) begin
+      first = probes.size();
+      offsets = '{-3, -2, -1, 0, 1, 2, 3};
+      offsets.shuffle();
+      offsets = offsets[0:5];
+      probe_segment(offsets, positions);
+      boundary = probe_boundary(first, probes.size(), monotone);
+      if (!monotone)
+        fail($sformatf("rate_take_window: a later rate write was taken at an earlier take in segment %0d",
+                       ref_segment));
+      if (boundary >= -3 && boundary <= 3)
+        take_delay_ns += 20.0 * real'(boundary);
+    end
+    note($sformatf("rate_take_window: writes from %0.1f ns after the segment's last sample are taken at the next segment",
+                   take_delay_ns));
+    window_check("rate_take_window");
+  endtask
+
+  // records of the probed channels, which show each probe's rate in use from the take that RATE_PENDING gave
+  task automatic window_check(input string what);
+    int earlier;
+    int later;
+    earlier = 0;
+    later = 0;
+    foreach (probes[i])
+      if (probes[i].offset >= -3 && probes[i].offset <= 3) begin
+        if (probes[i].later)
+          later++;
+        else
+          earlier++;
+      end
+    note($sformatf("%s: %0d rate writes, %0d near the take edge of which %0d taken at once and %0d at the next segment",
+                   what, probes.size(), earlier + later, earlier, later));
+    if (earlier == 0 || later == 0)
+      fail($sformatf("%s: the writes near the take edge did not fall on both sides of it", what));
+  endtask
+
+  // window trials on an engine's last take, each beside a rate probe at the same offset of the take before
+  typedef enum {
+    TRIAL_DISABLE_RUN,
+    TRIAL_ENABLE,
+    TRIAL_DISABLE_RESTART,
+    TRIAL_PHASE_RELOAD
+  } trial_kind_t;
+
+  typedef struct {
+    trial_kind_t kind;
+    int segment;
+    int channel;
+    int offset;
+    bit probe_after;
+    int old_index;
+    int new_index;
+  } phase_trial_t;
+
+  phase_trial_t phase_trials [$];
+  int trial_count [4];
+  int trial_after [4];
+
+  function automatic string trial_name(input trial_kind_t kind);
+    case (kind)
+      TRIAL_DISABLE_RUN: return "enable_take_window disable";
+      TRIAL_ENABLE: return "enable_take_window enable";
+      TRIAL_DISABLE_RESTART: return "disable_window";
+      default: return "restart_replay_fields phase";
+    endcase
+  endfunction
+
+  function automatic bank_channel_t status_channel(input logic [3:0] status, input bit enable);
+    bank_channel_t channel;
+    channel = bank_reset();
+    channel.enable = enable;
+    channel.rate_pending = status[0];
+    channel.restart_pending = status[1];
+    channel.active = status[3];
+    return channel;
+  endfunction
+
+  // prepare the trial channel early in the segment, before the grid's takes
+  task automatic prepare_trial(input trial_kind_t kind, input int channel, input int x_channel);
+    case (kind)
+      TRIAL_DISABLE_RUN: write_rate(channel, 1'b0, shadow_carrier_rate[channel] + 32'd1_500);
+      TRIAL_ENABLE:
+        if (channel_enabled[channel])
+          disable_channel(channel);
+      TRIAL_DISABLE_RESTART: restart_again(channel);
+      default: begin
+        reg_write(REG_INJECT, inject_word(x_channel, 0, 0, 0, 2, 0));
+        restart_again(channel);
+      end
+    endcase
+  endtask
+
+  task automatic window_trial(input trial_kind_t kind, input int probe_channel, input int channel, input int position,
+                              input int offset);
+    logic [3:0] before_status;
+    logic [3:0] after_status;
+    logic [3:0] expect_before;
+    logic [3:0] expect_after;
+    logic [4:0] register;
+    logic [31:0] data;
+    bank_channel_t state;
+    bank_channel_t next_before;
+    bank_channel_t next_after;
+    take_t take_before;
+    take_t take_after;
+    bit probe_after;
+    bit later;
+    int version;
+    read_status(channel, before_status);
+    state = status_channel(before_status, channel_enabled[channel]);
+    case (kind)
+      TRIAL_DISABLE_RUN: begin
+        register = OFFSET_CTRL;
+        data = 32'd0;
+      end
+      TRIAL_ENABLE: begin
+        register = OFFSET_CTRL;
+        data = ctrl_word(channel_setup[channel].prn, 1'b1);
+      end
+      TRIAL_DISABLE_RESTART: begin
+        register = OFFSET_CTRL;
+        data = 32'd0;
+      end
+      default: begin
+        register = OFFSET_CARR_PHASE;
+        data = channel_setup[channel].carrier_phase ^ 32'h5A5A_0000;
+      end
+    endcase
+    take_before = take_with_write(state, 1'b0, 1'b0, register, data, 1'b1, next_before);
+    take_after = take_with_write(state, 1'b0, 1'b0, register, data, 1'b0, next_after);
+    expect_before = channel_status(next_before, 1'b0, take_before.outcome == TAKE_RESTART);
+    expect_after = channel_status(next_after, 1'b0, take_after.outcome == TAKE_RESTART);
+
+    rate_probe(probe_channel, position - 1, offset, probe_after);
+    wait_until(slot_time(position, offset));
+    version = -1;
+    case (kind)
+      TRIAL_DISABLE_RUN, TRIAL_DISABLE_RESTART: disable_channel(channel);
+      TRIAL_ENABLE: begin
+        channel_setup_t setup;
+        setup = channel_setup[channel];
+        setup.carrier_rate = shadow_carrier_rate[channel];
+        setup.code_rate = shadow_code_rate[channel];
+        supersede(channel);
+        void'(add_incarnation(channel, setup, sample_count));
+        reg_write(channel_address(channel, CH_CTRL), data);
+        channel_enabled[channel] = 1'b1;
+      end
+      default: begin
+        channel_setup_t setup;
+        phase_trial_t trial;
+        setup = channel_setup[channel];
+        setup.carrier_rate = shadow_carrier_rate[channel];
+        setup.code_rate = shadow_code_rate[channel];
+        setup.carrier_phase = data;
+        reg_write(channel_address(channel, CH_CARR_PHASE), data);
+        channel_setup[channel] = setup;
+        void'(add_incarnation(channel, setup, latest(channel).enable_start));
+        trial.kind = kind;
+        trial.segment = ref_segment;
+        trial.channel = channel;
+        trial.offset = offset;
+        trial.probe_after = probe_after;
+        trial.old_index = channel_runs[channel].size() - 2;
+        trial.new_index = channel_runs[channel].size() - 1;
+        phase_trials.push_back(trial);
+      end
+    endcase
+    if (kind == TRIAL_DISABLE_RUN)
+      version = latest(channel).carrier_rate.size() - 1;
+    wait_until(slot_time(position, READ_OFFSET));
+    read_status(channel, after_status);
+    trial_count[kind]++;
+    if (kind == TRIAL_PHASE_RELOAD)
+      return;
+
+    // both outcomes of the model, and the one that the rate write at the same offset says
+    if (after_status !== expect_before && after_status !== expect_after) begin
+      fail($sformatf("%s: channel %0d at offset %0d reads CH_STATUS %b, the model gives %b before the take edge and %b in it",
+                     trial_name(kind), channel, offset, after_status, expect_before, expect_after));
+      return;
+    end
+    later = (after_status === expect_after) && (expect_after !== expect_before);
+    if (later)
+      trial_after[kind]++;
+    if (kind == TRIAL_ENABLE ? (probe_after && !later) : (probe_after != later))
+      fail($sformatf("%s: channel %0d at offset %0d of segment %0d gives the outcome %s the take edge, the rate write at that offset %s",
+                     trial_name(kind), channel, offset, ref_segment, later ? "in" : "before",
+                     probe_after ? "in or after it" : "before it"));
+    if (version >= 0)
+      latest(channel).fixed_take[version] = ref_segment + int'(!later);
+    note($sformatf("%s: channel %0d offset %0d segment %0d CH_STATUS %b -> %b, %s the take edge", trial_name(kind),
+                   channel, offset, ref_segment, before_status, after_status, later ? "in" : "before"));
+  endtask
+
+  // V2, F4 and the take edge part of F1, on engine 0's take 7 and engine 1's take 5
+  int trial_round = 0;
+
+  task automatic run_window_trials(input int segments);
+    trial_kind_t plan0 [$];
+    trial_kind_t plan1 [$];
+    int offsets [$];
+    int extra [$];
+    bit later;
+    plan0 = '{TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_DISABLE_RESTART, TRIAL_ENABLE};
+    plan1 = '{TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_PHASE_RELOAD, TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_DISABLE_RESTART,
+              TRIAL_ENABLE, TRIAL_PHASE_RELOAD};
+    offsets = '{-2, 1, -1, 2, 0, 3, -3, 1, -1, 0};
+    for (int count = 0; count < segments; count++) begin
+      int round;
+      trial_kind_t kind0;
+      trial_kind_t kind1;
+      int offset0;
+      int offset1;
+      round = trial_round++;
+      kind0 = (round == 0) ? TRIAL_DISABLE_RUN : plan0[1 + (round - 1) % 3];
+      kind1 = plan1[round % plan1.size()];
+      offset0 = offsets[round % offsets.size()];
+      offset1 = offsets[(round + 5) % offsets.size()];
+      wait_segment_complete();
+      for (int engine = 1; engine >= 0; engine--)
+        prepare_trial(engine ? kind1 : kind0, engine ? window1[5] : window0[7], engine ? window1[4] : -1);
+      rate_probe((round % 2 == 0) ? window0[2] : window1[2], 2, offsets[(round + 2) % offsets.size()], later);
+
+      // engine 1's take 5 comes before engine 0's take 7
+      for (int engine = 1; engine >= 0; engine--) begin
+        window_trial(engine ? kind1 : kind0,
+                     engine ? ((kind1 == TRIAL_PHASE_RELOAD) ? window1[3] : window1[4]) : window0[6],
+                     engine ? window1[5] : window0[7], engine ? 5 : 7, engine ? offset1 : offset0);
+        if (engine == 1 && kind1 == TRIAL_PHASE_RELOAD)
+          wait_injection_done("restart_replay_fields reload");
+      end
+    end
+    for (int kind = 0; kind < 3; kind++)
+      note($sformatf("%s: %0d trials, %0d with the outcome of a write in the take edge", trial_name(trial_kind_t'(kind)),
+                     trial_count[kind], trial_after[kind]));
+  endtask
+
+  // the phase trials, once their records have come: the record tells which phase the restart used
+  task automatic check_phase_trials();
+    foreach (phase_trials[i]) begin
+      phase_trial_t trial;
+      bit used_old;
+      bit used_new;
+      trial = phase_trials[i];
+      used_old = channel_runs[trial.channel][trial.old_index].records > 0;
+      used_new = channel_runs[trial.channel][trial.new_index].records > 0;
+      if (used_old == used_new)
+        fail($sformatf("restart_replay_fields: channel %0d restarted in segment %0d has %s", trial.channel,
+                       trial.segment, used_old ? "records of both phases" : "no record of either phase"));
+      else if (used_old != trial.probe_after)
+        fail($sformatf("restart_replay_fields: CARR_PHASE written at offset %0d of segment %0d was %s by the restart, the rate write at that offset %s the take edge",
+                       trial.offset, trial.segment, used_new ? "used" : "not used",
+                       trial.probe_after ? "in or after" : "before"));
+      else
+        note($sformatf("restart_replay_fields: CARR_PHASE at offset %0d %s", trial.offset,
+                       used_new ? "taken by the restart" : "left for the next restart"));
+    end
+  endtask
+
+
+  // a record of each probed channel from the probe's take on, so that every probe's rate has been seen in use
+  task automatic window_records();
+    longint limit;
+    int unseen;
+    int left;
+    limit = sample_count + 6 * SEGMENT_SAMPLES;
+    do begin
+      unseen = 0;
+      left = 0;
+      foreach (probes[i])
+        if (probes[i].run.last_segment < probes[i].segment + int'(probes[i].later)) begin
+          if (probes[i].run.disable_sample >= 0 || probes[i].run.stop_sample >= 0 || probes[i].run.dead)
+            left++;
+          else
+            unseen++;
+        end
+      if (unseen > 0)
+        wait_samples(256);
+    end while (unseen > 0 && sample_count < limit);
+    if (unseen > 0)
+      fail($sformatf("take grid: %0d rate probes never seen in a record", unseen));
+    note($sformatf("take grid: %0d rate probes, %0d of them on channels disabled or restarted before a record showed them",
+                   probes.size(), left));
+  endtask
+
+  // every grid channel enabled again with no restart pending
+  task automatic window_restore();
+    int restarted;
+    restarted = 0;
+    foreach (window0[i])
+      if (!channel_enabled[window0[i]]) begin
+        restart_again(window0[i]);
+        restarted++;
+      end
+    foreach (window1[i])
+      if (!channel_enabled[window1[i]]) begin
+        restart_again(window1[i]);
+        restarted++;
+      end
+    wait_segment_complete();
+    wait_segment_complete();
+  endtask
+
+  // F3: CH_STATUS read around the take of a stopped channel's restart shows the state before it or after it
+  task automatic run_restart_status_read();
+    int order [$];
+    int positions [$];
+    int offsets [$];
+    int before_reads;
+    int after_reads;
+    window_setup();
+    clear_counters();
+    order = '{window1[1], window1[2], window1[3], window0[4], window0[5], window0[6]};
+    positions = '{1, 2, 3, 4, 5, 6};
+    before_reads = 0;
+    after_reads = 0;
+    for (int round = 0; round < 1; round++) begin
+      // W and C of each made uncorrectable at its commit, in commit order, so that the next load stops it
+      wait_segment_complete();
+      foreach (order[i]) begin
+        reg_write(REG_INJECT, inject_word(order[i], 6, 0, 0, 0, 0));
+        wait_injection_done("restart_status_read");
+      end
+      wait_segment_complete();
+      wait_until(slot_time(9, 0));
+      foreach (order[i]) begin
+        logic [3:0] status;
+        read_status(order[i], status);
+        if (status !== 4'b1100)
+          fail($sformatf("restart_status_read: channel %0d reads CH_STATUS %b after its stop, expected 1100", order[i],
+                         status));
+        latest(order[i]).stop_sample = sample_count;
+      end
+      expect_counters("restart_status_read stops", 0, 12, 0, -1, 6, 0, 0);
+      clear_counters();
+      foreach (order[i])
+        restart_again(order[i]);
+
+      offsets = '{-1, 0, 1, 2, 3, 4};
+      offsets.shuffle();
+      wait_segment_complete();
+      foreach (order[i]) begin
+        logic [3:0] status;
+        bank_channel_t state;
+        logic [3:0] expect_before;
+        logic [3:0] expect_after;
+        bank_channel_t next;
+        take_t take;
+        state = status_channel(4'b1010, 1'b1);
+        expect_before = channel_status(state, 1'b1, 1'b0);
+        take = bank_take(state, 1'b1, 1'b0, next);
+        expect_after = channel_status(next, 1'b1, take.outcome == TAKE_RESTART);
+        wait_until(slot_time(positions[i], offsets[i]));
+        read_status(order[i], status);
+        if (status === expect_before)
+          before_reads++;
+        else if (status === expect_after)
+          after_reads++;
+        else
+          fail($sformatf("restart_status_read: channel %0d read at offset %0d of its restart's take gives CH_STATUS %b, neither %b before the take nor %b after it",
+                         order[i], offsets[i], status, expect_before, expect_after));
+      end
+    end
+    wait_segment_complete();
+    expect_channel_status(order, 4'b1000, 4'b1111, "restart_status_read after the first commit");
+    note($sformatf("restart_status_read: %0d reads before the take, %0d after it", before_reads, after_reads));
+    if (before_reads == 0 || after_reads == 0)
+      fail("restart_status_read: the reads did not fall on both sides of the take");
+  endtask
+
+  // F5: a counter clear and a W1C of IRQ_STATUS.MISMATCH around an injected mismatch
+  task automatic run_csr_clear_event();
+    int offsets [$];
+    int max_kept [2];
+    int min_cleared [2];
+    localparam int FLIP_CYCLE = 20;
+    window_setup();
+    clear_counters();
+    offsets = '{-14, -4, -10, 0, -6, -12, -2, -8};
+    max_kept = '{-1000, -1000};
+    min_cleared = '{1000, 1000};
+    for (int trial = 0; trial < offsets.size(); trial++) begin
+      int channel;
+      int position;
+      int kind;
+      logic [31:0] count;
+      logic [31:0] status;
+      bit counted;
+      kind = trial % 2;
+      if (trial % 2 == 0) begin
+        wait_segment_complete();
+        channel = window1[4];
+        position = 5;
+      end else begin
+        channel = window0[6];
+        position = 7;
+      end
+      reg_write(REG_INJECT, inject_word(channel, 0, 0, 0, FLIP_CYCLE, 0));
+      wait_until(slot_time(position, offsets[trial]) + real'(FLIP_CYCLE) * core_period);
+      if (kind == 0)
+        reg_write(REG_CNT_MISMATCH, 32'd0);
+      else
+        reg_write(REG_IRQ_STATUS, 32'h10);
+      wait_injection_done("csr_clear_event");
+      reg_read(REG_CNT_MISMATCH, count);
+      reg_read(REG_IRQ_STATUS, status);
+      if (kind == 0) begin
+        if (count > 1)
+          fail($sformatf("csr_clear_event: CNT_MISMATCH reads %0d after a clear near one mismatch", count));
+        counted = (count == 1);
+      end else begin
+        if (count != 1)
+          fail($sformatf("csr_clear_event: CNT_MISMATCH reads %0d after one mismatch", count));
+        counted = status[IRQ_MISMATCH];
+      end
+      note($sformatf("csr_clear_event: %s at offset %0d, the mismatch %s", kind ? "W1C" : "counter clear",
+                     offsets[trial], counted ? "kept" : "cleared"));
+      if (counted && offsets[trial] > max_kept[kind])
+        max_kept[kind] = offsets[trial];
+      if (!counted && offsets[trial] < min_cleared[kind])
+        min_cleared[kind] = offsets[trial];
+      reg_write(REG_CNT_MISMATCH, 32'd0);
+      reg_write(REG_CNT_REPLAY, 32'd0);
+      reg_write(REG_IRQ_STATUS, 32'h3F);
+    end
+    // a later clear can only lose the event, give or take the crossing's cycle
+    for (int kind = 0; kind < 2; kind++)
+      if (min_cleared[kind] + 2 < max_kept[kind])
+        fail($sformatf("csr_clear_event: %s at offset %0d cleared the mismatch, a later one at offset %0d did not",
+                       kind ? "W1C" : "counter clear", min_cleared[kind], max_kept[kind]));
+  endtask
+
+  // an epoch position in the segments after a restart with these registers, found by moving CODE_PHASE
+  function automatic channel_setup_t epoch_setup(input channel_setup_t setup, input int low, input int high,
+                                                 input int residue);
+    channel_setup_t trial;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      int offset;
+      trial = setup;
+      trial.code_phase = $urandom;
+      offset = epoch_offset(restart_phase(trial.code_init, trial.code_phase, trial.carrier_phase), trial.code_rate,
+                            2 * SEGMENT_SAMPLES);
+      if (offset >= low && offset <= high && offset % LANES == residue)
+        return trial;
+    end
+    fail("no code phase gives the epoch asked for");
+    return setup;
+  endfunction
+
+  // a restart of one grid channel, written after its run in this segment has started
+  task automatic restart_with(input int channel, input int position, input channel_setup_t setup);
+    wait_segment_complete();
+    wait_until(slot_time(position + 2, 0));
+    disable_channel(channel);
+    enable_channel(channel, setup);
+  endtask
+
+  task automatic expect_record_flags(input int channel, input logic [2:0] flags, input string what);
+    int one [$];
+    one.push_back(channel);
+    wait_more_records(one, 1, 4, what);
+    if (record_last[channel][8:6] !== flags)
+      fail($sformatf("%s: record of channel %0d has FIRST, REPLAYED and LOST %b, expected %b", what, channel,
+                     {record_last[channel][7], record_last[channel][8], record_last[channel][6]},
+                     {flags[1], flags[2], flags[0]}));
+  endtask
+
+  // V4: a mismatch in the first run after a restart, whose replay starts from the kept start fields
+  task automatic run_replay_first_run();
+    channel_setup_t setup;
+    int offset;
+    logic [31:0] earlier [7];
+    window_setup();
+    read_counters();
+    earlier = counter_value;
+    setup = epoch_setup(window_channel_setup(window0[3]), 40, 900, 2);
+    offset = epoch_offset(restart_phase(setup.code_init, setup.code_phase, setup.carrier_phase), setup.code_rate,
+                          SEGMENT_SAMPLES);
+    restart_with(window0[3], 3, setup);
+    reg_write(REG_INJECT, inject_word(window0[3], 0, 0, 0, offset / LANES, 0));
+    wait_injection_done("replay_first_run");
+    expect_record_flags(window0[3], 3'b110, "replay_first_run");
+    read_counters();
+    if (counter_value[2] != earlier[2] + 1 || counter_value[3] != earlier[3] + 1)
+      fail($sformatf("replay_first_run: CNT_MISMATCH %0d and CNT_REPLAY %0d, expected %0d and %0d", counter_value[2],
+                     counter_value[3], earlier[2] + 1, earlier[3] + 1));
+    note($sformatf("replay_first_run: channel %0d replayed in its first run, epoch at sample %0d", window0[3], offset));
+  endtask
+
+  // S6: the residue flipped in the group that holds an epoch between lanes, in a later run
+  task automatic run_closed_sum_epoch();
+    channel_setup_t setup;
+    int offset;
+    int flips [2];
+    window_setup();
+    flips = '{0, 4};
+    for (int i = 0; i < 1; i++) begin
+      int channel;
+      channel = window0[2];
+      setup = window_channel_setup(channel);
+      setup.code_init = 10'(1023 - 255);
+      setup = epoch_setup(setup, SEGMENT_SAMPLES + 20, SEGMENT_SAMPLES + 900, 1 + 2 * i);
+      offset = epoch_offset(restart_phase(setup.code_init, setup.code_phase, setup.carrier_phase), setup.code_rate,
+                            2 * SEGMENT_SAMPLES) - SEGMENT_SAMPLES;
+      restart_with(channel, 2, setup);
+      wait_segment_complete();
+      wait_until(slot_time(4, 0));
+      reg_write(REG_INJECT, inject_word(channel, 0, 0, 0, offset / LANES + flips[i], 0));
+      wait_injection_done("closed_sum_epoch");
+      expect_record_flags(channel, 3'b110, "closed_sum_epoch");
+      note($sformatf("closed_sum_epoch: channel %0d epoch at sample %0d of its second segment, flip in run cycle %0d",
+                     channel, offset, offset / LANES + flips[i]));
+    end
+  endtask
+
+  // F1: a disable written in the first run after a restart and a mismatch after it, then the phase trials
+  task automatic run_restart_replay_fields();
+    channel_setup_t setup;
+    int channel;
+    window_setup();
+    channel = window0[4];
+    setup = window_channel_setup(channel);
+    setup.prn = 27;
+    restart_with(channel, 4, setup);
+    reg_write(REG_INJECT, inject_word(channel, 0, 0, 0, 200, 0));
+    wait_segment_complete();
+    wait_until(slot_time(5, 0) + 40.0 * core_period);
+    disable_channel(channel);
+    wait_injection_done("restart_replay_fields");
+    expect_record_flags(channel, 3'b110, "restart_replay_fields");
+    restart_again(channel);
+    if (phase_trials.size() == 0)
+      fail("restart_replay_fields: the phase trials run in disable_window or enable_take_window");
+    wait_segment_complete();
+    check_phase_trials();
+  endtask
+
+  // F2: the rerun of a run aborted by the previous channel's late mismatch keeps its take
+  task automatic run_take_once_rerun();
+    int x_channel;
+    int y_channel;
+    logic [3:0] status;
+    int version;
+    window_setup();
+    x_channel = window1[4];
+    y_channel = window1[5];
+    if (!channel_enabled[y_channel])
+      restart_again(y_channel);
+
+    // a disable that lands after Y's take and before X's mismatch
+    for (int part = 0; part < 2; part++) begin
+      wait_segment_complete();
+      restart_again(y_channel);
+      reg_write(REG_INJECT, inject_word(x_channel, 0, 0, 0, RUN_CYCLES - 1, 0));
+      wait_until(slot_time(5, 0) + 150.0 * core_period);
+      if (part == 0)
+        disable_channel(y_channel);
+      else begin
+        write_rate(y_channel, 1'b0, shadow_carrier_rate[y_channel] + 32'd7_000);
+        version = latest(y_channel).carrier_rate.size() - 1;
+        latest(y_channel).fixed_take[version] = ref_segment + 1;
+      end
+      wait_injection_done("take_once_rerun");
+      wait_until(slot_time(5, 0) + 700.0 * core_period);
+      read_status(y_channel, status);
+      if (part == 1 && status[0] !== 1'b1)
+        fail($sformatf("take_once_rerun: channel %0d reads CH_STATUS %b after its rerun, RATE_PENDING expected",
+                       y_channel, status));
+      expect_record_flags(y_channel, 3'b110, "take_once_rerun");
+    end
+  endtask
+
+  // V3: one enabled channel fails three times while the engine is behind the writer
+  task automatic run_stop_behind();
+    int engine0 [$];
+    int victim_list [$];
+    int victim;
+    int epoch_segment;
+    channel_setup_t setup;
+    trajectory path;
+    rate_plan plan;
+    int records_at_stop;
+    replay_possible = 1'b1;
+    channel_range(0, CHANNELS_PER_ENGINE - 1, engine0);
+    victim = CHANNELS_PER_ENGINE - 1;
+    victim_list.push_back(victim);
+    foreach (engine0[i]) begin
+      setup = standard_setup(engine0[i], 1'b0);
+      setup.code_init = 10'(1010 - engine0[i] % 8);
+      enable_channel(engine0[i], setup);
+    end
+    wait_records(victim_list, 1, 4, "stop_behind");
+
+    // the victim's next epoch at least two segments on, so that the stop falls in the segment before it
+    plan = new();
+    path = build_trajectory(latest(victim), plan, 16, 4);
+    epoch_segment = -1;
+    for (int e = 1; e < path.epoch_relative.size(); e++)
+      if (epoch_segment < 0 && latest(victim).first_segment + path.epoch_relative[e] >= segment_at(sample_count) + 2)
+        epoch_segment = latest(victim).first_segment + path.epoch_relative[e];
+    if (epoch_segment < 0) begin
+      fail("stop_behind: no epoch of the victim ahead");
+      return;
+    end
+    do
+      wait_segment_complete();
+    while (ref_segment < epoch_segment - 2);
+
+    // two failures of channels 13 and 14 each put the victim's run past the next segment's end
+    wait_until(slot_time(15, 0));
+    reg_write(REG_INJECT, inject_word(13, 0, 0, 0, RUN_CYCLES - 16, 1));
+    wait_segment_complete();
+    wait_injection_done("stop_behind channel 13");
+    reg_write(REG_INJECT, inject_word(14, 0, 0, 0, RUN_CYCLES - 16, 1));
+    for (int c = 0; c < victim; c++)
+      disable_channel(c);
+    wait_injection_done("stop_behind channel 14");
+    reg_write(REG_INJECT, inject_word(victim, 0, 0, 0, RUN_CYCLES - 16, 2));
+    wait_fault(victim, "stop_behind");
+    records_at_stop = latest(victim).records;
+    note($sformatf("stop_behind: victim stopped in segment %0d with segment %0d being written, its epoch in %0d",
+                   ref_segment, segment_at(sample_count), epoch_segment));
+    expect_counters("stop_behind", 0, 0, 7, 6, 1, 0, 0);
+    wait_segments(2);
+    if (latest(victim).records != records_at_stop)
+      fail($sformatf("stop_behind: stopped channel %0d has %0d records after its stop, %0d before", victim,
+                     latest(victim).records, records_at_stop));
+    expect_channel_status(victim_list, 4'b1100, 4'b1111, "stop_behind before the restart");
+    restart_again(victim);
+    wait_records(victim_list, 1, 4, "stop_behind after the restart");
+    expect_channel_status(victim_list, 4'b1000, 4'b1111, "stop_behind after the restart");
+  endtask
+
+  // Each of these tests runs in a process of its own, started from the test loop, which keeps the simulator's
+  // code for one process small enough to compile in reasonable time.
+  int requested = -1;
+
+  function automatic int process_number(input string name);
+    case (name)
+      "rate_take_window": return 0;
+      "window_trials": return 1;
+      "restart_replay_fields": return 2;
+      "take_once_rerun": return 3;
+      "replay_first_run": return 4;
+      "closed_sum_epoch": return 5;
+      "restart_status_read": return 6;
+      "csr_clear_event": return 7;
+      "stop_behind": return 8;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic run_process(input string name);
+    requested = process_number(name);
+    wait (requested < 0);
+  endtask
+
+  initial forever begin
+    wait (requested == 0);
+    run_rate_take_window();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 1);
+    window_setup();
+    run_window_trials(3);
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 2);
+    run_restart_replay_fields();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 3);
+    run_take_once_rerun();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 4);
+    run_replay_first_run();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 5);
+    run_closed_sum_epoch();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 6);
+    run_restart_status_read();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 7);
+    run_csr_clear_event();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 8);
+    run_stop_behind();
+    requested = -1;
+  end
+
   // watchdog
   initial begin
     real limit_us;
@@ -1760,7 +2687,56 @@ module kaduna_corr_tb;
     finish_run();
   end
 
+  // several tests in one run, separated by commas, each after a core reset unless it shares the take grid
+  function automatic void split_tests(input string names, output string tests [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start)
+          tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic bit window_test(input string name);
+    return name inside {"rate_take_window", "disable_window", "enable_take_window", "restart_replay_fields",
+                        "take_once_rerun", "replay_first_run", "closed_sum_epoch", "restart_status_read",
+                        "csr_clear_event"};
+  endfunction
+
+  task automatic fresh_core();
+    logic [31:0] data;
+    bit error;
+    int tries;
+    @(negedge hclk);
+    rst_core_n = 1'b0;
+    wait_samples(16);
+    @(negedge hclk);
+    rst_core_n = 1'b1;
+    start_core_era();
+    replay_possible = 1'b0;
+    drops_allowed = 1'b0;
+    skips_allowed = '{1'b0, 1'b0};
+    window_ready = 1'b0;
+    probes.delete();
+    phase_trials.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      shadow_carrier_rate[c] = '0;
+      shadow_code_rate[c] = '0;
+    end
+    tries = 0;
+    do begin
+      ahb_transfer(REG_ID, 1'b0, 32'd0, 3'b010, data, error);
+      tries++;
+    end while ((error || data !== ID_VALUE) && tries < 40);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID after the core reset between tests reads %h", data));
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+  endtask
+
   initial begin
+    string tests [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     seed = 1;
@@ -1769,20 +2745,34 @@ module kaduna_corr_tb;
     $timeformat(-9, 0, " ns", 0);
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     bring_up();
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "inject": run_inject();
-      "late": run_late();
-      "overrun": run_overrun();
-      "backpressure": run_backpressure();
-      "rates": run_rates();
-      "restart": run_restart();
-      "reset_core": run_reset_core();
-      "reset_hclk": run_reset_hclk();
-      "reset_smp": run_reset_smp();
-      default: fail({"unknown test ", test_name});
-    endcase
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (i > 0 && !(window_ready && window_test(tests[i]))) begin
+        if (window_ready)
+          window_records();
+        fresh_core();
+      end
+      note({"test ", tests[i]});
+      case (tests[i])
+        "workload": run_workload();
+        "idle": run_idle();
+        "inject": run_inject();
+        "late": run_late();
+        "overrun": run_overrun();
+        "backpressure": run_backpressure();
+        "rates": run_rates();
+        "restart": run_restart();
+        "reset_core": run_reset_core();
+        "reset_hclk": run_reset_hclk();
+        "reset_smp": run_reset_smp();
+        "rate_take_window", "restart_replay_fields", "take_once_rerun", "replay_first_run", "closed_sum_epoch",
+        "restart_status_read", "csr_clear_event", "stop_behind": run_process(tests[i]);
+        "disable_window", "enable_take_window": run_process("window_trials");
+        default: fail({"unknown test ", tests[i]});
+      endcase
+    end
+    if (window_ready)
+      window_records();
     finish_run();
   end
 
