@@ -215,9 +215,10 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        cycle.
      - not graded
      - The specification compares the closed sums in C.
-     - To be written: ``closed_sum_inject``, a bench run that injects an
+     - ``+closed_sum_epoch``, a bench run that injects an
        error into a closed sum at an epoch between lanes and shows the
-       replay.
+       replay. Partial: the flip is placed by run cycle, and which residue
+       register it reaches is not seen at the ports.
    * - M1
      - An overrun turned a channel's run into a skip whose W and C writes
        were still pending. The channel was dispatched again for the next
@@ -285,33 +286,34 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
      - The take is one event in the bank. It copies the live fields at the
        take edge and clears the pending flag unless a rate write lands in
        that edge.
-     - To be written: ``rate_take_window``, rate writes in every cycle from
+     - ``+rate_take_window``, rate writes in every cycle from
        three before to three after a take, both engines, dumps against the
-       model.
+       model. Partial: the take edge is found from the ports, so each write's
+       landing cycle is known only to within an ``hclk`` cycle.
    * - V2
      - A disable clears ENABLE and RESTART_PENDING, but the registered output
        still shows them, so the restart is taken and committed for a
        disabled channel.
      - medium
      - The run and the restart are decided from the live bits at the take.
-     - To be written: ``disable_restart_window``, a disable with a restart
-       pending in each cycle around selection, and the protocol models
-       extended with ENABLE writes.
+     - ``+disable_window``, a disable with a restart
+       pending in each cycle around selection. Partial: the protocol models
+       are not extended with ENABLE writes.
    * - V3
      - After a third failure stops the only enabled channel, the bank's
        FAULT reaches the scheduler late and the stopped channel is
        dispatched again from a stale W.
      - medium
      - A stopped bit per channel in the scheduler.
-     - To be written: ``stop_behind``, one enabled channel failing three
+     - ``+stop_behind``, one enabled channel failing three
        times while the engine is a segment behind.
    * - V4
      - At eight lanes the replay of a first run after restart waits for a
        bank read and starts 17 cycles after the mismatch.
      - medium
      - The run's start fields are kept for its channel.
-     - To be written: ``replay_start_restart``, the replay-start assertion
-       on an injected first run after restart, at four lanes and in an
+     - ``+replay_first_run``, the replay-start assertion
+       on an injected first run after restart, at four lanes. Partial: no
        eight-lane build of the bench.
    * - V5
      - Sign-off feeds each met5 strap along its whole length because the
@@ -340,7 +342,7 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        outcome and the rates. PRN, CODE_INIT, CODE_PHASE and CARR_PHASE
        written after the take edge take effect at the next restart, and the
        rule that software must not change them before ACTIVE is removed.
-     - To be written: ``restart_replay_fields``, a restart with CH_CTRL = 0
+     - ``+restart_replay_fields``, a restart with CH_CTRL = 0
        written during the first run and target 0 injected after it, and a
        CARR_PHASE write landing at the take edge while the previous
        channel's replay cuts the load short. Both records against the model.
@@ -364,10 +366,11 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        fields, and are not taken again. Only a channel that reaches its skip
        with no take in the segment is taken as a skip. A rerun loads from
        its run's source.
-     - To be written: ``take_once_rerun``, a disable and, in a second run, a
+     - ``+take_once_rerun``, a disable and, in a second run, a
        rate write landing during Y's run before X's mismatch in its last
-       group, and an overrun that aborts a taken run of a disabled channel.
-       Records, CNT_LOST and LOST against the model.
+       group, records and RATE_PENDING against the model. Partial: no overrun
+       that aborts a taken run of a disabled channel, so CNT_LOST and LOST
+       are not checked here.
    * - F3
      - CH_STATUS shows a state that is neither before nor after a restart.
        Channel 5 is stopped (FAULT 1), and software writes ENABLE 0 and then
@@ -381,7 +384,7 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        edge and masks that channel's stopped bit with it in the read word,
        so FAULT reads 0 from the take edge on, together with
        RESTART_PENDING and ACTIVE.
-     - To be written: ``restart_status_read``, CH_STATUS read with W0 in each
+     - ``+restart_status_read``, CH_STATUS read with W0 in each
        cycle from *T* - 2 to *T* + 2 of a stopped channel's restart, only
        the states before and after the take accepted.
    * - F4
@@ -399,9 +402,10 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        before the load starts, add ENABLE writes around the selection and
        the take with their outcomes, and give a CH_STATUS read the bits as
        they are before the edge that ends its W0.
-     - To be written: ``enable_take_window``, ENABLE written to 0 and to 1
-       landing in each cycle from *T* - 3 to *T* + 3, for a run and a skip,
-       with records, CNT_LOST and CH_STATUS against the model.
+     - ``+enable_take_window``, ENABLE written to 0 and to 1
+       landing in each cycle from *T* - 3 to *T* + 3, for a run,
+       with records and CH_STATUS against the model. Partial: not for a
+       skip, so CNT_LOST is not checked here.
    * - F5
      - The bridge is not stopped from taking the same request again in W1.
        The bridge takes a request while the synchronized request is high,
@@ -413,10 +417,11 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
      - low
      - The bridge takes no request in W0 or W1, and ``csr_req`` is asserted
        exactly once for each rising edge of the request.
-     - To be written: ``csr_clear_event``, a clear of CNT_MISMATCH and a W1C
+     - ``+csr_clear_event``, a clear of CNT_MISMATCH and a W1C
        of IRQ_STATUS.MISMATCH with an injected mismatch registered in each
-       cycle from W0 to W1 + 1, and an assertion of one ``csr_req`` per
-       request.
+       cycle from W0 to W1 + 1. Partial: the mismatch's cycle is not seen at
+       the ports, and the assertion of one ``csr_req`` per request is not
+       written.
    * - F6
      - The write data's stability through W1 rests on the acknowledge, but
        an ``hresetn`` returns the bridge to IDLE without it, and the next

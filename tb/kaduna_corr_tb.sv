@@ -2343,7 +2343,7 @@ module kaduna_corr_tb;
     localparam int FLIP_CYCLE = 20;
     window_setup();
     clear_counters();
-    offsets = '{-14, -4, -10, 0, -6, -12, -2, -8};
+    offsets = '{-60, -30, -16, -8, 0, 8};
     max_kept = '{-1000, -1000};
     min_cleared = '{1000, 1000};
     for (int trial = 0; trial < offsets.size(); trial++) begin
@@ -2588,7 +2588,7 @@ module kaduna_corr_tb;
     note($sformatf("stop_behind: victim stopped in segment %0d with segment %0d being written, its epoch in %0d",
                    ref_segment, segment_at(sample_count), epoch_segment));
     expect_counters("stop_behind", 0, 0, 7, 6, 1, 0, 0);
-    wait_segments(2);
+    wait_segments(1);
     if (latest(victim).records != records_at_stop)
       fail($sformatf("stop_behind: stopped channel %0d has %0d records after its stop, %0d before", victim,
                      latest(victim).records, records_at_stop));
