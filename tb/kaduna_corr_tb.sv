@@ -1560,6 +1560,7 @@ module kaduna_corr_tb;
     int single [$];
     int all [$];
     bit enabled [CHANNELS];
+    int phase_channels [$] = '{0, 20};
     replay_possible = 1'b1;
     channel_range(0, 9, channels);
     channels.push_back(20);
@@ -1622,6 +1623,15 @@ module kaduna_corr_tb;
       if (round > 0)
         foreach (all[i])
           expect_rate_pending(all[i], !enabled[all[i]], enabled[all[i]] ? "rates taken" : "rates of a disabled channel");
+
+      // a write to another channel register leaves RATE_PENDING clear; the value written is the one read, so the
+      // configuration is unchanged
+      if (round == 1)
+        foreach (phase_channels[i]) begin
+          reg_read(channel_address(phase_channels[i], CH_CARR_PHASE), status);
+          reg_write(channel_address(phase_channels[i], CH_CARR_PHASE), status);
+          expect_rate_pending(phase_channels[i], 1'b0, "after a CARR_PHASE write");
+        end
       if (round < 2)
         foreach (all[i]) begin
           if (round == 0)
