@@ -40,18 +40,21 @@ set row_height 2.72
 
 # gap heights
 # Each gap between the core edge and the macros gets a share of the spare height in proportion to the
-# SRAM pins that it serves: 72 on a macro's south edge and 35 on its north edge.
-set south_pins 72
-set north_pins 35
+# SRAM pins that it serves: 72 on a macro's port 0 edge (south in R0) and 35 on its port 1 edge. The state
+# store's upper macro is mirrored, so that its port 1 read data faces the lower one's across the second
+# channel, where the SEC-DED decoder takes both halves; its port 0 then faces the north strip.
+set port0_pins 72
+set port1_pins 35
 set gap_min 30.0
-set gap_pins [list $south_pins [expr {$north_pins + $south_pins}] [expr {$north_pins + $south_pins}] $north_pins]
+set gap_pins [list $port0_pins [expr {$port1_pins + $port0_pins}] [expr {2 * $port1_pins}] $port0_pins]
 set spare [expr {$core_top - $core_bottom - 3 * $macro_height}]
 if {$spare < 4 * $gap_min} {
     error [format "macros: the column needs %.2f um more core height" [expr {4 * $gap_min - $spare}]]
 }
+set pin_total [tcl::mathop::+ {*}$gap_pins]
 set gap_budget {}
 foreach pins $gap_pins {
-    lappend gap_budget [expr {$spare * $pins / double($south_pins + 2 * ($north_pins + $south_pins) + $north_pins)}]
+    lappend gap_budget [expr {$spare * $pins / double($pin_total)}]
 }
 
 # macro rows
@@ -85,12 +88,12 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # two mirrored columns
-# Engine 0 stands at the west edge in R0 and engine 1 at the east edge in MY, so that the port 1 side
-# pins of both face the centre and the port 0 side pins face the gap at the die edge.
+# Engine 0 stands at the west edge and engine 1 at the east edge, mirrored, so that the port 1 side pins
+# of both face the centre and the port 0 side pins face the gap at the die edge.
 set west_x $core_left
 set east_x [expr {$core_left + floor(($core_right - $macro_width - $core_left) / $site_width + 1e-6) * $site_width}]
-foreach engine {0 1} x [list $west_x $east_x] orient {R0 MY} {
-    foreach role $column_order y $bottoms {
+foreach engine {0 1} x [list $west_x $east_x] orients {{R0 R0 MX} {MY MY R180}} {
+    foreach role $column_order y $bottoms orient $orients {
         set inst $macro($engine,$role)
         $inst setOrient $orient
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -81,9 +81,9 @@ foreach engine {0 1} {
         if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) != 0 || ([$box yMin] - [$core yMin]) % round($row_height * $dbu) != 0} {
             fail "$name is off the placement grid"
         }
-        set expected [expr {$engine == 0 ? "R0" : "MY"}]
+        set expected [dict get {0,u_ring R0 0,u_state.u_lo R0 0,u_state.u_hi MX 1,u_ring MY 1,u_state.u_lo MY 1,u_state.u_hi R180} $engine,$role]
         if {[$inst getOrient] ne $expected} {
-            fail "$name is [$inst getOrient], not $expected (port 1 side pins must face the centre)"
+            fail "$name is [$inst getOrient], not $expected (port 1 side pins must face the centre, and the state store's read data the second channel)"
         }
         if {$engine == 0} {
             set side_gap [um [expr {[$box xMin] - [$die xMin]}]]
