@@ -236,3 +236,30 @@ produce the figure.
      - -
      - 0 router markers in the small route
      - -
+   * - `synth-2 <synth-2.rst>`_
+     - 558cb55 (RTL of f7381d3)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 739,216
+   * - `place-8 <place-8.rst>`_
+     - f7381d3 (place-8a: 0c53b11)
+     - global route after the tree (place-8a, without repair)
+     - -0.737 (after the tree's repair); -9.173 on place-8a's global routes
+     - -1.326
+     - +0.205 (slow), +0.026 (fast)
+     - 52,036 (place-8a, after the tree); 26,372 at placement
+     - -
+     - 1,068,230
+   * - `place-9 <place-9.rst>`_
+     - 88a7ca6
+     - detailed placement, congestion estimate
+     - -0.254
+     - -0.276
+     - -
+     - 22,870 at placement
+     - -
+     - 998,223

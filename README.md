@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit 3d301bc (one attribute added since, for the RTL comparison). The layout was placed on a 2,607.48 x 1,862.52 um die and routed to GDS with open markers. The flow now places on the 45% outline (2,391.48 x 1,708.52 um, 44.46% utilization in place-7), which does not route globally until the register file is rebuilt (runs/place-7.rst). The first whole sign-off run, on route-2 (commit a87177d), passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst).
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst). The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the revision places at 44.79% utilization and closes timing after the tree to -0.737 ns, but the global route after the tree overflows by 52,036, over and around the state-store SRAMs (runs/place-8.rst). Mirroring the upper state-store SRAM takes the overflow at placement from 26,372 to 22,870 (runs/place-9.rst); the outline needs a new macro arrangement before it routes.
 
 ![routed layout of route-2](runs/route-2.png)
 
@@ -10,12 +10,12 @@ The design is not signed off. The RTL is frozen at commit 3d301bc (one attribute
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | route-2, commit a87177d |
-| RTL line and branch coverage | 90% each | 99.3%, 97.5% | route-2, commit a87177d |
-| mutants caught, all and control | 85%, 70% | 100%, 85% | route-2, commit a87177d |
-| cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 102,340 at synthesis, size check passed (sign-off's count) | size-1 (signoff --only size on the base run's synthesis of commit 42ad53f) |
-| utilization at placement, before the tree | 45% | 33.54% (outline set by routing); 44.16% on the 45% outline, which overflows by 26,702 after the tree | route-2, commit a87177d; place-6 o45 |
-| global route overflow after the tree | 0 | 2,578 (2,512 tiles) | route-2, commit a87177d |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function`, commit 86ea500 |
+| RTL line and branch coverage | 90% each | 99.3%, 97.6% | `make function`, commit 86ea500 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (4 survivors, one since killed by a new test) | `make function`, commit 86ea500 |
+| cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
+| utilization at placement, before the tree | 45% | 44.79% (place-8), 45.26% (place-9), on the 45% outline, which does not yet route; route-2 33.54% | place-8, commit f7381d3; place-9, commit 88a7ca6; route-2, commit a87177d |
+| global route overflow after the tree | 0 | 52,036 on the 45% outline (place-8a, no repair); 2,578 (2,512 tiles) on route-2's outline | place-8, commit 0c53b11; route-2, commit a87177d |
 | detailed route markers | 0 | 6,507 (router); 1,136 DRC markers and 172 LVS shorts in sign-off | route-2, commit a87177d |
 | antenna | no violation | 166 nets | route-2, commit a87177d |
 | setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -12.184 ns at ss (a scan input into its chain's first flip-flop), 1,195 endpoints; hold -0.121 ns at ff (80 endpoints) | route-2, commit a87177d |
@@ -58,10 +58,18 @@ Other targets: `make bench`, `make synth`, `make place`, `make place-congestion`
 
 ## Status
 
-Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at 3d301bc), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow from synthesis to GDS and the hand-off views with its checks, and the project's own scripts, each seen failing on a bad input.
+Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at f7381d3, the register-file revision), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow from synthesis to GDS and the hand-off views with its checks, and the project's own scripts, each seen failing on a bad input.
 
-The first whole sign-off run, on route-2 (commit a87177d), passes design, size, structure, equiv, bench, crossings, placement, coverage, grid, macros, mutants and goals, and gatesim (23 items), power, ir, corners, parasitics, constrained and exceptions have no failing item: they were marked failed only because signoff/pending still listed them from route-1, and those rows are gone. Open, each with its figure in signoff/pending: routing, DRC, LVS and antenna (the register file's routes), setup, hold and electrical rules (a scan input timed across clocks, the register file's clock gate enables and the stream registers), the clock tree's port skew and slew, the RTL comparison (16 lane registers that synthesis renamed), the idle power ratio (19.78% against 15%), utilization (the outline is set by routing) and the cell count.
+The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's twelfth run holds the review's tests (`rate_take_window`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `stop_behind`), all passing. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
-The specification and interface now describe the register-file revision (two banks beside the engines, a registered view and write strobe, the take as one event, stopped bits and kept start fields), and doc/design_review.rst holds its review (F1 to F6) and the rows V1 to V5. Its RTL, reference model, Murphi models and bench tests are not written yet: rtl/ and the bench are still the design before the revision, so the specification runs ahead of the RTL in those sections until that lands.
+Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison, the idle power ratio (19.78% against 15%) and congestion. The 45% outline does not route with six SRAMs in two columns: the wires of their pins must reach gaps that open at one end only, through a centre that runs at 80 to 100% of its tracks (runs/place-8.rst, runs/place-9.rst). The macro arrangement is the next step.
 
-Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). The next pass, in order of effect: antenna repair at global routing instead of after detailed routing (the antenna round cost route-2 a second detailed route and left 6,507 markers against 539), less wire in the register file, the clock tree balanced between the gated and ungated branches, and the outline taken back towards 45% (runs/place-6.rst, runs/route-2.rst).
+Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
+
+Weaknesses found and not closed:
+- The bench's runs take 50 s together in sign-off's bench check, over the 40 s that it asks for.
+- Mutant 23 survives: allocating run tag 1 also clears `ctx_taken[0]`, which would allow a second take of a channel on a later reload; no test reaches that reload.
+- The review's F6 test (an `hresetn` in each cycle from the take to the end of W1 of a channel register write) and the F5 assertion of one `csr_req` per request are not written; V4 has no eight-lane build of the bench, because the bench fixes four lanes.
+- When a drop is recorded in the same edge as an abort, the cursor goes back and the dropped channel can be viewed again in the same segment; if ENABLE went from 0 to 1 in between, it is taken a second time in that segment, against the one-take rule (found by reading the RTL, not by a test).
+- CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
+- `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
