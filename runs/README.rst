@@ -247,11 +247,11 @@ produce the figure.
      - 739,216
    * - `place-8 <place-8.rst>`_
      - f7381d3 (place-8a: 0c53b11)
-     - global route after the tree (place-8a, without repair)
-     - -0.737 (after the tree's repair); -9.173 on place-8a's global routes
+     - global route after the tree (place-8a without repair, place-8 stopped in its repair)
+     - -0.737 (after the tree's repair); -6.004 on place-8's global routes before repair, -9.173 on place-8a's
      - -1.326
      - +0.205 (slow), +0.026 (fast)
-     - 52,036 (place-8a, after the tree); 26,372 at placement
+     - 52,036 (place-8a, after the tree); 31,610 in the first 20,000 tiles (place-8); 26,372 at placement
      - -
      - 1,068,230
    * - `place-9 <place-9.rst>`_

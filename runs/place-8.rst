@@ -11,7 +11,10 @@ build folders. Two passes:
   ``flow/global_route.tcl`` but without its repair, to judge the outline
   (a scratch script, not committed).
 * place-8: the frozen RTL (f7381d3, synthesized as synth-2) through the tree
-  and into the flow's global-route stage.
+  and the flow's global-route stage, stopped in its repair once the
+  overflow was known. The flow's stage writes no layer table, so its
+  overflow is read from the congestion report, which lists the first 20,000
+  tiles only.
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +52,12 @@ build folders. Two passes:
      - 2,380 (1.15%)
      - -
    * - global route after the tree, overflow
-     - 52,036 (met2 31,573, met1 11,483)
-     - see below
+     - 52,036 (met2 31,573, met1 11,483); 31,234 in the first 20,000 tiles
+     - 31,610 in the first 20,000 tiles (22,022 on zero-capacity tiles)
      - 36,861 in the first 20,000 tiles
-   * - setup / hold WNS on the global routes, ss, no repair
+   * - setup / hold WNS on the global routes, ss, before repair
      - -9.173 / -0.442 ns (2,187 / 50 endpoints)
-     - -
+     - -6.004 / -0.055 ns (2,160 / 4 endpoints)
      - -12.002 / -1.919 ns (after part of a repair)
 
 The register file no longer shows among the worst paths or the overflow.
