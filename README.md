@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst). The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the revision places at 44.79% utilization and closes timing after the tree to -0.737 ns, but the global route after the tree overflows by 52,036, over and around the state-store SRAMs (runs/place-8.rst). Mirroring the upper state-store SRAM takes the overflow at placement from 26,372 to 22,870 (runs/place-9.rst); the outline needs a new macro arrangement before it routes.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst). The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the revision places at 44.79% utilization and reaches -0.737 ns of setup after the tree, but the global route after the tree overflows by 52,036 (place-8a), over and around the state-store SRAMs (runs/place-8.rst). Mirroring the upper state-store SRAM takes the overflow at placement from 26,372 to 22,870 (runs/place-9.rst); the outline needs a new macro arrangement before it routes.
 
 ![routed layout of route-2](runs/route-2.png)
 
