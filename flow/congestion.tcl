@@ -1,4 +1,10 @@
-read_db $::env(FLOW_BUILD)/3_place.odb
+# The placed database by default; CONGESTION_STAGE names another stage, such as 3_2_global, to judge a
+# floorplan before repair.
+set stage 3_place
+if {[info exists ::env(CONGESTION_STAGE)]} {
+    set stage $::env(CONGESTION_STAGE)
+}
+read_db $::env(FLOW_BUILD)/$stage.odb
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(PROJECT_ROOT)/flow/constraints.tcl
 
@@ -9,7 +15,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 # Ten rounds of rerouting, against the router's default fifty, keep this estimate to about a quarter hour.
-global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $::env(FLOW_BUILD)/reports/3_place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $::env(FLOW_BUILD)/reports/${::stage}_congestion.rpt
 
 # The viewer draws only once it has started, so the map and the table are a procedure that gui::show runs.
 proc write_congestion {} {
@@ -23,10 +29,10 @@ proc write_congestion {} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
     gui::fit
-    save_image -width 1000 $::env(FLOW_BUILD)/reports/3_place_congestion.png
+    save_image -width 1000 $::env(FLOW_BUILD)/reports/${::stage}_congestion.png
 
     # worst tiles of the map, by the usage of their most crowded direction
-    set dump $::env(FLOW_BUILD)/reports/3_place_congestion.csv
+    set dump $::env(FLOW_BUILD)/reports/${::stage}_congestion.csv
     gui::dump_heatmap Routing $dump
     set tiles {}
     set file [open $dump]
@@ -39,7 +45,7 @@ proc write_congestion {} {
     }
     close $file
 
-    set table [open $::env(FLOW_BUILD)/reports/3_place_congestion_worst.txt w]
+    set table [open $::env(FLOW_BUILD)/reports/${::stage}_congestion_worst.txt w]
     puts $table [format "%10s  %-30s  %s" "usage (%)" "tile (um)" "beside"]
     foreach tile [lrange [lsort -real -decreasing -index 0 $tiles] 0 19] {
         lassign $tile value x0 y0 x1 y1
@@ -64,6 +70,6 @@ proc write_congestion {} {
 
 gui::show write_congestion false
 
-set table [open $::env(FLOW_BUILD)/reports/3_place_congestion_worst.txt]
+set table [open $::env(FLOW_BUILD)/reports/${::stage}_congestion_worst.txt]
 puts [read $table]
 close $table

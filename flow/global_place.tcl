@@ -5,41 +5,9 @@ source $::env(PROJECT_ROOT)/flow/constraints.tcl
 # routing layers
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# SRAM-side fences
-source $::env(PROJECT_ROOT)/flow/sram_side.tcl
-sram_side_fence
-
-# channel blockages
-# The placer fills the channels between stacked macros with logic, and the global router then overflows at
-# their mouths. Soft blockages over the channels that hold no fence keep the placer out and still let
-# repair buffers in.
+# The band between the macro rows and the gaps between macros are left open to the placer: every
+# macro's read data faces the band, and the gaps carry only the port 0 wires and the pins above them.
 set block [ord::get_db_block]
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-    }
-}
-set channels 0
-foreach lower $macros {
-    foreach upper $macros {
-        if {[$upper xMin] != [$lower xMin] || [$upper yMin] <= [$lower yMax]} {
-            continue
-        }
-        set nearer 0
-        foreach other $macros {
-            if {[$other xMin] == [$lower xMin] && [$other yMin] > [$lower yMax] && [$other yMin] < [$upper yMin]} {
-                set nearer 1
-            }
-        }
-        if {!$nearer && ![sram_side_fenced [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]} {
-            set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
-            $blockage setSoft
-            incr channels
-        }
-    }
-}
-puts "global_place: $channels channel blockages"
 
 # synthesis buffers
 # ABC buffers high-fanout nets with no knowledge of where the loads will sit, so each of its buffers drives
@@ -75,7 +43,6 @@ set density [expr {min(0.9, $cell_area / $free_area + 0.08)}]
 puts [format "global_place: %.1f%% of the free core, target density %.2f" [expr {100 * $cell_area / $free_area}] $density]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density $density -pad_left 0 -pad_right 0
-sram_side_release
 
 global_connect
 

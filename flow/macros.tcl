@@ -26,7 +26,19 @@ foreach engine {0 1} {
     }
 }
 
-# column budget
+# rows
+# The six macros stand in two rows of three, flush with the core's south and north edges, so that every
+# macro's port 1 read data (dout1, the long edge that faces north in R0) faces the band of logic between
+# the rows along its whole length. Engine 0 holds the west half of the band and engine 1 the east half:
+#
+#   north row:  u_eng0.u_ring      | gap 1 | u_eng1.u_state.u_hi | gap 2 | u_eng1.u_state.u_lo
+#   south row:  u_eng0.u_state.u_lo | gap 1 | u_eng0.u_state.u_hi | gap 2 | u_eng1.u_ring
+#
+# Port 0 (write: din0, wmask0 and two address bits on the south edge at x 80 to 296 um, the rest of its
+# address and controls on the west edge at y 40 to 185 um) sits at one corner of the macro, and port 1's
+# address at the opposite corner. Each macro is turned so that its port 0 corner faces a gap: both halves
+# of a state store write from the same gap, engine 0's ring from the north gap 1 and engine 1's ring from
+# the south gap 2. The outer edge's port 0 pins are reached from the gap along the core margin.
 set master [$macro(0,u_ring) getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
@@ -38,78 +50,62 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set site_width 0.46
 set row_height 2.72
 
-# gap heights
-# Each gap between the core edge and the macros gets a share of the spare height in proportion to the
-# SRAM pins that it serves: 72 on a macro's port 0 edge (south in R0) and 35 on its port 1 edge. The state
-# store's upper macro is mirrored, so that its port 1 read data faces the lower one's across the second
-# channel, where the SEC-DED decoder takes both halves; its port 0 then faces the north strip.
-set port0_pins 72
-set port1_pins 35
-set gap_min 30.0
-set gap_pins [list $port0_pins [expr {$port1_pins + $port0_pins}] [expr {2 * $port1_pins}] $port0_pins]
-set spare [expr {$core_top - $core_bottom - 3 * $macro_height}]
-if {$spare < 4 * $gap_min} {
-    error [format "macros: the column needs %.2f um more core height" [expr {4 * $gap_min - $spare}]]
+set spare_sites [expr {int(floor(($core_right - $core_left - 3 * $macro_width) / $site_width + 1e-6))}]
+if {$spare_sites * $site_width < 2 * 60.0} {
+    error [format "macros: the rows need %.2f um more core width" [expr {120.0 - $spare_sites * $site_width}]]
 }
-set pin_total [tcl::mathop::+ {*}$gap_pins]
-set gap_budget {}
-foreach pins $gap_pins {
-    lappend gap_budget [expr {$spare * $pins / double($pin_total)}]
-}
+set gap_sites [list [expr {($spare_sites + 1) / 2}] [expr {$spare_sites / 2}]]
+set xs [list $core_left]
+lappend xs [expr {[lindex $xs 0] + $macro_width + [lindex $gap_sites 0] * $site_width}]
+lappend xs [expr {[lindex $xs 1] + $macro_width + [lindex $gap_sites 1] * $site_width}]
 
-# macro rows
-# Each macro sits on a row boundary. Within its budget, the row is chosen that puts the top edge nearest
-# 0.8 um above a multiple of 6.9 um, because the global router overflowed at other offsets.
-set bottoms {}
-set nominal [expr {$core_bottom + [lindex $gap_budget 0]}]
-for {set index 0} {$index < 3} {incr index} {
-    set lowest [expr {$index == 0 ? $core_bottom + $gap_min : [lindex $bottoms end] + $macro_height + $gap_min}]
-    set highest [expr {$core_top - $gap_min - (3 - $index) * $macro_height - (2 - $index) * $gap_min}]
+# row heights
+# Each row sits on a row boundary within three rows of the core edge, on the row that puts its inner edge
+# nearest 0.8 um above a multiple of 6.9 um, because the global router overflowed at other offsets.
+# rows are given nearest the core edge first
+proc macro_row {rows edge_of} {
     set best ""
-    for {set row [expr {int(ceil(($lowest - $core_bottom) / $row_height - 1e-6))}]} \
-        {$core_bottom + $row * $row_height <= $highest + 1e-6} {incr row} {
-        set bottom [expr {$core_bottom + $row * $row_height}]
-        if {abs($bottom - $nominal) > 4 * $row_height} {
-            continue
-        }
-        set offset [expr {fmod($bottom + $macro_height - 0.8, 6.9)}]
+    set rank 0
+    foreach row $rows {
+        set edge [{*}$edge_of $row]
+        set offset [expr {fmod($edge - 0.8, 6.9)}]
         set offset [expr {min($offset, 6.9 - $offset)}]
-        set score [expr {$offset + 0.01 * abs($bottom - $nominal)}]
-        if {$best eq "" || $score < $best} {
-            set best $score
-            set chosen $bottom
+        set score [expr {$offset + 0.05 * $rank}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $row]
         }
+        incr rank
     }
-    if {$best eq ""} {
-        error "macros: no row for [lindex $column_order $index] within its budget"
-    }
-    lappend bottoms $chosen
-    set nominal [expr {$chosen + $macro_height + [lindex $gap_budget [expr {$index + 1}]]}]
+    return [lindex $best 1]
 }
+set top_row [expr {int(floor(($core_top - $core_bottom - $macro_height) / $row_height + 1e-6))}]
+set south_row [macro_row {0 1 2 3} [list apply {{row} {expr {$::core_bottom + $row * $::row_height + $::macro_height}}}]]
+set north_row [macro_row [list $top_row [expr {$top_row - 1}] [expr {$top_row - 2}] [expr {$top_row - 3}]] \
+    [list apply {{row} {expr {$::core_bottom + $row * $::row_height}}}]]
+set south_y [expr {$core_bottom + $south_row * $row_height}]
+set north_y [expr {$core_bottom + $north_row * $row_height}]
 
-# two mirrored columns
-# Engine 0 stands at the west edge and engine 1 at the east edge, mirrored, so that the port 1 side pins
-# of both face the centre and the port 0 side pins face the gap at the die edge.
-set west_x $core_left
-set east_x [expr {$core_left + floor(($core_right - $macro_width - $core_left) / $site_width + 1e-6) * $site_width}]
-foreach engine {0 1} x [list $west_x $east_x] orients {{R0 R0 MX} {MY MY R180}} {
-    foreach role $column_order y $bottoms orient $orients {
-        set inst $macro($engine,$role)
-        $inst setOrient $orient
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus FIRM
-        set box [$inst getBBox]
-        puts [format "macros: %-32s %-3s at (%.2f, %.2f), top edge %.2f" [$inst getName] $orient \
-            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
+set plan [list \
+    0,u_state.u_lo $south_y 0 MY \
+    0,u_state.u_hi $south_y 1 R0 \
+    1,u_ring       $south_y 2 R0 \
+    0,u_ring       $north_y 0 R180 \
+    1,u_state.u_hi $north_y 1 R180 \
+    1,u_state.u_lo $north_y 2 MX]
+foreach {key y slot orient} $plan {
+    set inst $macro($key)
+    $inst setOrient $orient
+    $inst setLocation [expr {round([lindex $xs $slot] * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macros: %-32s %-4s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-
-set gaps [list [expr {[lindex $bottoms 0] - $core_bottom}]]
-for {set index 1} {$index < 3} {incr index} {
-    lappend gaps [expr {[lindex $bottoms $index] - [lindex $bottoms [expr {$index - 1}]] - $macro_height}]
-}
-lappend gaps [expr {$core_top - [lindex $bottoms 2] - $macro_height}]
-puts [format "macros: south strip %.2f, channels %.2f and %.2f, north strip %.2f um" {*}$gaps]
+puts [format "macros: gaps %.2f and %.2f um; band %.2f um; south margin %.2f, north margin %.2f um" \
+    [expr {[lindex $gap_sites 0] * $site_width}] [expr {[lindex $gap_sites 1] * $site_width}] \
+    [expr {$north_y - $south_y - $macro_height}] [expr {$south_y - $core_bottom}] \
+    [expr {$core_top - $north_y - $macro_height}]]
 
 # halos
 # Rows under each macro and within 5 um of it are removed, which leaves room for the pins and keeps cells

@@ -28,7 +28,7 @@ OPENROAD_STAGE = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 	openroad -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cells check-cells synth floorplan place place-congestion ci-flow check-floorplan check-cases flow-clean
+.PHONY: cells check-cells synth floorplan place place-congestion global-congestion ci-flow check-floorplan check-cases flow-clean
 
 # approved cell list
 cells: $(CELLS_DIR)/approved.txt
@@ -114,6 +114,10 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/layout_image.tcl
 place-congestion: $(FLOW_BUILD)/3_place.odb flow/congestion.tcl
 	export QT_QPA_PLATFORM=offscreen && $(call OPENROAD_STAGE,flow/congestion.tcl,3_place_congestion)
 
+# the same estimate after global placement, before repair, to judge a floorplan early
+global-congestion: $(FLOW_BUILD)/3_2_global.odb flow/congestion.tcl
+	export QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=3_2_global && $(call OPENROAD_STAGE,flow/congestion.tcl,3_2_global_congestion)
+
 # checks
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(call OPENROAD_STAGE,scripts/check_floorplan.tcl,check_floorplan)
@@ -146,7 +150,8 @@ check-cases: $(CELLS_DIR)/approved.txt $(FLOW_BUILD)/3_2_global.odb $(SRAM_LEF)
 	CHECK_DB=$(CASES)/misplaced_macro.odb openroad -exit -no_init tests/cases/misplaced_macro.tcl
 	CHECK_DB=$(CASES)/misplaced_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 		> $(CASES)/misplaced_macro.log 2>&1; test $$? -ne 0
-	grep 'u_eng1.*is R0, not MY' $(CASES)/misplaced_macro.log
+	grep 'u_eng1.*is MY, not R0' $(CASES)/misplaced_macro.log
+	grep 'u_eng0.*more than 3 rows' $(CASES)/misplaced_macro.log
 	grep 'u_eng0.*off the placement grid' $(CASES)/misplaced_macro.log
 
 	CHECK_DB=$(CASES)/unpowered_cell.odb openroad -exit -no_init tests/cases/unpowered_cell.tcl

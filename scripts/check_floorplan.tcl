@@ -26,9 +26,8 @@ proc um {value} {
 set aspect_target 1.4
 set utilization_target 45.0
 set utilization_ceiling 48.0
-set strip_min 30.0
-set channel_min 40.0
-set side_gap_min 20.0
+set gap_min 60.0
+set edge_rows 3
 set site_width 0.46
 set row_height 2.72
 set grid 0.005
@@ -43,6 +42,12 @@ if {abs($aspect / $aspect_target - 1) > 0.01} {
 }
 
 # macros
+# Two rows of three, west to east, with each macro's port 1 read data facing the band between the rows and
+# its port 0 corner facing a gap.
+set plan {
+    south {0,u_state.u_lo MY 0,u_state.u_hi R0 1,u_ring R0}
+    north {0,u_ring R180 1,u_state.u_hi R180 1,u_state.u_lo MX}
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -54,18 +59,19 @@ foreach inst [$block getInsts] {
     }
     set macro($engine,$role) $inst
 }
-set column_order {u_ring u_state.u_lo u_state.u_hi}
 set placed {}
-foreach engine {0 1} {
-    foreach role $column_order {
-        if {![info exists macro($engine,$role)]} {
-            fail "no macro under u_eng$engine.$role"
+dict for {side slots} $plan {
+    set row {}
+    foreach {key orient} $slots {
+        if {![info exists macro($key)]} {
+            fail "no macro under u_eng[string map {, .} $key]"
             continue
         }
-        set inst $macro($engine,$role)
+        set inst $macro($key)
         set box [$inst getBBox]
         set name [$inst getName]
         lappend placed $inst
+        lappend row $box
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             fail "$name is [$inst getPlacementStatus], not fixed"
         }
@@ -81,25 +87,29 @@ foreach engine {0 1} {
         if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) != 0 || ([$box yMin] - [$core yMin]) % round($row_height * $dbu) != 0} {
             fail "$name is off the placement grid"
         }
-        set expected [dict get {0,u_ring R0 0,u_state.u_lo R0 0,u_state.u_hi MX 1,u_ring MY 1,u_state.u_lo MY 1,u_state.u_hi R180} $engine,$role]
-        if {[$inst getOrient] ne $expected} {
-            fail "$name is [$inst getOrient], not $expected (port 1 side pins must face the centre, and the state store's read data the second channel)"
+        if {[$inst getOrient] ne $orient} {
+            fail "$name is [$inst getOrient], not $orient (its read data must face the band and its port 0 corner a gap)"
         }
-        if {$engine == 0} {
-            set side_gap [um [expr {[$box xMin] - [$die xMin]}]]
-            if {[$box xMax] > [$die xMax] / 2} {
-                fail "$name of engine 0 is not in the west column"
-            }
-        } else {
-            set side_gap [um [expr {[$die xMax] - [$box xMax]}]]
-            if {[$box xMin] < [$die xMax] / 2} {
-                fail "$name of engine 1 is not in the east column"
-            }
-        }
-        if {$side_gap < $side_gap_min - 1e-6} {
-            fail [format "%s leaves %.2f um to the die edge, less than %.0f" $name $side_gap $side_gap_min]
+        set edge_gap [expr {$side eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
+        if {$edge_gap > $edge_rows * $row_height * $dbu} {
+            fail [format "%s stands %.2f um from the core's %s edge, more than %d rows" $name [um $edge_gap] $side $edge_rows]
         }
     }
+    if {[llength $row] != 3} {
+        continue
+    }
+    set gaps {}
+    for {set index 1} {$index < 3} {incr index} {
+        set west [lindex $row [expr {$index - 1}]]
+        set east [lindex $row $index]
+        set gap [um [expr {[$east xMin] - [$west xMax]}]]
+        lappend gaps $gap
+        if {$gap < $gap_min - 1e-6} {
+            fail [format "the %s row's gap %d is %.2f um, less than %.0f (or its macros are out of order)" $side $index $gap $gap_min]
+        }
+    }
+    set rows($side) $row
+    puts [format "check_floorplan: %s row gaps %.2f and %.2f um" $side {*}$gaps]
 }
 
 foreach first $placed {
@@ -115,41 +125,12 @@ foreach first $placed {
     }
 }
 
-# keep-outs along each column, south to north
-foreach engine {0 1} {
-    set floor [$core yMin]
-    set gaps {}
-    foreach role $column_order {
-        if {![info exists macro($engine,$role)]} {
-            continue
-        }
-        set box [$macro($engine,$role) getBBox]
-        lappend gaps [um [expr {[$box yMin] - $floor}]]
-        set floor [$box yMax]
-    }
-    lappend gaps [um [expr {[$core yMax] - $floor}]]
-    if {[llength $gaps] != 4} {
-        continue
-    }
-    lassign $gaps south channel_low channel_high north
-    puts [format "check_floorplan: engine %d column: south strip %.2f, channels %.2f and %.2f, north strip %.2f um" \
-        $engine $south $channel_low $channel_high $north]
-    foreach {label value minimum} [list "south strip" $south $strip_min "north strip" $north $strip_min \
-                                       "lower channel" $channel_low $channel_min "upper channel" $channel_high $channel_min] {
-        if {$value < $minimum - 1e-6} {
-            fail [format "engine %d %s is %.2f um, less than %.0f" $engine $label $value $minimum]
-        }
-    }
-}
-
 # pin sides and layers
+# The west pins stand beside the band, and the north and south pins over the gaps of their row, because
+# the margin beside a macro carries its port 0 wires.
 set west_pins {smp_clk smp_rst_n smp_i* smp_q*}
 set south_pins {test_mode scan_en scan_in* scan_out*}
 set north_pins {clk_core rst_core_n hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq dump_*}
-set west_column_top 0
-if {[info exists macro(0,u_state.u_hi)]} {
-    set west_column_top [[$macro(0,u_state.u_hi) getBBox] yMax]
-}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -191,8 +172,18 @@ foreach bterm [$block getBTerms] {
         fail "pin $name has no planned edge"
     } elseif {$side ne $expected} {
         fail "pin $name is on the $side edge, not the $expected edge"
-    } elseif {$expected eq "west" && $centre_y < $west_column_top} {
-        fail "pin $name is not north of the west macro column"
+    } elseif {$expected eq "west"} {
+        if {[info exists rows(south)] && [info exists rows(north)] &&
+            ($centre_y < [[lindex $rows(south) 0] yMax] || $centre_y > [[lindex $rows(north) 0] yMin])} {
+            fail "pin $name is not beside the band between the macro rows"
+        }
+    } elseif {[info exists rows($expected)]} {
+        foreach box $rows($expected) {
+            if {$centre_x > [$box xMin] && $centre_x < [$box xMax]} {
+                fail "pin $name stands over a macro of the $expected row, not over a gap"
+                break
+            }
+        }
     }
 }
 puts "check_floorplan: $signal_pins signal pins checked"
