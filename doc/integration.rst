@@ -151,16 +151,17 @@ west edge. The east edge has no signal pins.
    * - edge
      - pins
    * - west
-     - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``, north of
-       the west macro column
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``, at the
+       middle of the band between the macro rows
    * - north
-     - the register port, ``hclk``, ``hresetn`` and ``irq`` west of the
-       center, ``clk_core`` and ``rst_core_n`` at the center,
-       ``dump_data[63:0]``, ``dump_valid`` and ``dump_ready`` east of the
-       center
+     - the register port, ``hclk``, ``hresetn`` and ``irq`` over the
+       north macro row's first gap (die x 707 to 840 um), ``clk_core`` and
+       ``rst_core_n`` at that gap's east end (x 842 to 850 um),
+       ``dump_data[63:0]``, ``dump_valid`` and ``dump_ready`` over its
+       second gap (x 1,541 to 1,684 um)
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
-       around the center
+       over the south macro row's second gap (x 1,557 to 1,668 um)
 
 Scan
 ====

@@ -1240,24 +1240,44 @@ gates, and ``test_mode`` holds the synchronized resets inactive.
 Floorplan
 =========
 
-The outline is a 1.4:1 rectangle, 2,567 x 1,819 um of core in a die of
-2,607.48 x 1,862.52 um (see Outline as built). The macros stand
-in two columns of three, engine 0 at the west edge and engine 1 mirrored at
-the east edge. From north to south each column holds ``u_state.u_hi``,
-``u_state.u_lo`` and ``u_ring``. The west column is placed unrotated and the
-east column mirrored about the vertical axis, so that port 1's side pins
-face the center and the lanes. Port 0's side pins face a gap of at least
-20 um at the die edge.
+The die is 2,391.48 x 1,708.52 um (4,085,891 um2, 1.4:1), with a core of
+2,350.60 x 1,664.64 um (5,110 sites by 612 rows) inside margins of 20.24 um at the west and east and
+21.76 um at the south and north. The six macros stand in two rows of three
+along the south and north core edges, and the logic fills the band between
+the rows. Engine 0 holds the west half of the band and engine 1 the east
+half.
 
-Between the macros of a column are two channels of at least 40 um, and at the
-north and south edges two strips of at least 30 um. The channels and strips
-carry placement rows, and the channels also carry soft blockages, so that
-they hold only repair buffers and keep their tracks for the macros' pin
-wires. The ``dout1`` pins are on each macro's top edge and the port 0 data
-and address pins on its bottom edge, so the read and write wires leave
-through the channels to the center. Each engine's logic is placed in the center beside its
-column. The shared logic sits north of center beside its pins, and
-``smp_capture`` sits beside the sample pins.
+.. list-table:: Macro rows, west to east
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - row
+     - west
+     - middle
+     - east
+   * - north
+     - ``u_eng0.u_ring``, R180
+     - ``u_eng1.u_state.u_hi``, R180
+     - ``u_eng1.u_state.u_lo``, MX
+   * - south
+     - ``u_eng0.u_state.u_lo``, MY
+     - ``u_eng0.u_state.u_hi``, R0
+     - ``u_eng1.u_ring``, R0
+
+A macro's port 1 read data (``dout1``) lies along its north edge in R0, so in
+every row it faces the band. Its other pins sit at two corners. Port 0 has
+``din0``, ``wmask0`` and two address bits on the south edge at x 80 to
+296 um and its other address bits, ``csb0``, ``web0`` and ``clk0`` on the
+west edge at y 40 to 185 um. Port 1's address is on the east edge at y 68 to
+97 um, with two bits on the south edge at x 616 um. Each macro is turned so
+that its port 0 corner faces one of the two gaps of its row (150.88 and
+150.42 um), and the outer edge's port 0 pins are reached from the gap along
+the core margin. Both halves of a state store write from the same gap,
+engine 0's ring from the north row's first gap and engine 1's ring from the
+south row's second gap. The rows stand within three placement rows of the
+core edge, on the row that puts the inner edge nearest 0.8 um above a
+multiple of 6.9 um, the global router's tile. The band is 823.78 um high.
+The band and the gaps carry placement rows, with no fence or blockage.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1268,18 +1288,23 @@ column. The shared logic sits north of center beside its pins, and
      - pins
    * - west
      - 6
-     - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``, north of
-       the west macro column
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``, at the
+       middle of the band
    * - north
      - 157
-     - ``clk_core``, ``rst_core_n``, ``hclk``, ``hresetn``, ``hsel``,
+     - over the north row's first gap: ``hclk``, ``hresetn``, ``hsel``,
        ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
        ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``, ``hreadyout``,
-       ``hresp``, ``irq``, ``dump_data[63:0]``, ``dump_valid``,
+       ``hresp``, ``irq``, then ``clk_core`` and ``rst_core_n`` at its east
+       end. Over the second gap: ``dump_data[63:0]``, ``dump_valid``,
        ``dump_ready``
    * - south
      - 18
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, over
+       the south row's second gap
+
+The north and south pins stand only over gaps, because the margin beside a
+macro carries its port 0 wires.
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 vertical
 straps and met5 horizontal straps. Macro grids join the SRAMs' met4
@@ -1296,94 +1321,49 @@ Area and outline
 Utilization is standard-cell area (logic, buffers and taps, without fill or
 decap) over the core area less the macros' footprints. It is measured on the
 placed and repaired database before clock tree synthesis, and the outline is
-set so that it is 45% at RTL freeze. The die area is then locked. The clock
-tree, hold repair and scan add a few points afterwards. The sign-off tool's
-``utilisation_pct`` counts the macros and is a different figure.
+set so that it is 45% at RTL freeze (44 to 46%). The die area is then
+locked at most 4,100,000 um2. The clock tree, hold repair and scan add a few
+points afterwards. The sign-off tool's ``utilisation_pct`` counts the macros
+and is a different figure.
 
-.. list-table:: Outline
-   :header-rows: 1
-   :widths: 60 40
-
-   * - item
-     - value
-   * - standard cells at synthesis (8,500 scan flip-flops at 27.5 um2,
-       26,500 other cells at 7.5 um2)
-     - about 432,000 um2
-   * - standard cells after placement and repair
-     - about 475,000 um2
-   * - area for cells at 45%
-     - 1,055,600 um2
-   * - six macros, 6 x 683.10 x 416.54 um
-     - 1,707,200 um2
-   * - core area
-     - 2.76 mm2
-   * - core at 1.4:1
-     - 1,965 x 1,405 um
-   * - utilization of that outline
-     - 45.1%
-
-.. list-table:: Macro column
-   :header-rows: 1
-   :widths: 60 40
-
-   * - item
-     - height
-   * - three macros, 3 x 416.54 um
-     - 1,249.62 um
-   * - two channels, 2 x 40 um
-     - 80 um
-   * - two edge strips, 2 x 30 um
-     - 60 um
-   * - column floor
-     - 1,389.62 um
-   * - outline height
-     - 1,405 um
-   * - margin
-     - 15.4 um
-
-The column sets a floor on the outline's height. At 1.4:1 that floor holds
-a core of 2.70 mm2, which the 45% rule reaches with about 448,000 um2 of
-placed cells. Below that figure the macro arrangement is revisited before
-the outline is locked. The center between the columns is 1,965 - 2 x
-(683.10 + 20) = 558.8 um wide. If it held all 475,000 um2 of cells, its local
-density would be 60%, so it is judged at the first placement. The channels
-and strips add about 0.2 mm2 of rows.
-
-Outline as built
-----------------
-
-The figures above are the plan's. The netlist of the frozen RTL holds about
-102,000 cells, and 976,000 um2 after placement and repair, so at 45% the core
-would be about 2,390 x 1,707 um. Global routing on met1 to met4 overflows at
-that density: 109,257 at 47.8% (place-3) and 70,871 at 39.5% (place-5a). The
-outline is therefore set by routing, not by the 45% rule, and the utilization
-target is not met. With the synthesis buffers removed before placement
-(place-6), this outline routes globally with 2,578 of overflow after the tree
-(route-2), while the 45% outline still overflows by 26,702 there (place-6,
-o45).
-
-.. list-table:: Outline as built (place-5b)
+.. list-table:: Outline (place-10)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - value
    * - die
-     - 2,607.48 x 1,862.52 um, 4,856,472 um2
+     - 2,391.48 x 1,708.52 um, 4,085,891 um2
    * - core
-     - 2,567 x 1,819 um
+     - 2,350.60 x 1,664.64 um, 3,912,903 um2
+   * - six macros, 6 x 683.10 x 416.54 um
+     - 1,707,231 um2
    * - core less the macros
-     - 2.96 mm2
+     - 2,205,672 um2
    * - standard cells after placement and repair
-     - 1,017,198 um2
+     - 975,866 um2
    * - utilization
-     - 34.4%
-   * - macro column floor against the core height
-     - 1,389.62 um against 1,819 um
+     - 44.24%
 
-The channels between stacked macros are 149 um and carry soft placement
-blockages, so that their rows take only repair buffers and their tracks
-carry the macros' pin wires to the center.
+.. list-table:: Macro row
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - width
+   * - three macros, 3 x 683.10 um
+     - 2,049.30 um
+   * - two gaps
+     - 150.88 and 150.42 um
+   * - core width
+     - 2,350.60 um
+
+Two columns of three macros at the west and east edges were used up to
+place-9. Their pin edges faced channels that open only towards the centre,
+the logic sat between the columns at about 58% local density, and global
+routing overflowed by tens of thousands over and around the macros. The
+rows took the overflow at placement from 22,870 to 0 and the placement's
+wire from 8.53 to 6.60 m (runs/place-10.rst).
 
 Timing
 ------
