@@ -49,15 +49,17 @@ estimate_parasitics -global_routing
 slack_summary 5_1_grt_before_repair
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -slew_margin 20 -cap_margin 20
+# Some long nets are routed along the core margin above a macro row, and repair puts buffers on them there,
+# up to 416 um from the nearest row, beyond the legalizer's default reach (DPL-0036 on place-10).
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {450 450}
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {450 450}
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_1_grt_congestion_timing.rpt
 
 # antennas
