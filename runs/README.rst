@@ -263,3 +263,21 @@ produce the figure.
      - 22,870 at placement
      - -
      - 998,223
+   * - `place-10 <place-10.rst>`_
+     - f25001b flow, synth-2 netlist
+     - detailed placement, congestion estimate, tree
+     - -0.374 (placement); -0.419 (after the tree)
+     - -0.374
+     - +0.182 (slow), +0.032 (fast)
+     - 0 at placement (27,970 on place-9's flow at global placement)
+     - -
+     - 975,866 (at placement)
+   * - `cts-3 <cts-3.rst>`_
+     - place-10's database
+     - tree, idle estimate of the tree above the gates
+     - -1.570 (without insertion delay)
+     - -82.043
+     - -2.793 (slow), -1.175 (fast), without insertion delay
+     - -
+     - -
+     - -
