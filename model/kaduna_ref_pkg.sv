@@ -3,7 +3,12 @@ package kaduna_ref_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // the bench follows the top's LANES, which an eight-lane build sets with KADUNA_LANES
+`ifdef KADUNA_LANES
+  localparam int LANES = `KADUNA_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int CHANNELS_PER_ENGINE = 4 * LANES;
   localparam int CHANNELS = 2 * CHANNELS_PER_ENGINE;
   localparam int SEGMENT_SAMPLES = 1024;
