@@ -425,9 +425,14 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        exactly once for each rising edge of the request.
      - ``+csr_clear_event``, a clear of CNT_MISMATCH and a W1C
        of IRQ_STATUS.MISMATCH with an injected mismatch registered in each
-       cycle from W0 to W1 + 1. Partial: the mismatch's cycle is not seen at
-       the ports, and the assertion of one ``csr_req`` per request is not
-       written.
+       cycle from W0 to W1 + 1. The assertion ``bridge_request_check``
+       (``tests/bench_checks``), bound into ``ahb_bridge`` in every run of
+       ``make bench-checks`` and in ``make bench-lanes8``: one ``csr_req`` for
+       each rising edge of the synchronized request, none without one, and no
+       take in W0 or W1. It fails when a second take is forced in W1.
+       Partial: the mismatch's cycle is not seen at the ports, and sign-off's
+       bench check runs without the assertion, because that bench may not
+       reach inside ``dut``.
    * - F6
      - The write data's stability through W1 rests on the acknowledge, but
        an ``hresetn`` returns the bridge to IDLE without it, and the next
@@ -446,6 +451,14 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        the address and direction and by the same gated clock, and the banks
        and ``csr`` write from that copy. The crossing then ends at the
        bridge, like the address.
-     - To be written: ``+reset_hclk`` with the reset asserted in each core
-       cycle from the take to the end of W1 of a channel register write,
-       the register read back.
+     - ``+reset_hclk``, with ``hresetn`` asserted at 16 points 6.25 ns
+       apart, from 2 ns to 96 ns after the ``hclk`` edge that raises the
+       request of a CH_CARR_PHASE write, which spans its take, W0 and W1.
+       The next transfer, a CH_CODE_PHASE write of other data to another
+       channel, starts in the first cycle after the release. Both registers
+       and CH_STATUS are read back against the model: the cut write is
+       performed once or not at all (both occur), and never with the next
+       transfer's data. Partial: the core cycle of each reset is placed from
+       the ports only, and the next data phase comes at least four ``hclk``
+       edges after the reset, so the margin of the old design would not fail
+       here either.

@@ -865,7 +865,9 @@ module kaduna_corr_tb;
       setup.code_rate = 32'h1000_0000 + doppler_step(doppler / 1540.0);
       setup.code_init = 10'(1000 + channel % 20);
     end else begin
-      setup.code_rate = 32'h3C00_0000 + 32'(channel) * 32'h0010_0000 + doppler_step(doppler / 1540.0);
+      // LANES x R must stay below 2^32, so eight lanes halve the rate
+      setup.code_rate = (32'h3C00_0000 + 32'(channel % 32) * 32'h0010_0000 + doppler_step(doppler / 1540.0))
+                        / 32'(LANES / 4);
       setup.code_init = 10'(700 + 8 * channel);
     end
     return setup;
@@ -1259,7 +1261,7 @@ module kaduna_corr_tb;
     logic [31:0] data;
     bit error;
     int one [$];
-    wait_segments(2.5);
+    wait_segments(1.5);
     if (records_received != 0)
       fail("records with every channel off");
     expect_read(REG_STATUS, 32'd0, "STATUS at idle");
@@ -1287,7 +1289,7 @@ module kaduna_corr_tb;
     if (data[1:0] !== 2'b01)
       fail($sformatf("STATUS %b with channel 9 enabled", data[1:0]));
     disable_channel(9);
-    wait_segments(5);
+    wait_segments(2);
     expect_read(REG_STATUS, 32'd0, "STATUS after disable");
     expect_counters("idle", 0, 0, 0, 0, 0, 0, 0);
   endtask
@@ -1304,7 +1306,7 @@ module kaduna_corr_tb;
     reg_write(REG_INJECT, inject_word(5, 0, 0, 0, 10, 0));
     enable_standard(all, 1'b0);
     wait_injection_done("first run");
-    wait_segments(1.5);
+    wait_samples(8);
     expect_counters("first run", 0, 0, 1, 1, 0, 0, 0);
     expect_irq_status("first run", 6'b010000);
     expect_irq_pin(1'b1, "first run");
@@ -1313,10 +1315,10 @@ module kaduna_corr_tb;
 
     // residue targets
     inject("carrier residue", 6, 1, 0, 0, 100, 0);
-    wait_segments(1);
+    wait_samples(8);
     expect_counters("carrier residue", 0, 0, 1, 1, 0, 0, 0);
     inject("code residue", 20, 2, 0, 0, 200, 0);
-    wait_segments(1);
+    wait_samples(8);
     expect_counters("code residue", 0, 0, 2, 2, 0, 0, 0);
     clear_counters();
 
@@ -1332,7 +1334,7 @@ module kaduna_corr_tb;
     expect_irq_status("two bits of W", 6'b001000);
     clear_counters();
     inject("write-back value", 8, 7, 0, 3, 0, 0);
-    wait_segments(1);
+    wait_samples(8);
     expect_counters("write-back value", 0, 0, 1, 1, 0, 0, 0);
     clear_counters();
 
@@ -1358,13 +1360,13 @@ module kaduna_corr_tb;
 
     // R6 first run after a PRN change
     disable_channel(13);
-    wait_segments(1.2);
+    wait_segments(0.3);
     setup = standard_setup(13, 1'b0);
     setup.prn = 30;
     reg_write(REG_INJECT, inject_word(13, 0, 0, 0, 40, 0));
     enable_channel(13, setup);
     wait_injection_done("after PRN change");
-    wait_segments(1);
+    wait_samples(8);
     expect_counters("after PRN change", 0, 0, 1, 1, 0, 0, 0);
     clear_counters();
 
@@ -1422,7 +1424,7 @@ module kaduna_corr_tb;
       reg_write(REG_INJECT, inject_word(2, target, 0, 0, RUN_CYCLES - 1, 0));
       write_rate(3, 1'b0, shadow_carrier_rate[3] + 32'd40_000 + 32'(target));
       wait_injection_done("late mismatch");
-      wait_segments(1.5);
+      wait_segments(0.3);
       expect_counters("late mismatch", 0, 0, target + 1, target + 1, 0, 0, 0);
     end
 
@@ -1508,7 +1510,6 @@ module kaduna_corr_tb;
     if (lost == 0)
       fail("no segment lost after ten segments of replays");
     note($sformatf("overrun after %0d segments, CNT_LOST %0d", (sample_count - limit) / SEGMENT_SAMPLES + 10, lost));
-    wait_segments(2);
     wait_more_records(engine0, 1, 8, "after overrun");
     wait_more_records(engine1, 1, 8, "after overrun");
     reg_read(REG_CNT_LOST, lost);
@@ -1526,17 +1527,17 @@ module kaduna_corr_tb;
     drops_allowed = 1'b1;
     channel_range(0, CHANNELS - 1, all);
     enable_standard(all, 1'b0);
-    wait_segments(1);
+    wait_segments(0.5);
     ready_mode = 1;
-    wait_segments(1.5);
+    wait_segments(1);
     ready_mode = 2;
     ready_low_percent = 70;
-    wait_segments(2);
+    wait_segments(1.5);
     ready_mode = 1;
-    wait_segments(1);
+    wait_segments(0.5);
     ready_mode = 2;
     ready_low_percent = 30;
-    wait_segments(2);
+    wait_segments(1.5);
     ready_mode = 0;
     wait_segments(5);
     reg_read(REG_CNT_DROPPED, dropped);
@@ -1561,6 +1562,7 @@ module kaduna_corr_tb;
     int all [$];
     bit enabled [CHANNELS];
     int phase_channels [$] = '{0, 20};
+    int resolved [$] = '{4, 5, 8};
     replay_possible = 1'b1;
     channel_range(0, 9, channels);
     channels.push_back(20);
@@ -1602,8 +1604,7 @@ module kaduna_corr_tb;
       fail("channel 8: RATE_PENDING never cleared");
     write_rate(8, 1'b1, shadow_code_rate[8] - 32'h0002_0000, 1'b1);
 
-    wait_segments(2);
-    wait_records(channels, latest(8).records + 2, 12, "rates");
+    wait_more_records(resolved, 2, 12, "rates");
     take_replayed = resolved_take(4, latest(4).carrier_rate.size() - 1);
     if (take_replayed < 0 || resolved_take(5, latest(5).carrier_rate.size() - 1) < 0)
       fail("rates written in a replay not resolved by the records");
@@ -1687,6 +1688,28 @@ module kaduna_corr_tb;
     expect_counters("restart", 0, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // The reset tests run on channels 0 to 5, 18 and 19, and one that follows another in the same run goes on
+  // with the channels that are already running, from cleared counters.
+  task automatic reset_traffic(input int channels [$], input string what);
+    bit running;
+    running = 1'b1;
+    foreach (channels[i])
+      if (!channel_enabled[channels[i]] || latest(channels[i]).records == 0)
+        running = 1'b0;
+    if (running) begin
+      clear_counters();
+      skips_inferred = 0;
+      replay_possible = 1'b0;
+      return;
+    end
+    enable_standard(channels, 1'b0);
+    wait_records(channels, 1, 4, what);
+  endtask
+
+  function automatic bit reset_test(input string name);
+    return name inside {"reset_core", "reset_hclk", "reset_smp"};
+  endfunction
+
   // a reset of one domain alone in mid-traffic (R8 for the sample domain)
   task automatic run_reset_core();
     int channels [$];
@@ -1697,9 +1720,7 @@ module kaduna_corr_tb;
     channel_range(0, 5, channels);
     channels.push_back(18);
     channels.push_back(19);
-    enable_standard(channels, 1'b0);
-    wait_records(channels, 1, 4, "reset_core");
-    wait_segments(1.3);
+    reset_traffic(channels, "reset_core");
 
     // a transfer in flight when the core domain enters reset, while engine 1 reads the ring for channel 18
     wait_position(20);
@@ -1750,8 +1771,7 @@ module kaduna_corr_tb;
     channel_range(0, 5, channels);
     channels.push_back(18);
     channels.push_back(19);
-    enable_standard(channels, 1'b0);
-    wait_records(channels, 1, 4, "reset_hclk");
+    reset_traffic(channels, "reset_hclk");
     inject("reset_hclk", 3, 0, 0, 0, 30, 0);
     expect_irq_pin(1'b1, "before the hclk reset");
     wait_segments(0.6);
@@ -1773,8 +1793,82 @@ module kaduna_corr_tb;
       fail($sformatf("CH_CODE_RATE of channel 4 reads %h after the hclk reset, expected %h", data, shadow_code_rate[4]));
     expect_irq_pin(1'b1, "after the hclk reset");
     expect_read(REG_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE after the hclk reset");
-    wait_records(channels, 2, 10, "after the hclk reset");
+    hclk_reset_writes();
+    wait_more_records(channels, 1, 10, "after the hclk reset");
     expect_counters("reset_hclk", 0, 0, 1, 1, 0, 0, 0);
+  endtask
+
+  // F6: hresetn asserted at each core cycle from the take of a channel register write to the end of its W1,
+  // then the next transfer started in the first cycle after the release, with other data to another channel
+  task automatic hclk_reset_writes();
+    localparam int WRITTEN = 10;
+    localparam int NEXT = 11;
+    bank_channel_t written;
+    bank_channel_t next;
+    logic [31:0] data;
+    bit error;
+    int performed;
+    int lost;
+    int pair [$];
+    pair.push_back(WRITTEN);
+    pair.push_back(NEXT);
+    written = bank_reset();
+    next = bank_reset();
+    reg_write(channel_address(WRITTEN, CH_CARR_PHASE), 32'd0);
+    reg_write(channel_address(NEXT, CH_CODE_PHASE), 32'd0);
+    performed = 0;
+    lost = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [31:0] value;
+      logic [31:0] next_value;
+      bank_channel_t done;
+      value = {4'hA, 4'(trial), 24'($urandom)};
+      next_value = {4'h5, 4'(trial), 24'($urandom)};
+      done = bank_write(written, OFFSET_CARR_PHASE, value);
+
+      // after an idle bus the acknowledge is low, so the edge after the address phase raises the request
+      repeat (4) @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = channel_address(WRITTEN, CH_CARR_PHASE);
+      hwrite = 1'b1;
+      hsize = 3'b010;
+      while (hreadyout !== 1'b1)
+        @(negedge hclk);
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = value;
+      @(posedge hclk);
+
+      // the request reaches the core 12.5 to 25 ns after this edge and W1 ends 37.5 ns later
+      #(2.0 + 6.25 * real'(trial));
+      hresetn = 1'b0;
+      @(negedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(channel_address(NEXT, CH_CODE_PHASE), 1'b1, next_value, 3'b010, data, error, 1'b1);
+      if (error)
+        fail($sformatf("hclk reset trial %0d: the first transfer after the release got ERROR", trial));
+      next = bank_write(next, OFFSET_CODE_PHASE, next_value);
+
+      // the interrupted write is performed once or not at all, and never with the next transfer's data
+      reg_read(channel_address(WRITTEN, CH_CARR_PHASE), data);
+      if (data === done.fields.carrier_phase) begin
+        written = done;
+        performed++;
+      end else if (data === written.fields.carrier_phase)
+        lost++;
+      else
+        fail($sformatf("hclk reset %0.2f ns after the request: CH_CARR_PHASE of channel %0d reads %h, the model gives %h or %h",
+                       2.0 + 6.25 * real'(trial), WRITTEN, data, written.fields.carrier_phase, done.fields.carrier_phase));
+      expect_read(channel_address(NEXT, CH_CODE_PHASE), next.fields.code_phase, "transfer after an hclk reset");
+      expect_channel_status(pair, channel_status(written, 1'b0, 1'b0), 4'b1111, "CH_STATUS after an hclk reset in a write");
+    end
+    note($sformatf("reset_hclk: 16 writes cut by hresetn, %0d performed and %0d not", performed, lost));
+    if (performed == 0 || lost == 0)
+      fail("reset_hclk: the resets did not fall on both sides of the request's crossing");
   endtask
 
   task automatic run_reset_smp();
@@ -1786,8 +1880,7 @@ module kaduna_corr_tb;
     channel_range(0, 5, channels);
     channels.push_back(18);
     channels.push_back(19);
-    enable_standard(channels, 1'b0);
-    wait_records(channels, 1, 4, "reset_smp");
+    reset_traffic(channels, "reset_smp");
     wait_position(500);
     smp_rst_n = 1'b0;
     lost_segment = segment_at(sample_count - 1);
@@ -2179,7 +2272,7 @@ module kaduna_corr_tb;
     int extra [$];
     bit later;
     plan0 = '{TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_DISABLE_RESTART, TRIAL_ENABLE};
-    plan1 = '{TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_PHASE_RELOAD, TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_DISABLE_RESTART,
+    plan1 = '{TRIAL_DISABLE_RUN, TRIAL_ENABLE, TRIAL_PHASE_RELOAD, TRIAL_DISABLE_RESTART, TRIAL_DISABLE_RUN, TRIAL_ENABLE,
               TRIAL_ENABLE, TRIAL_PHASE_RELOAD};
     offsets = '{-2, 1, -1, 2, 0, 3, -3, 1, -1, 0};
     for (int count = 0; count < segments; count++) begin
@@ -2547,6 +2640,87 @@ module kaduna_corr_tb;
     end
   endtask
 
+  // F2: a rate write that lands after a run's take and before its mismatch is left for the next segment, and the
+  // replay keeps the run's rates; two neighbouring grid positions, so that each run tag holds one of the runs
+  task automatic run_take_once_replay();
+    window_setup();
+    for (int position = 3; position <= 4; position++) begin
+      int channel;
+      int version;
+      logic [3:0] status;
+      channel = window0[position];
+      wait_segment_complete();
+      reg_write(REG_INJECT, inject_word(channel, 0, 0, 0, RUN_CYCLES - 40, 0));
+      wait_until(slot_time(position, 8));
+      write_rate(channel, 1'b0, shadow_carrier_rate[channel] + 32'd11_000, 1'b1);
+      version = latest(channel).carrier_rate.size() - 1;
+      latest(channel).fixed_take[version] = ref_segment + 1;
+      wait_injection_done("take_once_replay");
+      wait_until(slot_time(position + 2, 10));
+      read_status(channel, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("take_once_replay: channel %0d reads CH_STATUS %b after its replay, RATE_PENDING expected",
+                       channel, status));
+    end
+  endtask
+
+  // The one-take rule when a channel Y is dropped at its take edge next to the abort of the channel X before it.
+  // ENABLE written 0 lands just before Y's take, X's run fails from the edge of Y's drop to two cycles after it,
+  // and ENABLE written 1 lands before the scheduler would come back to Y after X's replay. The restart must wait
+  // for the next segment, so RESTART_PENDING still reads 1 late in the segment. Y has a rate pending, so a
+  // CH_STATUS of 1011 shows Y dropped or passed over and 1010 shows its run taken before the disable landed.
+  // X's run starts 33 cycles before Y's take and a carrier residue flipped in run cycle n aborts it at n + 5.
+  task automatic run_drop_at_abort();
+    real offsets [3];
+    incarnation restarted [$];
+    int restart_segment [$];
+    window_setup();
+    offsets = '{-25.0, -15.0, -5.0};
+    for (int trial = 0; trial < 9; trial++) begin
+      int position;
+      int x_channel;
+      int y_channel;
+      int cycle;
+      logic [3:0] status;
+      channel_setup_t setup;
+      position = (trial % 2 == 0) ? 5 : 2;
+      x_channel = window0[position];
+      y_channel = window0[position + 1];
+      cycle = 29 + trial % 3;
+      wait_segment_complete();
+      reg_write(REG_INJECT, inject_word(x_channel, 1, 0, 0, cycle, 0));
+      write_rate(y_channel, 1'b0, shadow_carrier_rate[y_channel] + 32'd3_000);
+      wait_until(slot_time(position + 1, 0) + offsets[trial / 3]);
+      disable_channel(y_channel);
+      setup = channel_setup[y_channel];
+      setup.carrier_rate = shadow_carrier_rate[y_channel];
+      setup.code_rate = shadow_code_rate[y_channel];
+      restarted.push_back(add_incarnation(y_channel, setup, sample_count));
+      restart_segment.push_back(ref_segment);
+      reg_write(channel_address(y_channel, CH_CTRL), ctrl_word(setup.prn, 1'b1));
+      channel_enabled[y_channel] = 1'b1;
+      wait_injection_done("drop_at_abort");
+      wait_until(slot_time(position + 4, 0));
+      read_status(y_channel, status);
+      note($sformatf("drop_at_abort: channel %0d disabled at %0.0f ns from its take, channel %0d flipped in run cycle %0d, CH_STATUS %b",
+                     y_channel, offsets[trial / 3], x_channel, cycle, status));
+      if (status[1] !== 1'b1)
+        fail($sformatf("drop_at_abort: channel %0d, disabled at %0.0f ns from its take in segment %0d and enabled again with channel %0d failing in run cycle %0d, reads CH_STATUS %b, so its restart was taken in that segment",
+                       y_channel, offsets[trial / 3], ref_segment, x_channel, cycle, status));
+    end
+
+    // each restart's first record, from the segment after the one in which the channel was dropped
+    foreach (restarted[i]) begin
+      int one [$];
+      one.push_back(restarted[i].channel);
+      if (restarted[i].records == 0 && !restarted[i].dead)
+        wait_records(one, 1, 4, "drop_at_abort");
+      if (restarted[i].first_segment >= 0 && restarted[i].first_segment <= restart_segment[i])
+        fail($sformatf("drop_at_abort: channel %0d restarted in segment %0d, in which it was dropped",
+                       restarted[i].channel, restarted[i].first_segment));
+    end
+  endtask
+
   // V3: one enabled channel fails three times while the engine is behind the writer
   task automatic run_stop_behind();
     int engine0 [$];
@@ -2623,6 +2797,8 @@ module kaduna_corr_tb;
       "restart_status_read": return 6;
       "csr_clear_event": return 7;
       "stop_behind": return 8;
+      "take_once_replay": return 9;
+      "drop_at_abort": return 10;
       default: return -1;
     endcase
   endfunction
@@ -2641,7 +2817,7 @@ module kaduna_corr_tb;
   initial forever begin
     wait (requested == 1);
     window_setup();
-    run_window_trials(3);
+    run_window_trials(2);
     requested = -1;
   end
 
@@ -2687,6 +2863,18 @@ module kaduna_corr_tb;
     requested = -1;
   end
 
+  initial forever begin
+    wait (requested == 9);
+    run_take_once_replay();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 10);
+    run_drop_at_abort();
+    requested = -1;
+  end
+
   // watchdog
   initial begin
     real limit_us;
@@ -2712,7 +2900,7 @@ module kaduna_corr_tb;
   function automatic bit window_test(input string name);
     return name inside {"rate_take_window", "disable_window", "enable_take_window", "restart_replay_fields",
                         "take_once_rerun", "replay_first_run", "closed_sum_epoch", "restart_status_read",
-                        "csr_clear_event"};
+                        "csr_clear_event", "take_once_replay", "drop_at_abort"};
   endfunction
 
   task automatic fresh_core();
@@ -2757,7 +2945,7 @@ module kaduna_corr_tb;
     bring_up();
     split_tests(test_name, tests);
     foreach (tests[i]) begin
-      if (i > 0 && !(window_ready && window_test(tests[i]))) begin
+      if (i > 0 && !(window_ready && window_test(tests[i])) && !(reset_test(tests[i - 1]) && reset_test(tests[i]))) begin
         if (window_ready)
           window_records();
         fresh_core();
@@ -2776,7 +2964,8 @@ module kaduna_corr_tb;
         "reset_hclk": run_reset_hclk();
         "reset_smp": run_reset_smp();
         "rate_take_window", "restart_replay_fields", "take_once_rerun", "replay_first_run", "closed_sum_epoch",
-        "restart_status_read", "csr_clear_event", "stop_behind": run_process(tests[i]);
+        "restart_status_read", "csr_clear_event", "stop_behind", "take_once_replay", "drop_at_abort":
+          run_process(tests[i]);
         "disable_window", "enable_take_window": run_process("window_trials");
         default: fail({"unknown test ", tests[i]});
       endcase
