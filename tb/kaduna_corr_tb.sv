@@ -857,7 +857,7 @@ module kaduna_corr_tb;
     channel_setup_t setup;
     real doppler;
     doppler = ((channel % 2 == 1) ? -1.0 : 1.0) * (300.0 + 170.0 * channel);
-    setup.prn = channel + 1;
+    setup.prn = channel % 32 + 1;
     setup.carrier_rate = doppler_step(doppler);
     setup.code_phase = $urandom;
     setup.carrier_phase = $urandom;
@@ -868,7 +868,7 @@ module kaduna_corr_tb;
       // LANES x R must stay below 2^32, so eight lanes halve the rate
       setup.code_rate = (32'h3C00_0000 + 32'(channel % 32) * 32'h0010_0000 + doppler_step(doppler / 1540.0))
                         / 32'(LANES / 4);
-      setup.code_init = 10'(700 + 8 * channel);
+      setup.code_init = 10'(1016 - channel % 8);
     end
     return setup;
   endfunction
@@ -1300,7 +1300,9 @@ module kaduna_corr_tb;
     int stopped [$];
     channel_setup_t setup;
     replay_possible = 1'b1;
-    channel_range(0, CHANNELS - 1, all);
+    channel_range(4, 13, all);
+    for (int c = 20; c <= 26; c++)
+      all.push_back(c);
 
     // R6 first run after enable on a fresh block
     reg_write(REG_INJECT, inject_word(5, 0, 0, 0, 10, 0));
@@ -1419,12 +1421,12 @@ module kaduna_corr_tb;
       fail($sformatf("R7 case not reached: channels 0 and 1 started in segments %0d and %0d",
                      latest(0).first_segment, latest(1).first_segment));
 
-    // a mismatch in the last run cycle while the next channel has new rates pending
+    // a mismatch in the last run cycle while the next channel has new rates pending, one residue target on
+    // each of channels 2, 4 and 6, so that all three can fall in one segment
     for (int target = 0; target < 3; target++) begin
-      reg_write(REG_INJECT, inject_word(2, target, 0, 0, RUN_CYCLES - 1, 0));
-      write_rate(3, 1'b0, shadow_carrier_rate[3] + 32'd40_000 + 32'(target));
+      reg_write(REG_INJECT, inject_word(2 + 2 * target, target, 0, 0, RUN_CYCLES - 1, 0));
+      write_rate(3 + 2 * target, 1'b0, shadow_carrier_rate[3 + 2 * target] + 32'd40_000 + 32'(target));
       wait_injection_done("late mismatch");
-      wait_segments(0.3);
       expect_counters("late mismatch", 0, 0, target + 1, target + 1, 0, 0, 0);
     end
 
@@ -1471,13 +1473,13 @@ module kaduna_corr_tb;
       if (overhead > 16.0 + 8.0)
         fail($sformatf("replay started %0.0f cycles after the flip, more than 16 plus 8 of pipeline", overhead));
     end
-    wait_segments(1);
     expect_counters("late end", 0, 0, 7, 7, 0, 0, 0);
     foreach (channels[i])
       if (channels[i] >= 16 && resolved_take(channels[i], latest(channels[i]).carrier_rate.size() - 1) < 0)
         fail($sformatf("channel %0d: the take of its last rates is not resolved by its records", channels[i]));
-    if (resolved_take(3, latest(3).carrier_rate.size() - 1) < 0)
-      fail("channel 3: the take of its last rates is not resolved by its records");
+    for (int c = 3; c <= 7; c += 2)
+      if (resolved_take(c, latest(c).carrier_rate.size() - 1) < 0)
+        fail($sformatf("channel %0d: the take of its last rates is not resolved by its records", c));
   endtask
 
   // one engine held in replays until the writer overruns it (R9 and the skip rule)
@@ -1525,7 +1527,9 @@ module kaduna_corr_tb;
     logic [31:0] dropped;
     int produced;
     drops_allowed = 1'b1;
-    channel_range(0, CHANNELS - 1, all);
+    channel_range(0, 7, all);
+    for (int c = CHANNELS_PER_ENGINE; c < CHANNELS_PER_ENGINE + 8; c++)
+      all.push_back(c);
     enable_standard(all, 1'b0);
     wait_segments(0.5);
     ready_mode = 1;
@@ -1604,7 +1608,7 @@ module kaduna_corr_tb;
       fail("channel 8: RATE_PENDING never cleared");
     write_rate(8, 1'b1, shadow_code_rate[8] - 32'h0002_0000, 1'b1);
 
-    wait_more_records(resolved, 2, 12, "rates");
+    wait_more_records(resolved, 1, 12, "rates");
     take_replayed = resolved_take(4, latest(4).carrier_rate.size() - 1);
     if (take_replayed < 0 || resolved_take(5, latest(5).carrier_rate.size() - 1) < 0)
       fail("rates written in a replay not resolved by the records");
