@@ -319,8 +319,11 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
      - medium
      - The run's start fields are kept for its channel.
      - ``+replay_first_run``, the replay-start assertion
-       on an injected first run after restart, at four lanes. Partial: no
-       eight-lane build of the bench.
+       on an injected first run after restart, at four lanes, and at eight
+       lanes in ``make bench-lanes8``, which builds the bench against a copy
+       of the top with ``LANES`` = 8 and the model with ``KADUNA_LANES`` = 8.
+       Partial: that is the only run at eight lanes, and it is not in
+       ``make test``, because its build takes about 7 minutes.
    * - V5
      - Sign-off feeds each met5 strap along its whole length because the
        straps are pins, so 0.038% is not the end-fed drop.
