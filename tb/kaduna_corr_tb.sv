@@ -1630,7 +1630,12 @@ module kaduna_corr_tb;
           expect_rate_pending(all[i], !enabled[all[i]], enabled[all[i]] ? "rates taken" : "rates of a disabled channel");
 
       // a write to another channel register leaves RATE_PENDING clear; the value written is the one read, so the
-      // configuration is unchanged
+      // configuration is unchanged. Channel 13 is disabled and has had no rate write in this run.
+      if (round == 0) begin
+        reg_read(channel_address(13, CH_CARR_PHASE), status);
+        reg_write(channel_address(13, CH_CARR_PHASE), status);
+        expect_rate_pending(13, 1'b0, "after a CARR_PHASE write to a disabled channel");
+      end
       if (round == 1)
         foreach (phase_channels[i]) begin
           reg_read(channel_address(phase_channels[i], CH_CARR_PHASE), status);
@@ -2645,14 +2650,17 @@ module kaduna_corr_tb;
   endtask
 
   // F2: a rate write that lands after a run's take and before its mismatch is left for the next segment, and the
-  // replay keeps the run's rates; two neighbouring grid positions, so that each run tag holds one of the runs
+  // replay keeps the run's rates; two neighbouring grid positions on each engine, so that each run tag holds one
+  // of the runs
   task automatic run_take_once_replay();
     window_setup();
-    for (int position = 3; position <= 4; position++) begin
+    for (int trial = 0; trial < 4; trial++) begin
+      int position;
       int channel;
       int version;
       logic [3:0] status;
-      channel = window0[position];
+      position = 3 + trial % 2;
+      channel = (trial < 2) ? window0[position] : window1[position];
       wait_segment_complete();
       reg_write(REG_INJECT, inject_word(channel, 0, 0, 0, RUN_CYCLES - 40, 0));
       wait_until(slot_time(position, 8));

@@ -67,7 +67,8 @@ Open, with route-2's figures in signoff/pending until a new layout replaces them
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
 Weaknesses found and not closed:
-- The bench's runs take 39.5 s together in sign-off's bench check, just under the 40 s that it asks for, so a slower machine can pass the limit.
+- The bench's runs take 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for (59 s before).
+- `make function` at commit 7d7963b passed (lines 99.2%, branches 97.4%, mutants 96.7% and 85%) with survivors 23, 96, 97 and 98. Mutant 23 is in `u_eng1`, and 97 in channel 13 of `u_eng0`'s bank; the tests added after it (`take_once_replay` on both engines, a CARR_PHASE write to disabled channel 13 in `rates`) fail on copies of the RTL with each of them, but `make function` has not been run again. Mutants 96 and 98 have no test.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
 - A channel dropped at its take edge is taken a second time in the same segment, against the one-take rule, when the previous channel's run aborts one or two cycles after the drop and ENABLE goes from 0 to 1 before the replay starts: the cursor returns to the aborted channel and then moves on to the dropped one. An abort in the edge of the drop itself does not do it. `+test=rate_take_window,drop_at_abort` shows it and is kept out of the sign-off list: `455228 ns ERROR: drop_at_abort: channel 3, disabled at -25 ns from its take in segment 6 and enabled again with channel 2 failing in run cycle 30, reads CH_STATUS 1000, so its restart was taken in that segment` (3 of 9 trials fail).
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
