@@ -7,7 +7,27 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # The band between the macro rows and the gaps between macros are left open to the placer: every
 # macro's read data faces the band, and the gaps carry only the port 0 wires and the pins above them.
+# The strips between a macro's outer edge and the core edge get soft blockages, so that they keep their
+# rows for the diodes and buffers of the port 0 wires.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strips 0
+set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > [$core yMin] && [$box yMin] - [$core yMin] < $reach} {
+        [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]] setSoft
+        incr strips
+    }
+    if {[$box yMax] < [$core yMax] && [$core yMax] - [$box yMax] < $reach} {
+        [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]] setSoft
+        incr strips
+    }
+}
+puts "global_place: $strips strip blockages"
 
 # synthesis buffers
 # ABC buffers high-fanout nets with no knowledge of where the loads will sit, so each of its buffers drives

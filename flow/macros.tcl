@@ -27,7 +27,7 @@ foreach engine {0 1} {
 }
 
 # rows
-# The six macros stand in two rows of three, flush with the core's south and north edges, so that every
+# The six macros stand in two rows of three along the core's south and north edges, so that every
 # macro's port 1 read data (dout1, the long edge that faces north in R0) faces the band of logic between
 # the rows along its whole length. Engine 0 holds the west half of the band and engine 1 the east half:
 #
@@ -60,8 +60,11 @@ lappend xs [expr {[lindex $xs 0] + $macro_width + [lindex $gap_sites 0] * $site_
 lappend xs [expr {[lindex $xs 1] + $macro_width + [lindex $gap_sites 1] * $site_width}]
 
 # row heights
-# Each row sits on a row boundary within three rows of the core edge, on the row that puts its inner edge
-# nearest 0.8 um above a multiple of 6.9 um, because the global router overflowed at other offsets.
+# Each row stands 8 to 11 placement rows from the core edge, which leaves rows along the macros' outer edge
+# for the diodes and buffers that the outer port 0 pins need: on place-10, with the macros at the core edge,
+# 107 antenna diodes and 17 repair buffers had no row within reach (DPL-0036). Within that range the row is
+# chosen that puts the inner edge nearest 0.8 um above a multiple of 6.9 um, because the global router
+# overflowed at other offsets.
 # rows are given nearest the core edge first
 proc macro_row {rows edge_of} {
     set best ""
@@ -79,8 +82,8 @@ proc macro_row {rows edge_of} {
     return [lindex $best 1]
 }
 set top_row [expr {int(floor(($core_top - $core_bottom - $macro_height) / $row_height + 1e-6))}]
-set south_row [macro_row {0 1 2 3} [list apply {{row} {expr {$::core_bottom + $row * $::row_height + $::macro_height}}}]]
-set north_row [macro_row [list $top_row [expr {$top_row - 1}] [expr {$top_row - 2}] [expr {$top_row - 3}]] \
+set south_row [macro_row {8 9 10 11} [list apply {{row} {expr {$::core_bottom + $row * $::row_height + $::macro_height}}}]]
+set north_row [macro_row [list [expr {$top_row - 8}] [expr {$top_row - 9}] [expr {$top_row - 10}] [expr {$top_row - 11}]] \
     [list apply {{row} {expr {$::core_bottom + $row * $::row_height}}}]]
 set south_y [expr {$core_bottom + $south_row * $row_height}]
 set north_y [expr {$core_bottom + $north_row * $row_height}]

@@ -27,7 +27,8 @@ set aspect_target 1.4
 set utilization_target 45.0
 set utilization_ceiling 48.0
 set gap_min 60.0
-set edge_rows 3
+set edge_rows_min 8
+set edge_rows_max 11
 set site_width 0.46
 set row_height 2.72
 set grid 0.005
@@ -91,8 +92,10 @@ dict for {side slots} $plan {
             fail "$name is [$inst getOrient], not $orient (its read data must face the band and its port 0 corner a gap)"
         }
         set edge_gap [expr {$side eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
-        if {$edge_gap > $edge_rows * $row_height * $dbu} {
-            fail [format "%s stands %.2f um from the core's %s edge, more than %d rows" $name [um $edge_gap] $side $edge_rows]
+        if {$edge_gap > $edge_rows_max * $row_height * $dbu + 1} {
+            fail [format "%s stands %.2f um from the core's %s edge, more than %d rows" $name [um $edge_gap] $side $edge_rows_max]
+        } elseif {$edge_gap < $edge_rows_min * $row_height * $dbu - 1} {
+            fail [format "%s stands %.2f um from the core's %s edge, less than %d rows" $name [um $edge_gap] $side $edge_rows_min]
         }
     }
     if {[llength $row] != 3} {
