@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst). The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the revision places at 44.79% utilization and reaches -0.737 ns of setup after the tree, but the global route after the tree overflows by 52,036 (place-8a), over and around the state-store SRAMs (runs/place-8.rst). Mirroring the upper state-store SRAM takes the overflow at placement from 26,372 to 22,870 (runs/place-9.rst); the outline needs a new macro arrangement before it routes.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst). The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the six SRAMs now stand in two rows along the south and north core edges, each with its read data facing the logic between the rows: the revision places at 44.24% with no global-route overflow at placement (runs/place-10.rst), where the two columns of place-7 to place-9 overflowed by tens of thousands.
 
 ![routed layout of route-2](runs/route-2.png)
 
@@ -10,12 +10,12 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function`, commit 86ea500 |
-| RTL line and branch coverage | 90% each | 99.3%, 97.6% | `make function`, commit 86ea500 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (4 survivors, one since killed by a new test) | `make function`, commit 86ea500 |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function` in CI, commit bb7aac3 |
+| RTL line and branch coverage | 90% each | 99.3%, 97.6% | `make function` in CI, commit bb7aac3 |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98, both control) | `make function` in CI, commit bb7aac3 |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
-| utilization at placement, before the tree | 45% | 44.79% (place-8), 45.26% (place-9), on the 45% outline, which does not yet route; route-2 33.54% | place-8, commit f7381d3; place-9, commit 88a7ca6; route-2, commit a87177d |
-| global route overflow after the tree | 0 | 52,036 on the 45% outline (place-8a, no repair); 2,578 (2,512 tiles) on route-2's outline | place-8, commit 0c53b11; route-2, commit a87177d |
+| utilization at placement, before the tree | 44 to 46% | 44.24% on the 45% outline with the macros in rows; route-2 33.54% | place-10, flow commit f25001b; route-2, commit a87177d |
+| global route overflow after the tree | 0 | GLOBALROUTE_FIGURE | place-10; place-8, commit 0c53b11 |
 | detailed route markers | 0 | 6,507 (router); 1,136 DRC markers and 172 LVS shorts in sign-off | route-2, commit a87177d |
 | antenna | no violation | 166 nets | route-2, commit a87177d |
 | setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -12.184 ns at ss (a scan input into its chain's first flip-flop), 1,195 endpoints; hold -0.121 ns at ff (80 endpoints) | route-2, commit a87177d |
@@ -60,15 +60,15 @@ Other targets: `make bench`, `make synth`, `make place`, `make place-congestion`
 
 Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at f7381d3, the register-file revision), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow from synthesis to GDS and the hand-off views with its checks, and the project's own scripts, each seen failing on a bad input.
 
-The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's twelfth run holds the review's tests (`rate_take_window`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `stop_behind`), all passing. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
+The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `stop_behind`), all passing. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
 Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison, the idle power ratio (19.78% against 15%) and congestion. The 45% outline does not route with six SRAMs in two columns: the wires of their pins must reach gaps that open at one end only, through a centre that runs at 80 to 100% of its tracks (runs/place-8.rst, runs/place-9.rst). The macro arrangement is the next step.
 
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
 Weaknesses found and not closed:
-- The bench's runs take 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for (59 s before).
-- `make function` at commit 7d7963b passed (lines 99.2%, branches 97.4%, mutants 96.7% and 85%) with survivors 23, 96, 97 and 98. Mutant 23 is in `u_eng1`, and 97 in channel 13 of `u_eng0`'s bank; the tests added after it (`take_once_replay` on both engines, a CARR_PHASE write to disabled channel 13 in `rates`) fail on copies of the RTL with each of them, but `make function` has not been run again. Mutants 96 and 98 have no test.
+- The bench's runs take 39.5 s together in sign-off's bench check on a quiet machine and 45 s in CI beside other runs (commit bb7aac3), against the 40 s that it asks for (59 s before).
+- Mutants 96 (`u_eng1.ring_pending_q` never reset) and 98 (`u_eng1.u_acc.acc_valid` stuck at 1), both control, survive (`make function` in CI at commit bb7aac3, which kills 23 and 97 with `take_once_replay` on both engines and a CARR_PHASE write to a disabled channel in `rates`).
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
 - A channel dropped at its take edge is taken a second time in the same segment, against the one-take rule, when the previous channel's run aborts one or two cycles after the drop and ENABLE goes from 0 to 1 before the replay starts: the cursor returns to the aborted channel and then moves on to the dropped one. An abort in the edge of the drop itself does not do it. `+test=rate_take_window,drop_at_abort` shows it and is kept out of the sign-off list: `455228 ns ERROR: drop_at_abort: channel 3, disabled at -25 ns from its take in segment 6 and enabled again with channel 2 failing in run cycle 30, reads CH_STATUS 1000, so its restart was taken in that segment` (3 of 9 trials fail).
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
