@@ -103,3 +103,46 @@ The congestion map shows the band at 60 to 90% of its tracks, with no tile
 over. The gaps carry their port 0 wires and pins at 40 to 80%.
 
 .. image:: place-10.png
+
+After the tree
+--------------
+
+``make cts`` on place-10 (8 threads for the later stages): after the tree's
+repair, setup -0.419 ns at ss (1 endpoint), hold +0.182 ns at ss and
++0.032 ns at ff, 3,218 hold buffers (1.58% of the standard-cell area), 103
+delay buffers. The tree above the clock gates is measured in
+runs/cts-3.rst.
+
+A global route of the tree database with the flow's reductions and 30
+rounds, without repair (a scratch copy of the stage's first commands), gives
+no overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  met1            355924        214735           60.33%             0 /  0 /  0
+  met2            427825        245182           57.31%             0 /  0 /  0
+  met3            436336        224845           51.53%             0 /  0 /  0
+  met4            304754        104950           34.44%             0 /  0 /  0
+  Total          1524839        789712           51.79%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 7515183 um
+
+On these routes, before repair, setup is -1.522 ns at ss (284 endpoints;
+``u_eng0/u_acc/check_fail``, ``u_csr/counter[49]`` to ``[62]``, the enable of
+``u_csr/u_global_gate`` and engine 1's ``release_epoch`` and ``init_code``
+are the worst), hold -0.361 ns at ss (7) and -0.259 ns at ff (64), and
+``check_antennas`` finds 917 nets over the ratio.
+
+The flow's global-route stage did not finish on place-10. Its first pass
+stopped in the legalization after ``repair_design`` (DPL-0036 on 17 buffers
+that repair had put on nets routed along the core margin above the north
+row, up to 416 um from the nearest row). With a reach of 450 um for that
+legalization, the incremental route after repair stopped on one tile over
+at the corner of ``u_eng1/u_state/u_lo`` (GRT-0116), and with congestion
+allowed there, timing repair ended at -1.115 ns (``check_fail`` again) and
+the antenna repair stopped (DPL-0036 on 107 diodes, 921 nets and 1,158 pins
+found over the ratio). The diodes go beside the SRAMs' outer port 0 pins,
+which stood at the core edge with no row within reach. The next run
+(place-11) moves each macro row 8 to 11 placement rows in from the core
+edge and puts soft blockages over the strips outside the macros, so that
+those diodes and buffers have rows beside the pins.
+
+Not run on place-10: detailed routing, sign-off, the idle power run.
