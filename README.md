@@ -15,7 +15,7 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 | mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98, both control) | `make function` in CI, commit bb7aac3 |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
 | utilization at placement, before the tree | 44 to 46% | 44.24% on the 45% outline with the macros in rows; route-2 33.54% | place-10, flow commit f25001b; route-2, commit a87177d |
-| global route overflow after the tree | 0 | GLOBALROUTE_FIGURE | place-10; place-8, commit 0c53b11 |
+| global route overflow after the tree | 0 | 0 on the 45% outline (place-10, global route without repair); the flow's stage has not yet finished on it | place-10, flow commit 4cd66e2 |
 | detailed route markers | 0 | 6,507 (router); 1,136 DRC markers and 172 LVS shorts in sign-off | route-2, commit a87177d |
 | antenna | no violation | 166 nets | route-2, commit a87177d |
 | setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -12.184 ns at ss (a scan input into its chain's first flip-flop), 1,195 endpoints; hold -0.121 ns at ff (80 endpoints) | route-2, commit a87177d |
@@ -62,7 +62,7 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `stop_behind`), all passing. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
-Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison, the idle power ratio (19.78% against 15%) and congestion. The 45% outline does not route with six SRAMs in two columns: the wires of their pins must reach gaps that open at one end only, through a centre that runs at 80 to 100% of its tracks (runs/place-8.rst, runs/place-9.rst). The macro arrangement is the next step.
+Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison and the idle power ratio (19.78% against 15%). With the macros in two rows (place-10) the 45% outline places at 44.24% and routes globally after the tree with no overflow, with setup at -1.522 ns before repair on the global routes; the flow's global-route stage stopped on repair buffers and antenna diodes beside the macros' outer pins, which had no row within reach, and the rows now stand 8 to 11 placement rows from the core edge to give them one (runs/place-10.rst). The tree above the clock gates draws an estimated 2.66 mW at idle, 1.09 mW of it in delay buffers; building it without insertion delay breaks hold by 2.8 ns (runs/cts-3.rst).
 
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
