@@ -234,11 +234,16 @@ module eng_sched #(
   logic [15:0]        cur_distance;
   logic               cur_complete;
   logic               cur_bad;
+  logic               cur_at_tag;
 
   assign cfg_channel = cur_channel;
   assign cur_distance = written_q - cur_segment;
   assign cur_complete = (cur_distance != 16'd0);
   assign cur_bad = (cur_distance > 16'd3) || slot_lost[cur_segment[1:0]];
+
+  // The cursor only moves forward. An abort hands the loader back to a taken run without moving it, so the
+  // cursor stays ahead of that run and no channel it has passed or dropped is selected again in the segment.
+  assign cur_at_tag = (cur_channel == ctx_channel[cur_tag]) && (cur_segment == ctx_segment[cur_tag]);
 
   // run pipeline from the ring read (R0) to the compare
   logic                  fr_active;
@@ -707,11 +712,9 @@ module eng_sched #(
         if (ctx_state[!leave_tag] == WAIT) begin
           ctx_state[!leave_tag] <= LOAD;
           cur_tag <= !leave_tag;
-          cur_channel <= ctx_channel[!leave_tag];
-          cur_segment <= ctx_segment[!leave_tag];
         end else begin
           cur_on <= 1'b0;
-          if (cur_channel == CH_BITS'(CPE - 1)) begin
+          if (cur_at_tag && cur_channel == CH_BITS'(CPE - 1)) begin
             cur_channel <= '0;
             cur_segment <= cur_segment + 16'd1;
             if (start_run || skip_go) begin
@@ -719,7 +722,7 @@ module eng_sched #(
             end else if (ctx_state[recent_tag] != FREE && ctx_segment[recent_tag] == cur_segment) begin
               ctx_last[recent_tag] <= 1'b1;
             end
-          end else begin
+          end else if (cur_at_tag) begin
             cur_channel <= cur_channel + 1'b1;
           end
         end
@@ -758,8 +761,6 @@ module eng_sched #(
         if (!abort_stop || kill_other) begin
           cur_on <= 1'b1;
           cur_tag <= abort_stop ? abort_other : abort_tag;
-          cur_channel <= abort_stop ? ctx_channel[abort_other] : ctx_channel[abort_tag];
-          cur_segment <= abort_stop ? ctx_segment[abort_other] : ctx_segment[abort_tag];
           ld_busy <= 1'b0;
           ld_ready <= 1'b0;
           ld_issue <= 3'd7;
@@ -1497,6 +1498,10 @@ module eng_sched #(
   end
 
   always_ff @(posedge clk) begin
+    if (take) begin
+      assert (cur_at_tag)
+        else $error("take of channel %0d with the cursor at channel %0d", ctx_channel[cur_tag], cur_channel);
+    end
     if (replay_watch && l1_valid && l1_first && l1_tag == replay_tag) begin
       assert (replay_age <= 5'd16)
         else $error("replay started %0d cycles after the registered mismatch", replay_age);
