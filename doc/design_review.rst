@@ -379,7 +379,10 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        rate write landing during Y's run before X's mismatch in its last
        group, records and RATE_PENDING against the model. Partial: no overrun
        that aborts a taken run of a disabled channel, so CNT_LOST and LOST
-       are not checked here.
+       are not checked here. ``+drop_at_abort``, Y dropped at its take edge
+       with X aborted from that edge to two cycles after it and ENABLE
+       written back to 1 before X's replay, RESTART_PENDING late in the
+       segment and the restart's first record from the next segment.
    * - F3
      - CH_STATUS shows a state that is neither before nor after a restart.
        Channel 5 is stopped (FAULT 1), and software writes ENABLE 0 and then

@@ -1453,6 +1453,17 @@ recoded it as a state machine and sign-off's RTL comparison could not pair
 56 registers (runs/route-1.rst). The function is unchanged; route-2's run of
 the bench, coverage and mutants on the RTL passes as before.
 
+Since the freeze at f7381d3, commit db9a46a has changed the cursor in
+``eng_sched``, because the testbench's ``drop_at_abort`` test failed. After an abort the cursor went back to the
+aborted channel and moved on from there when its replay started, so a
+channel dropped at its take edge one or two cycles before the abort was
+selected again and, with ENABLE written back to 1 in between, taken a second
+time in the segment. The cursor now only moves forward. An abort hands the
+loader to the aborted run, or to the run waiting behind it, without moving
+the cursor, and a run leaves the cursor where it is unless the cursor is at
+that run's channel and segment. No register is added, and no flow run has
+used this RTL yet.
+
 The register file revision changes ``rtl/`` for three reasons. Route-2
 (runs/route-2.rst) left most of its congestion, shorts, slow paths and slew
 misses in ``csr``, whose combinational channel selects carried 2 x 148 wires
@@ -1520,10 +1531,11 @@ reports ``FIGURE segment_cycles 4096``.
        the sample reset the lost segment in every enabled channel's next
        record
 
-Two assertions in ``eng_sched`` are checked in every simulation. A replay's
-first group must reach L1 within 16 cycles of the registered mismatch, and
-every committed run must have accumulated exactly 1,024 / ``LANES`` cycles
-of its own samples.
+Three assertions in ``eng_sched`` are checked in every simulation. Every
+take must be made with the cursor at the channel and segment of the run
+context taken, a replay's first group must reach L1 within 16 cycles of the
+registered mismatch, and every committed run must have accumulated exactly
+1,024 / ``LANES`` cycles of its own samples.
 
 The testbench has these known gaps:
 

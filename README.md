@@ -60,16 +60,15 @@ Other targets: `make bench`, `make synth`, `make place`, `make place-congestion`
 
 Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at f7381d3, the register-file revision), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow from synthesis to GDS and the hand-off views with its checks, and the project's own scripts, each seen failing on a bad input.
 
-The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's twelfth run holds the review's tests (`rate_take_window`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `stop_behind`), all passing. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
+The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's twelfth run holds the review's tests (`rate_take_window`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); no flow run has used that RTL yet. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
 Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison, the idle power ratio (19.78% against 15%) and congestion. The 45% outline does not route with six SRAMs in two columns: the wires of their pins must reach gaps that open at one end only, through a centre that runs at 80 to 100% of its tracks (runs/place-8.rst, runs/place-9.rst). The macro arrangement is the next step.
 
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
 Weaknesses found and not closed:
-- The bench's runs take 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for (59 s before).
+- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a, at a load average of about 3.5 on 15 cores, so a loaded machine can still take more than 40 s.
 - `make function` at commit 7d7963b passed (lines 99.2%, branches 97.4%, mutants 96.7% and 85%) with survivors 23, 96, 97 and 98. Mutant 23 is in `u_eng1`, and 97 in channel 13 of `u_eng0`'s bank; the tests added after it (`take_once_replay` on both engines, a CARR_PHASE write to disabled channel 13 in `rates`) fail on copies of the RTL with each of them, but `make function` has not been run again. Mutants 96 and 98 have no test.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
-- A channel dropped at its take edge is taken a second time in the same segment, against the one-take rule, when the previous channel's run aborts one or two cycles after the drop and ENABLE goes from 0 to 1 before the replay starts: the cursor returns to the aborted channel and then moves on to the dropped one. An abort in the edge of the drop itself does not do it. `+test=rate_take_window,drop_at_abort` shows it and is kept out of the sign-off list: `455228 ns ERROR: drop_at_abort: channel 3, disabled at -25 ns from its take in segment 6 and enabled again with channel 2 failing in run cycle 30, reads CH_STATUS 1000, so its restart was taken in that segment` (3 of 9 trials fail).
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
 - `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
