@@ -10,9 +10,9 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function`, commit 86ea500 |
-| RTL line and branch coverage | 90% each | 99.3%, 97.6% | `make function`, commit 86ea500 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (4 survivors, one since killed by a new test) | `make function`, commit 86ea500 |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function`, commit db9a46a |
+| RTL line and branch coverage | 90% each | 99.3%, 98.0% | `make function`, commit db9a46a |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | `make function`, commit db9a46a |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
 | utilization at placement, before the tree | 45% | 44.79% (place-8), 45.26% (place-9), on the 45% outline, which does not yet route; route-2 33.54% | place-8, commit f7381d3; place-9, commit 88a7ca6; route-2, commit a87177d |
 | global route overflow after the tree | 0 | 52,036 on the 45% outline (place-8a, no repair); 2,578 (2,512 tiles) on route-2's outline | place-8, commit 0c53b11; route-2, commit a87177d |
@@ -67,8 +67,8 @@ Open, with route-2's figures in signoff/pending until a new layout replaces them
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
 Weaknesses found and not closed:
-- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a, at a load average of about 3.5 on 15 cores, so a loaded machine can still take more than 40 s.
-- `make function` at commit 7d7963b passed (lines 99.2%, branches 97.4%, mutants 96.7% and 85%) with survivors 23, 96, 97 and 98. Mutant 23 is in `u_eng1`, and 97 in channel 13 of `u_eng0`'s bank; the tests added after it (`take_once_replay` on both engines, a CARR_PHASE write to disabled channel 13 in `rates`) fail on copies of the RTL with each of them, but `make function` has not been run again. Mutants 96 and 98 have no test.
+- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s.
+- `make function` at commit db9a46a passed (lines 99.3%, branches 98.0%, mutants 30 of 30 and 18 of 20) with survivors 96 and 98, both control mutants in `u_eng1`: `ring_pending_q` in `corr_engine` never reset, and `acc_valid` stuck at 1 in the logic of `u_acc.res_q`. Mutants 23 and 97, the survivors at commit 7d7963b, are now caught. Mutants 96 and 98 have no test.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
 - `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
