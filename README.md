@@ -70,5 +70,6 @@ Weaknesses found and not closed:
 - The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s.
 - `make function` at commit db9a46a passed (lines 99.3%, branches 98.0%, mutants 30 of 30 and 18 of 20) with survivors 96 and 98, both control mutants in `u_eng1`: `ring_pending_q` in `corr_engine` never reset, and `acc_valid` stuck at 1 in the logic of `u_acc.res_q`. Mutants 23 and 97, the survivors at commit 7d7963b, are now caught. Mutants 96 and 98 have no test.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
+- At eight lanes (the copy of the top that `make bench-lanes8` builds), `+test=rate_take_window,take_once_rerun,take_once_replay` fails on the RTL both before and after commit db9a46a with the same lines, `642090 ns ERROR: take_once_rerun: channel 37 has 1 records, expected 2` (twice). The cause is not diagnosed. The test places its disable and its flip by four-lane run cycles, which may not fall in the window it means with runs of 128 cycles. `drop_at_abort` passes there.
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
 - `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
