@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst). The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the six SRAMs now stand in two rows along the south and north core edges, each with its read data facing the logic between the rows: the revision places at 44.24% with no global-route overflow at placement (runs/place-10.rst), where the two columns of place-7 to place-9 overflowed by tens of thousands.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with one fix since (commit db9a46a, the scheduler's cursor) that no flow run has used yet; place-10 and place-11 are of f7381d3's RTL. The last routed layout, route-2, is of the RTL before it, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers; its whole sign-off run passes 12 checks and leaves routing, DRC, LVS, antenna, timing, clocks, electrical rules and the RTL comparison open (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the six SRAMs now stand in two rows along the south and north core edges, each with its read data facing the logic between the rows: the revision places at 44.24% with no global-route overflow at placement (runs/place-10.rst), where the two columns of place-7 to place-9 overflowed by tens of thousands.
 
 ![routed layout of route-2](runs/route-2.png)
 
@@ -10,9 +10,9 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function` in CI, commit bb7aac3 |
-| RTL line and branch coverage | 90% each | 99.3%, 97.6% | `make function` in CI, commit bb7aac3 |
-| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98, both control) | `make function` in CI, commit bb7aac3 |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function`, commit db9a46a |
+| RTL line and branch coverage | 90% each | 99.3%, 98.0% | `make function`, commit db9a46a |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | `make function`, commit db9a46a |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
 | utilization at placement, before the tree | 44 to 46% | 44.24% on the 45% outline with the macros in rows; route-2 33.54% | place-10, flow commit f25001b; route-2, commit a87177d |
 | global route overflow after the tree | 0 | 0 on the 45% outline (place-10, global route without repair); the flow's stage has not yet finished on it | place-10, flow commit 4cd66e2 |
@@ -60,16 +60,16 @@ Other targets: `make bench`, `make synth`, `make place`, `make place-congestion`
 
 Closed: the specification, the interface, the review table, the protocol models, the RTL at full size (frozen at f7381d3, the register-file revision), the bench on the RTL with coverage and mutants, the approved cell list and its check, the constraints, the crossing list, the flow from synthesis to GDS and the hand-off views with its checks, and the project's own scripts, each seen failing on a bad input.
 
-The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `stop_behind`), all passing. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
+The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); no flow run has used that RTL yet. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
 Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison and the idle power ratio (19.78% against 15%). With the macros in two rows (place-10) the 45% outline places at 44.24% and routes globally after the tree with no overflow, with setup at -1.522 ns before repair on the global routes; the flow's global-route stage stopped on repair buffers and antenna diodes beside the macros' outer pins, which had no row within reach, and the rows now stand 8 to 11 placement rows from the core edge to give them one (runs/place-10.rst). The tree above the clock gates draws an estimated 2.66 mW at idle, 1.09 mW of it in delay buffers; building it without insertion delay breaks hold by 2.8 ns (runs/cts-3.rst).
 
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
 Weaknesses found and not closed:
-- The bench's runs take 39.5 s together in sign-off's bench check on a quiet machine and 45 s in CI beside other runs (commit bb7aac3), against the 40 s that it asks for (59 s before).
-- Mutants 96 (`u_eng1.ring_pending_q` never reset) and 98 (`u_eng1.u_acc.acc_valid` stuck at 1), both control, survive (`make function` in CI at commit bb7aac3, which kills 23 and 97 with `take_once_replay` on both engines and a CARR_PHASE write to a disabled channel in `rates`).
+- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s.
+- `make function` at commit db9a46a passed (lines 99.3%, branches 98.0%, mutants 30 of 30 and 18 of 20) with survivors 96 and 98, both control mutants in `u_eng1`: `ring_pending_q` in `corr_engine` never reset, and `acc_valid` stuck at 1 in the logic of `u_acc.res_q`. Mutants 23 and 97, the survivors at commit 7d7963b, are now caught. Mutants 96 and 98 have no test.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
-- A channel dropped at its take edge is taken a second time in the same segment, against the one-take rule, when the previous channel's run aborts one or two cycles after the drop and ENABLE goes from 0 to 1 before the replay starts: the cursor returns to the aborted channel and then moves on to the dropped one. An abort in the edge of the drop itself does not do it. `+test=rate_take_window,drop_at_abort` shows it and is kept out of the sign-off list: `455228 ns ERROR: drop_at_abort: channel 3, disabled at -25 ns from its take in segment 6 and enabled again with channel 2 failing in run cycle 30, reads CH_STATUS 1000, so its restart was taken in that segment` (3 of 9 trials fail).
+- At eight lanes (the copy of the top that `make bench-lanes8` builds), `+test=rate_take_window,take_once_rerun,take_once_replay` fails on the RTL both before and after commit db9a46a with the same lines, `642090 ns ERROR: take_once_rerun: channel 37 has 1 records, expected 2` (twice). The cause is not diagnosed. The test places its disable and its flip by four-lane run cycles, which may not fall in the window it means with runs of 128 cycles. `drop_at_abort` passes there.
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
 - `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
