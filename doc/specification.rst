@@ -1536,16 +1536,16 @@ in the sign-off command's bench check, and the workload run reports
      - ``rate_take_window``, ``take_once_replay``, ``disable_window``,
        ``enable_take_window``, ``restart_replay_fields``,
        ``take_once_rerun``, ``replay_first_run``, ``closed_sum_epoch``,
-       ``restart_status_read``, ``csr_clear_event`` and ``stop_behind`` in
-       one run (Design review, rows V1 to V4, S6, F1 to F5)
+       ``restart_status_read``, ``csr_clear_event``, ``drop_at_abort`` and
+       ``stop_behind`` in one run (Design review, rows V1 to V4, S6, F1 to
+       F5)
 
 ``make bench-checks`` builds the bench with a check bound into
 ``ahb_bridge`` (``csr_req`` once for each request, no request taken in W0
 or W1) and runs every run of ``design.json``. ``make bench-lanes8`` builds it
 with eight lanes and runs ``replay_first_run``. Neither is in sign-off's
 bench check, whose bench reaches only the ports and is also run on
-netlists. ``drop_at_abort`` is compiled in the bench but left out of
-``design.json``, because it fails on the RTL (see the README).
+netlists.
 
 Three assertions in ``eng_sched`` are checked in every simulation. Every
 take must be made with the cursor at the channel and segment of the run
