@@ -281,3 +281,12 @@ produce the figure.
      - -
      - -
      - -
+   * - `place-11 <place-11.rst>`_
+     - 8f8a026 flow, synth-2 netlist
+     - detailed placement, congestion estimate, tree, global route
+     - -0.474 (placement); -0.812 (after the tree)
+     - -0.812
+     - +0.213 (slow), +0.032 (fast)
+     - 54 at placement
+     - -
+     - 973,975 (at placement)

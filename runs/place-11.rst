@@ -11,7 +11,7 @@ row at 26.82 um, chosen within that range for the router's 6.9 um tile),
 and soft blockages over the strips outside the macros keep the placer out
 of them, so that repair buffers and diodes have rows beside the outer pins.
 The band between the rows is 780.26 um high against 823.78 um. Same netlist
-(synth-2, RTL of f7381d3), flow of commit 378dd5a, 8 threads, scratch build
+(synth-2, RTL of f7381d3), flow of commit 8f8a026, 8 threads, scratch build
 folder.
 
 .. list-table::
