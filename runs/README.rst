@@ -287,6 +287,6 @@ produce the figure.
      - -0.474 (placement); -0.812 (after the tree)
      - -0.812
      - +0.213 (slow), +0.032 (fast)
-     - 54 at placement
+     - 54 at placement, 420 after the tree
      - -
      - 973,975 (at placement)

@@ -52,3 +52,25 @@ of a tile's tracks.
 .. image:: place-11-congestion.png
 
 .. image:: place-11.png
+
+Global route after the tree
+---------------------------
+
+The flow's global-route stage (``make global-route``, 8 threads) on
+place-11's tree database left 420 of overflow in 405 tiles after its first
+route (the stage's congestion report; 318 of it on tiles of zero
+capacity), all of it at the north row's inner edge beside its two gaps
+(x 660 to 860 and 1,490 to 1,700 um, y 1,242 to 1,270 um, over the
+macros' bottom edge at 1,243.04 um), and setup on those routes is -2.615 ns
+at ss before repair (657 endpoints), hold -0.762 ns at ss and -0.600 ns at
+ff. On place-10, with the rows at the core edge and the band 43.5 um
+higher, the same route had no overflow and setup was -1.522 ns. The stage
+was still in its repair when this record was written, so whether the
+diodes now legalize is not known.
+
+The cause of the overflow at the north gaps' mouths is not found yet. The
+north row's inner edge stands 1.04 um above a multiple of the router's
+6.9 um tile (place-10: 2.10 um), so a tile that the macro nearly covers holds
+its bottom-edge pins in both runs; the band is shorter and the placement's
+overflow of 54 already sat at the second gap's mouth. The next run compares
+place-10 and place-11 at those mouths before the rows move again.
