@@ -62,7 +62,7 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); no flow run has used that RTL yet. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
-Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison and the idle power ratio (19.78% against 15%). With the macros in two rows (place-10) the 45% outline places at 44.24% and routes globally after the tree with no overflow, with setup at -1.522 ns before repair on the global routes; the flow's global-route stage stopped on repair buffers and antenna diodes beside the macros' outer pins, which had no row within reach, and the rows now stand 8 to 11 placement rows from the core edge to give them one (runs/place-10.rst). The tree above the clock gates draws an estimated 2.66 mW at idle, 1.09 mW of it in delay buffers; building it without insertion delay breaks hold by 2.8 ns (runs/cts-3.rst).
+Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison and the idle power ratio (19.78% against 15%). With the macros in two rows (place-10) the 45% outline places at 44.24% and routes globally after the tree with no overflow, with setup at -1.522 ns before repair on the global routes; the flow's global-route stage stopped on repair buffers and antenna diodes beside the macros' outer pins, which had no row within reach, and the rows now stand 8 to 11 placement rows from the core edge to give them one (runs/place-10.rst). On that floorplan (place-11) the global route after the tree overflows by 420 at the north row's gaps and setup is -2.615 ns before repair, so the better of the two arrangements is not settled (runs/place-11.rst). The tree above the clock gates draws an estimated 2.66 mW at idle, 1.09 mW of it in delay buffers; building it without insertion delay breaks hold by 2.8 ns (runs/cts-3.rst).
 
 Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
 
