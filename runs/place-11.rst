@@ -65,8 +65,13 @@ macros' bottom edge at 1,243.04 um), and setup on those routes is -2.615 ns
 at ss before repair (657 endpoints), hold -0.762 ns at ss and -0.600 ns at
 ff. On place-10, with the rows at the core edge and the band 43.5 um
 higher, the same route had no overflow and setup was -1.522 ns. The stage
-was still in its repair when this record was written, so whether the
-diodes now legalize is not known.
+then went on: ``repair_design`` (280 buffers in 200 nets) legalized within
+the 450 um reach, setup repair ended at -1.752 ns (59 endpoints, worst
+``u_eng0/u_acc/check_fail``), hold repair ran, and the antenna repair found
+927 nets and 1,173 pins over the ratio and inserted 4,320 diodes with no
+placement failure, which place-10's floorplan could not do. The stage was
+still in its later antenna rounds when this record was written, so its
+final figures and database are not recorded.
 
 The cause of the overflow at the north gaps' mouths is not found yet. The
 north row's inner edge stands 1.04 um above a multiple of the router's
