@@ -5,9 +5,11 @@ set block [ord::get_db_block]
 # detailed route
 # The rounds are bounded so that a congested layout still reaches fill, GDS and sign-off in a known time:
 # route-1's first round alone took 18 minutes on 12 threads, and ended at 361,483 markers. The router runs
-# rounds 0 to DRT_ITERATIONS (default 6); markers that later rounds would clear are left to sign-off's
-# routing check, which lists them.
-set iterations 6
+# rounds 0 to DRT_ITERATIONS (default 20) and stops early once no marker is left; markers that later
+# rounds would clear are left to sign-off's routing check, which lists them. Six rounds left 539 markers on
+# route-2 (83,084 after round 0), still falling by half a round, so the default gives the router the
+# further rounds that clear the last markers, each on a small share of the die.
+set iterations 20
 if {[info exists ::env(DRT_ITERATIONS)]} {
     set iterations $::env(DRT_ITERATIONS)
 }
