@@ -16,14 +16,17 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 
 # extracted parasitics
 # The routed wires are extracted with the kit's rules and read for both corners, so that the repairs see
-# the slack that sign-off will see rather than the global routes' estimate.
-set spef $::env(FLOW_BUILD)/5_route.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+# the slack that sign-off will see rather than the global routes' estimate. The extraction runs in a
+# child session (flow/extract.tcl), because extract_parasitics drops the router's patches from the wires
+# of the session that runs it, and this one writes the database.
+proc extract_spef {db spef} {
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init \
+        $::env(PROJECT_ROOT)/flow/extract.tcl >& $::env(FLOW_BUILD)/logs/[file rootname [file tail $spef]]_extract.log
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+extract_spef $::env(FLOW_BUILD)/5_route.odb $::env(FLOW_BUILD)/5_route.spef
 slack_summary 5_3_eco_before
 
 # what each net connects to, to find the nets that the repairs change
@@ -88,7 +91,12 @@ puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - [dict siz
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_BUILD)/reports/5_3_eco_congestion.rpt
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set route_arguments [list -verbose 1 -droute_end_iter 6 \
+# the same bound on the router's rounds as the first detailed route
+set iterations 20
+if {[info exists ::env(DRT_ITERATIONS)]} {
+    set iterations $::env(DRT_ITERATIONS)
+}
+set route_arguments [list -verbose 1 -droute_end_iter $iterations \
     -output_drc $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt -drc_report_iter_step 1]
 detailed_route {*}$route_arguments
 
@@ -103,13 +111,9 @@ if {$antennas > 0 && $antennas <= 50} {
 }
 check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_eco_antennas.rpt
 
-# slack after the round
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+write_db $::env(FLOW_BUILD)/5_3_eco.odb
+
+# slack after the round, on the written database's wires
+extract_spef $::env(FLOW_BUILD)/5_3_eco.odb $::env(FLOW_BUILD)/5_3_eco.spef
 slack_summary 5_3_eco
 puts "eco: antenna violations $antennas"
-
-write_db $::env(FLOW_BUILD)/5_3_eco.odb
