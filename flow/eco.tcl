@@ -100,14 +100,22 @@ set route_arguments [list -verbose 1 -droute_end_iter $iterations \
     -output_drc $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt -drc_report_iter_step 1]
 detailed_route {*}$route_arguments
 
-# Rerouted long nets can break the antenna ratio again.
+# Antennas on the detailed routes
+# The diodes that global routing placed leave some nets over the ratio once the detailed routes are drawn
+# (120 on the first route of the 45% outline, against 6 on the global routes), and rerouted nets can break
+# the ratio again. Each round places diodes on the detailed routes and routes their pins; the first route
+# stage leaves this to here when more than 50 nets are over.
 set antennas [check_antennas]
-if {$antennas > 0 && $antennas <= 50} {
-    if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
-        global_connect
-        detailed_route {*}$route_arguments
-        set antennas [check_antennas]
+set antenna_round 0
+while {$antennas > 0 && $antenna_round < 2} {
+    incr antenna_round
+    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+        break
     }
+    global_connect
+    detailed_route {*}$route_arguments
+    set antennas [check_antennas]
+    puts "eco: antenna round $antenna_round leaves $antennas nets"
 }
 check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_eco_antennas.rpt
 
