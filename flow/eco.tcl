@@ -2,6 +2,7 @@ read_db $::env(FLOW_BUILD)/5_route.odb
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
+source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
 set block [ord::get_db_block]
 
 # constraints as on the global routes
@@ -19,13 +20,6 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 # the slack that sign-off will see rather than the global routes' estimate. The extraction runs in a
 # child session (flow/extract.tcl), because extract_parasitics drops the router's patches from the wires
 # of the session that runs it, and this one writes the database.
-proc extract_spef {db spef} {
-    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init \
-        $::env(PROJECT_ROOT)/flow/extract.tcl >& $::env(FLOW_BUILD)/logs/[file rootname [file tail $spef]]_extract.log
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
 extract_spef $::env(FLOW_BUILD)/5_route.odb $::env(FLOW_BUILD)/5_route.spef
 slack_summary 5_3_eco_before
 
@@ -46,10 +40,7 @@ proc net_shapes {block} {
     return $shapes
 }
 set before [net_shapes $block]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set placed_before [placement_snapshot $block]
 
 # repairs
 # Electrical rules first, then setup and hold, on the extracted parasitics.
@@ -88,40 +79,10 @@ dict for {name pins} $after {
     }
 }
 puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added"
+
+# Neighbours of the new, resized and moved cells lose their wires too (flow/eco_procs.tcl).
+puts "eco: [clear_neighbours $block $placed_before] nets of neighbouring cells lose their wires"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_BUILD)/reports/5_3_eco_congestion.rpt
 
-set_routing_layers -signal met1-met4 -clock met3-met4
-# the same bound on the router's rounds as the first detailed route
-set iterations 20
-if {[info exists ::env(DRT_ITERATIONS)]} {
-    set iterations $::env(DRT_ITERATIONS)
-}
-set route_arguments [list -verbose 1 -droute_end_iter $iterations \
-    -output_drc $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt -drc_report_iter_step 1]
-detailed_route {*}$route_arguments
-
-# Antennas on the detailed routes
-# The diodes that global routing placed leave some nets over the ratio once the detailed routes are drawn
-# (120 on the first route of the 45% outline, against 6 on the global routes), and rerouted nets can break
-# the ratio again. Each round places diodes on the detailed routes and routes their pins; the first route
-# stage leaves this to here when more than 50 nets are over.
-set antennas [check_antennas]
-set antenna_round 0
-while {$antennas > 0 && $antenna_round < 2} {
-    incr antenna_round
-    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
-        break
-    }
-    global_connect
-    detailed_route {*}$route_arguments
-    set antennas [check_antennas]
-    puts "eco: antenna round $antenna_round leaves $antennas nets"
-}
-check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_eco_antennas.rpt
-
-write_db $::env(FLOW_BUILD)/5_3_eco.odb
-
-# slack after the round, on the written database's wires
-extract_spef $::env(FLOW_BUILD)/5_3_eco.odb $::env(FLOW_BUILD)/5_3_eco.spef
-slack_summary 5_3_eco
-puts "eco: antenna violations $antennas"
+# The edited database is saved before routing, so that a change to the routing restarts here.
+write_db $::env(FLOW_BUILD)/5_3_eco_edit.odb

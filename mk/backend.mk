@@ -33,8 +33,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 # ECO round on the routed database: repairs on the extracted wires, the changed nets routed again
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/extract.tcl flow/slack_summary.tcl constraints/kaduna_corr.sdc
+$(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/slack_summary.tcl constraints/kaduna_corr.sdc
 	$(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_edit.odb flow/eco_route.tcl flow/eco_procs.tcl flow/extract.tcl flow/slack_summary.tcl
+	$(call OPENROAD_STAGE,flow/eco_route.tcl,5_3_eco_route)
 
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb

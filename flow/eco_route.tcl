@@ -1,0 +1,74 @@
+read_db $::env(FLOW_BUILD)/5_3_eco_edit.odb
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
+source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
+set block [ord::get_db_block]
+
+# constraints as on the global routes, for the slack after the round
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/constraints.tcl
+unset_case_analysis [get_ports {scan_en test_mode}]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    set_false_path -through $lockup_outputs
+}
+set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
+
+# detailed route of the nets that flow/eco.tcl left without wires
+# The same bound on the router's rounds as the first detailed route.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set iterations 20
+if {[info exists ::env(DRT_ITERATIONS)]} {
+    set iterations $::env(DRT_ITERATIONS)
+}
+set route_arguments [list -verbose 1 -droute_end_iter $iterations \
+    -output_drc $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt -drc_report_iter_step 1]
+set log $::env(FLOW_BUILD)/logs/5_3_eco_route.log
+route_with_retry $route_arguments $log
+
+# Antennas on the detailed routes
+# The diodes that global routing placed leave some nets over the ratio once the detailed routes are drawn
+# (120 on the first route of the 45% outline, against 6 on the global routes), and rerouted nets can break
+# the ratio again. Each round places diodes on the detailed routes, clears the wires beside them as the
+# repairs' cells do, and routes again; the first route stage leaves this to here when more than 50 nets
+# are over.
+set antennas [check_antennas]
+set antenna_round 0
+while {$antennas > 0 && $antenna_round < 2} {
+    incr antenna_round
+    set snapshot [placement_snapshot $block]
+    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+        break
+    }
+    global_connect
+    puts "eco: antenna round $antenna_round, [clear_neighbours $block $snapshot] nets beside the diodes lose their wires"
+    route_with_retry $route_arguments $log
+    set antennas [check_antennas]
+    puts "eco: antenna round $antenna_round leaves $antennas nets"
+}
+check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_eco_antennas.rpt
+
+proc drc_count {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+set violations [drc_count $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt]
+
+write_db $::env(FLOW_BUILD)/5_3_eco.odb
+
+# slack after the round, on the written database's wires
+extract_spef $::env(FLOW_BUILD)/5_3_eco.odb $::env(FLOW_BUILD)/5_3_eco.spef
+slack_summary 5_3_eco
+set summary [open $::env(FLOW_BUILD)/reports/5_3_eco_slack.rpt a]
+puts $summary "router violations: $violations"
+puts $summary "antenna violations: $antennas"
+close $summary
+puts "eco: $violations router violations, $antennas antenna violations"
