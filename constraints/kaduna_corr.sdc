@@ -113,3 +113,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # so one core period bounds the word against the flag.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]
+# Scan lockup latches: where a chain passes from clk_core or hclk flip-flops to smp_clk ones, a lockup latch
+# of the earlier clock drives the first smp_clk flip-flop's scan input. In func mode scan_en is 0, so that
+# flip-flop takes its data input and no functional path crosses into smp_clk; the path is bounded by one
+# core period like the other crossings. Shift mode times it with the tester clock on all three clock ports.
+if {$sdc_mode eq "func" && [llength [get_pins -quiet scan_lockup_*/Q]]} {
+    set_max_delay 12.5 -ignore_clock_latency -through [get_pins scan_lockup_*/Q] -to [get_clocks smp_clk]
+}
