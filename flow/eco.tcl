@@ -1,4 +1,9 @@
-read_db $::env(FLOW_BUILD)/5_route.odb
+# The stage runs twice: round 1 from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco) and round 2 from
+# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco, ECO_CLOCK 1), which also mends the routed clock tree's
+# slow leaves and early port registers, as round 1's sign-off run on route-3 showed them.
+set eco_in $::env(FLOW_BUILD)/$::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $eco_in.odb
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
@@ -20,8 +25,8 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 # the slack that sign-off will see rather than the global routes' estimate. The extraction runs in a
 # child session (flow/extract.tcl), because extract_parasitics drops the router's patches from the wires
 # of the session that runs it, and this one writes the database.
-extract_spef $::env(FLOW_BUILD)/5_route.odb $::env(FLOW_BUILD)/5_route.spef
-slack_summary 5_3_eco_before
+extract_spef $eco_in.odb $eco_in.spef
+slack_summary ${eco_out}_before
 
 # what each net connects to, to find the nets that the repairs change
 proc net_shapes {block} {
@@ -46,6 +51,15 @@ set placed_before [placement_snapshot $block]
 # Electrical rules first, then setup and hold, on the extracted parasitics.
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Round 2's clock edits come first, so that the repairs that follow see their delays.
+# The slew limit is 0.135 ns against sign-off's 0.15 ns at tt, for the new wires' share. Port registers
+# more than 0.25 ns before their mean at the slow corner get a later clock: sign-off allows 0.5 ns, and on
+# route-3 its maximum-RC extraction spread them by 0.556 ns where this session's saw 0.387 ns.
+if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+    set slow_pins [clock_slew_pins $eco_in.odb $eco_in.spef 0.135]
+    puts "eco: [llength $slow_pins] clock pins over 0.135 ns at tt, [split_clock_nets $block $slow_pins] clock buffers added"
+    puts "eco: [delay_early_port_registers $block 0.25] port registers' clocks delayed"
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.02
@@ -82,7 +96,7 @@ puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - [dict siz
 
 # Neighbours of the new, resized and moved cells lose their wires too (flow/eco_procs.tcl).
 puts "eco: [clear_neighbours $block $placed_before] nets of neighbouring cells lose their wires"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_BUILD)/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_BUILD)/reports/${eco_out}_congestion.rpt
 
 # The edited database is saved before routing, so that a change to the routing restarts here.
-write_db $::env(FLOW_BUILD)/5_3_eco_edit.odb
+write_db $::env(FLOW_BUILD)/${eco_out}_edit.odb

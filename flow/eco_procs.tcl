@@ -126,3 +126,130 @@ proc route_with_retry {route_arguments log} {
         puts "eco: DRT-1231 on attempt $attempt: [expr {[llength $pins] / 2}] pins, $cleared nets lose their wires"
     }
 }
+
+# Lists the clock pins over a slew limit at tt in a child session (flow/clock_slew.tcl), from a routed
+# database and its SPEF, and returns a list of {pin slew}.
+proc clock_slew_pins {db spef limit} {
+    set listing $::env(FLOW_BUILD)/reports/[file rootname [file tail $db]]_clock_slew.txt
+    exec env CLOCK_DB=$db CLOCK_SPEF=$spef CLOCK_LIMIT=$limit CLOCK_OUT=$listing openroad -exit -no_init \
+        $::env(PROJECT_ROOT)/flow/clock_slew.tcl >& $::env(FLOW_BUILD)/logs/[file rootname [file tail $db]]_clock_slew.log
+    set stream [open $listing]
+    set pins {}
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend pins $line
+        }
+    }
+    close $stream
+    return $pins
+}
+
+# Splits the clock nets whose sinks' slew is over the limit. On each such net the sinks over the limit are
+# taken in two groups, on either side of the driver along the net's longer side, and each group gets a
+# clkbuf_16 at its centre that drives it. The slow sinks of the routed leaves lie at the far ends of nets
+# 200 to 600 um long (route-3). Returns the number of buffers added.
+proc split_clock_nets {block pins} {
+    set dbu [$block getDbUnitsPerMicron]
+    set by_net [dict create]
+    foreach entry $pins {
+        set pin [get_pins [lindex $entry 0]]
+        set net [get_nets -of_objects $pin]
+        dict lappend by_net [get_full_name $net] $pin
+    }
+    set added 0
+    dict for {name loads} $by_net {
+        set net [get_nets -of_objects [lindex $loads 0]]
+        set db_net [sta::sta_to_db_net $net]
+        set driver ""
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            puts "eco: clock net $name has no cell driver, not split"
+            continue
+        }
+        set box [$db_net getTermBBox]
+        set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+        set driver_box [$driver getBBox]
+        set centre [lindex [list [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+            [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]] $axis]
+        set groups [dict create low {} high {}]
+        foreach pin $loads {
+            set inst_box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+            set position [lindex [list [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}] \
+                [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]] $axis]
+            dict lappend groups [expr {$position < $centre ? "low" : "high"}] $pin
+        }
+        foreach side {low high} {
+            set group [dict get $groups $side]
+            if {![llength $group]} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach pin $group {
+                set inst_box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+                set sum_x [expr {$sum_x + ([$inst_box xMin] + [$inst_box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$inst_box yMin] + [$inst_box yMax]) / 2.0}]
+            }
+            set x [expr {$sum_x / [llength $group] / $dbu}]
+            set y [expr {$sum_y / [llength $group] / $dbu}]
+            insert_buffer -net $net -load_pins $group -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+                -buffer_name eco_clock_split -net_name eco_clock_split_net
+            incr added
+        }
+    }
+    return $added
+}
+
+# Delays the clock of each clk_core register at a port that arrives more than the margin before the
+# registers' mean arrival at the slow corner, by a clkbuf_2 in front of its clock pin. Sign-off allows
+# 0.5 ns between a port register and the mean; on route-3 four arrived 0.556 ns early at ss. Returns the
+# number of buffers added.
+proc delay_early_port_registers {block margin} {
+    set registers [get_fanin -to [get_ports {dump_data[*] dump_valid scan_out[*]}] -startpoints_only -only_cells]
+    lappend registers {*}[get_fanout -from [get_ports {dump_ready scan_in[*]}] -endpoints_only -only_cells]
+    set core_registers [all_registers -clock clk_core -cells]
+    set names [dict create]
+    foreach cell $core_registers {
+        dict set names [get_full_name $cell] 1
+    }
+    set clock_pins {}
+    foreach cell [lsort -unique $registers] {
+        if {![dict exists $names [get_full_name $cell]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            lappend clock_pins $pin
+        }
+    }
+    if {![llength $clock_pins]} {
+        error "eco: no clk_core port register found"
+    }
+    set total 0.0
+    foreach pin $clock_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $clock_pins]}]
+    set arrivals [lsort -real [lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+    puts [format "eco: %d clk_core port registers, clock arrival %.3f to %.3f ns, mean %.3f ns (slow corner)" \
+        [llength $clock_pins] [lindex $arrivals 0] [lindex $arrivals end] $mean]
+    set added 0
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$mean - $arrival > $margin} {
+            set inst_box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+                -location [list [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$inst_box yMin] + [$inst_box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name eco_port_delay -net_name eco_port_delay_net
+            puts [format "eco: %s arrives %.3f ns before the mean of %d port registers, delayed" \
+                [get_full_name $pin] [expr {$mean - $arrival}] [llength $clock_pins]]
+            incr added
+        }
+    }
+    return $added
+}

@@ -1,4 +1,6 @@
-read_db $::env(FLOW_BUILD)/5_3_eco_edit.odb
+# ECO_OUT names the round (5_3_eco or 5_4_eco, flow/eco.tcl).
+set eco_out $::env(ECO_OUT)
+read_db $::env(FLOW_BUILD)/${eco_out}_edit.odb
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
@@ -23,8 +25,8 @@ if {[info exists ::env(DRT_ITERATIONS)]} {
     set iterations $::env(DRT_ITERATIONS)
 }
 set route_arguments [list -verbose 1 -droute_end_iter $iterations \
-    -output_drc $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt -drc_report_iter_step 1]
-set log $::env(FLOW_BUILD)/logs/5_3_eco_route.log
+    -output_drc $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt -drc_report_iter_step 1]
+set log $::env(FLOW_BUILD)/logs/${eco_out}_route.log
 route_with_retry $route_arguments $log
 
 # Antennas on the detailed routes
@@ -47,7 +49,7 @@ while {$antennas > 0 && $antenna_round < 2} {
     set antennas [check_antennas]
     puts "eco: antenna round $antenna_round leaves $antennas nets"
 }
-check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_eco_antennas.rpt
+check_antennas -report_file $::env(FLOW_BUILD)/reports/${eco_out}_antennas.rpt
 
 proc drc_count {report} {
     set count 0
@@ -60,14 +62,14 @@ proc drc_count {report} {
     close $file
     return $count
 }
-set violations [drc_count $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt]
+set violations [drc_count $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt]
 
-write_db $::env(FLOW_BUILD)/5_3_eco.odb
+write_db $::env(FLOW_BUILD)/${eco_out}.odb
 
 # slack after the round, on the written database's wires
-extract_spef $::env(FLOW_BUILD)/5_3_eco.odb $::env(FLOW_BUILD)/5_3_eco.spef
-slack_summary 5_3_eco
-set summary [open $::env(FLOW_BUILD)/reports/5_3_eco_slack.rpt a]
+extract_spef $::env(FLOW_BUILD)/${eco_out}.odb $::env(FLOW_BUILD)/${eco_out}.spef
+slack_summary ${eco_out}
+set summary [open $::env(FLOW_BUILD)/reports/${eco_out}_slack.rpt a]
 puts $summary "router violations: $violations"
 puts $summary "antenna violations: $antennas"
 close $summary

@@ -30,19 +30,29 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/sl
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(call OPENROAD_STAGE,flow/detail_route.tcl,5_2_route)
 
-# ECO round on the routed database: repairs on the extracted wires, the changed nets routed again
-eco: $(FLOW_BUILD)/5_3_eco.odb
+# ECO rounds on the routed database: repairs on the extracted wires, the changed nets routed again.
+# Round 1 works from the detailed route; round 2 from round 1's result, and also mends the clock tree's
+# slow leaves and early port registers (flow/eco.tcl).
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
-$(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/slack_summary.tcl constraints/kaduna_corr.sdc
-	$(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)
+ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/slack_summary.tcl
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_edit.odb flow/eco_route.tcl flow/eco_procs.tcl flow/extract.tcl flow/slack_summary.tcl
-	$(call OPENROAD_STAGE,flow/eco_route.tcl,5_3_eco_route)
+$(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
+	export ECO_IN=5_route ECO_OUT=5_3_eco ECO_CLOCK=0 && $(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_3_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_3_eco_route)
+
+$(FLOW_BUILD)/5_4_eco_edit.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_SCRIPTS) flow/clock_slew.tcl constraints/kaduna_corr.sdc
+	export ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_CLOCK=1 && $(call OPENROAD_STAGE,flow/eco.tcl,5_4_eco)
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_4_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_4_eco_route)
 
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl
 	$(call OPENROAD_STAGE,flow/finish.tcl,6_final)
 	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/6_final.v
 
