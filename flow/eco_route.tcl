@@ -64,13 +64,14 @@ proc drc_count {report} {
 }
 set violations [drc_count $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt]
 
+set summary [open $::env(FLOW_BUILD)/reports/${eco_out}_route.rpt w]
+puts $summary "router violations: $violations"
+puts $summary "antenna violations: $antennas"
+close $summary
+puts "eco: $violations router violations, $antennas antenna violations"
+
 write_db $::env(FLOW_BUILD)/${eco_out}.odb
 
 # slack after the round, on the written database's wires
 extract_spef $::env(FLOW_BUILD)/${eco_out}.odb $::env(FLOW_BUILD)/${eco_out}.spef
 slack_summary ${eco_out}
-set summary [open $::env(FLOW_BUILD)/reports/${eco_out}_slack.rpt a]
-puts $summary "router violations: $violations"
-puts $summary "antenna violations: $antennas"
-close $summary
-puts "eco: $violations router violations, $antennas antenna violations"
