@@ -21,6 +21,9 @@ sdc = ["constraints/kaduna_corr.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# the flow's run-time copy of the kit's LEF, with antenna gate areas on its inputs and the obstructions of
+# scripts/macro_obs.py; the layout is made with it
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # port drivers and loads, which the specification leaves to the implementation
