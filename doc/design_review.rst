@@ -329,8 +329,13 @@ each of them. Cycle *T* is the take cycle, so the take edge is the end of
        straps are pins, so 0.038% is not the end-fed drop.
      - low
      - ``[power]`` sources at the strap ends on the west and east edges.
-     - To be written: sign-off ir run before and after the change of
-       sources.
+     - Sign-off ir, before: 0.038% on route-2 fed over the whole straps
+       (runs/route-2.rst); after: 0.159% (VDD) and 0.149% (VSS) on
+       route-3 fed at the 122 strap-end points of each rail
+       (runs/route-3.rst). These are different layouts, so the grid is not
+       judged on one; both figures are estimates on the SRAMs'
+       typical-only view. The grid was not resized, since the end-fed drop
+       is far under 2.5%.
    * - F1
      - The kept start fields follow writes after the restart's take, so a
        later load from the configuration does not repeat the first run.

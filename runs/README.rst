@@ -380,3 +380,12 @@ produce the figure.
      - 16 at placement, 0 after the tree
      - -
      - -
+   * - `route-3 <route-3.rst>`_
+     - c07c9fa to f65df8c (flow), d8f4f23 (sign-off configuration)
+     - detailed route, ECO round 1, GDS, whole sign-off run (scratch configuration)
+     - -1.265 (global routes, before repair); -0.941 (after the stage); -1.906 / -3.053 (extracted, before / after ECO round 1); -5.165 (sign-off)
+     - -380.9 (sign-off)
+     - -0.375 (slow, global routes); -0.220 (tt, sign-off)
+     - 0 after the tree (first route); 2 after the stage's repairs
+     - 0 router markers after the detailed route; 24 after ECO round 1, 1 DRC marker in sign-off
+     - 1,058,779

@@ -161,3 +161,52 @@ buffers), the buffers of the engines' ``clk_regs`` trees 0.751 mW (400),
 the ``clk_core`` trunk 0.345 mW (11), the ``hclk`` and ``smp_clk`` trees
 0.252 mW, the 276 clock gates 0.047 mW, all other cells 0.17 mW. The tree
 was not changed for idle power.
+
+Sign-off on ECO round 1
+-----------------------
+
+``signoff run`` with every check (scratch copy of the configuration naming
+round 1's final database and GDS, SDC of commit 293ddc1, ``-j 8``, 32 min):
+SIGNOFF FAIL, 21 checks passed. Passed: lock, design, size, structure,
+equiv, bench (15 runs, 19.6 s of RTL simulation), crossings, placement,
+coverage (lines 99.3%, branches 98.0%), grid, power, parasitics, corners,
+gatesim, constrained, exceptions, sdc, rtl (every register paired; 37 of
+39,799 compare points rest on 20,000 random cycles), ir, mutants (the
+survivors 96 and 98 again), goals. Failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off's finding
+   * - macros
+     - the layout's SRAM LEF (the flow's copy) differs from the kit's in 128 places; with the flow's copy named under ``[[macro]]`` (commit d8f4f23) ``--only macros`` passes on the same layout
+   * - routing
+     - 24 router markers and 2 supply shorts, all on one clock net, ``clknet_3_6_0_u_eng1/u_bank/take_clock``, whose wires run into ``u_eng1/u_state/u_hi`` at its bottom edge (x 1,427 to 1,436 um, y 1,250 to 1,304 um)
+   * - lvs
+     - that net's short joins VDD and VSS; one wire touches the SRAM's inner met1 at (1528.21, 1311.92), the same macro
+   * - drc
+     - 1 marker, npc.2 at (130.26, 872.02)
+   * - antenna
+     - 13 nets, worst ``u_eng0/u_bank/net4333`` on met3 at ratio 650.62 against 400
+   * - slack
+     - setup -5.165 ns at ss, 279 endpoints, worst ``u_eng1/u_sched/cfg_channel[3]`` to ``u_eng1/u_bank/g_channel[2].active``; setup met at tt and ff; hold -0.205 / -0.220 / -0.154 ns at ss / tt / ff on 2 / 9 / 10 scan inputs in ``u_eng1/u_bank``
+   * - clocks
+     - port skew 0.559 ns at ss (5 of 87), clock slew 397.16 ps at tt (56 of 13,080 pins)
+   * - electrical
+     - 461 slew pins at ss, worst 7.607 ns at ``u_eng1/u_bank/_14132_/B``; 18 capacitance pins, worst ``u_eng1/u_bank/_13953_/Y`` 1,110 fF
+   * - record
+     - runs/signoff.csv has no row for the scratch configuration's name
+
+Figures: die 4,085,891 um2, core 3,912,903 um2, 123,285 placed cells,
+cell area 1,058,779 um2, wire 5.76 m, 932,065 vias, power 95.674 mW at
+full load (SRAM share an estimate), IR drop 0.159% (VDD) and 0.149% (VSS)
+from the met5 strap ends, an estimate on the SRAMs' typical-only view.
+
+The routing and LVS misses are on one rerouted clock leaf of
+``u_eng1/u_bank``, and the worst setup and slew misses are on nets of the
+same bank; the one such net compared before and after the ECO
+(``u_eng1/u_bank/_06845_``) extracts at three times its capacitance before
+it. Round 1 cleared 10,431 nets beside its new cells to avoid DRT-1231, and
+the bank's band is where their new routes were drawn; how many of them
+detour was not counted.

@@ -2,30 +2,31 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`; place-13 to place-16 are of 0bd8844. The last routed layout, route-2, is of the RTL before the revision, on a 2,607.48 x 1,862.52 um die, routed to GDS with open markers (runs/route-2.rst). On the 45% outline (2,391.48 x 1,708.52 um) the six SRAMs stand in two rows of three, each with its read data facing the band of logic between the rows. Every placement of the rows set in from the core edge tried so far places with no or little overflow and setup met, but overflows in the global route after the tree: by 186 to 236 at a target density of 0.54 (runs/place-12.rst, runs/place-14.rst) and by 95 at the placer's uniform density of 0.51 (place-17, runs/place-17.rst). place-17 went on through the global-route stage's repairs (setup -0.680 ns and hold -0.378 ns at ss on the global routes), but its antenna repair's reroute ran 1 h 50 min on one thread and stopped the stage on the remaining overflow (GRT-0232), so no layout has yet reached detailed routing. With the rows 5 to 9 placement rows from the core edge (place-20, now in the flow) the first route after the tree has no overflow, at -2.809 ns of setup before repair; with the rows at the core edge (place-10) the route after the tree had none, but the outer pins' antenna diodes had no rows within reach.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`; place-13 to place-20 and route-3 are of 0bd8844. route-3 is the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run (runs/route-3.rst). Its global route after the tree has no overflow, the global-route stage's repairs and antenna step ran through, and the detailed route ended with no marker. The first ECO round on the routed database repaired hold but rerouted over 12,000 nets, and sign-off on its result fails in routing, LVS, DRC, antenna, setup at ss (-5.165 ns), clock slew, port skew and electrical rules, most of it in u_eng1's register bank, where the one rerouted net that was compared extracts at three times its capacitance before the ECO. A second ECO round, which also splits the routed tree's slow clock leaves, is in the flow and had not finished at this commit.
 
-![routed layout of route-2](runs/route-2.png)
+![route-3 after detailed route](runs/route-3.png)
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | `make function`, commit 0bd8844 |
-| RTL line and branch coverage | 90% each | 99.3%, 98.0% | `make function`, commit 0bd8844 |
+| RTL line and branch coverage | 90% each | 99.3%, 98.0% | `make function`, commit 0bd8844; sign-off on route-3 |
 | mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | `make function`, commit 0bd8844 |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
 | utilization at placement, before the tree | 44 to 46% | 44.24% on the 45% outline with the macros in rows; route-2 33.54% | place-10, flow commit f25001b; route-2, commit a87177d |
-| global route overflow after the tree | 0 | 0 with the rows 5 to 9 placement rows in (first route of the flow's stage; repairs not yet run); 95 with them 8 to 11 rows in and placement at the placer's uniform density (0.51) (first route of the flow's stage; 186 to 236 before, 128 with cell-free strips along the inner edges); 0 with the rows at the core edge (place-10, global route without repair) | place-20, branch run20 of commit 303cdf5; place-17, commit 684782c; place-13 to place-15 and place-18, commits 0bd8844 to a10c742; place-10, flow commit 4cd66e2 |
-| detailed route markers | 0 | 6,507 (router); 1,136 DRC markers and 172 LVS shorts in sign-off | route-2, commit a87177d |
-| antenna | no violation | 166 nets | route-2, commit a87177d |
-| setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -12.184 ns at ss (a scan input into its chain's first flip-flop), 1,195 endpoints; hold -0.121 ns at ff (80 endpoints) | route-2, commit a87177d |
-| clk_core port skew of the stream registers | 0.5 ns | 0.825 ns at ss | route-2, commit a87177d |
+| global route overflow after the tree | 0 | 0 in the first route after the tree; 2 tiles over by one in `u_eng1/u_bank` after the stage's repairs | route-3, commit c07c9fa |
+| detailed route markers | 0 | 0 after the detailed route (round 12); 24 router markers and 2 supply shorts after ECO round 1, on one clock net run into an SRAM; 1 DRC marker (npc.2); LVS: that short and one wire at an SRAM's inner met1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| antenna | no violation | 6 nets after the global-route stage, 120 after the detailed route, 13 after ECO round 1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -5.165 ns at ss (279 endpoints, u_eng1's bank), met at tt and ff; hold -0.220 ns at tt (9 scan inputs) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| clk_core port skew of the port registers | 0.5 ns | 0.559 ns at ss (5 of 87) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| clock slew at tt (sign-off) | 150 ps | 397.16 ps on 56 of 13,080 clock pins, far sinks of long leaf nets in the banks | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | flip-flops behind clock gates | 90% at least | 97.69% | route-2, commit a87177d |
 | hold-fix buffers | under 8% of cell area | 1.78% | route-2, commit a87177d |
 | unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | route-2, commit a87177d |
-| static IR drop per rail | 2.5% | 0.038% (0.685 mV), an estimate: the SRAMs are taken at 5 mW each and their view is typical only | route-2, commit a87177d; fed at the met5 strap ends, the 45% outline with met4 at a 108.56 um pitch estimates 1.00% (VDD) and 0.49% (VSS) in OpenROAD on a clock-tree database, not yet a sign-off figure (grid-1) |
-| standard-cell and macro power, full load | none | 100.3 mW, of it 56.3 mW in the SRAMs (an estimate, typical-only SRAM view) | route-2, commit a87177d |
-| idle to full-load standard-cell power | 15% at most | 19.78% (8.696 of 43.966 mW) | route-2, commit a87177d |
+| static IR drop per rail | 2.5% | 0.159% (VDD) and 0.149% (VSS), fed at the met5 strap ends; an estimate: the SRAMs' view is typical only | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| standard-cell and macro power, full load | none | 95.674 mW, of it 56.290 mW in the SRAMs (an estimate, typical-only SRAM view) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| idle to full-load standard-cell power | 15% at most | 13.47% (5.303 of 39.361 mW) by sign-off's power check on the detailed route before the ECO; `make idle-power` not yet run on a final database; route-2 19.78% | route-3, detailed route of commit f46de81 |
 
 ## Using it
 
@@ -62,17 +63,15 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes W0 and W1 with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); no flow run has used that RTL yet. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); no routed netlist has been compared since.
 
-Open, with route-2's figures in signoff/pending until a new layout replaces them: routing, DRC, LVS and antenna, setup, hold and electrical rules, the clock tree's port skew and slew, the RTL comparison and the idle power ratio (19.78% against 15%). With the macros in two rows (place-10) the 45% outline places at 44.24% and routes globally after the tree with no overflow, with setup at -1.522 ns before repair on the global routes; the flow's global-route stage stopped on repair buffers and antenna diodes beside the macros' outer pins, which had no row within reach, and the rows now stand 8 to 11 placement rows from the core edge to give them one (runs/place-10.rst). On that floorplan (place-11) the global route after the tree overflows by 420 at the north row's gaps and setup is -2.615 ns before repair, so the better of the two arrangements is not settled (runs/place-11.rst). The tree above the clock gates draws an estimated 2.66 mW at idle, 1.09 mW of it in delay buffers; building it without insertion delay breaks hold by 2.8 ns (runs/cts-3.rst).
-
-Found since route-2 and in the flow, not yet run through a layout: each chain that holds hclk or smp_clk flip-flops now starts with clk_core ones, so that no scan input is timed across clocks; and the sign-off configuration now names the scan ports' func-mode budgets (checked: `signoff run --only sdc` on route-2's layout passes with it). Antenna repair now runs at global routing.
+Open, with route-3's figures in signoff/pending: routing, DRC, LVS and antenna, setup at ss, hold, electrical rules, the clock tree's port skew and slew (runs/route-3.rst). Closed since route-2 by sign-off on route-3: the RTL comparison (every register paired), setup at tt and ff, the scan inputs timed across clocks (the chains start with clk_core flip-flops, and the lockup latches into smp_clk are bounded in func mode, commit 293ddc1), IR drop fed at the strap ends, and the macros check once the flow's SRAM LEF is named (commit d8f4f23). The idle ratio measured 13.47% on route-3's detailed route by sign-off's power check, under 15%, but the project's own script has not run on a final database. The idle breakdown by instance is in runs/route-3.rst; the tree was not changed for it. Before route-3, the better of the two macro-row arrangements was open (runs/place-10.rst, runs/place-11.rst); the rows now stand 5 to 9 placement rows from the core edge.
 
 Weaknesses found and not closed:
-- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a).
+- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s.
 - Mutants 96 and 98 survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
 - At eight lanes (the copy of the top that `make bench-lanes8` builds), the review's run of `design.json` fails in two tests that assume four-lane runs. `restart_replay_fields` injects in run cycle 200, which a 128-cycle run never reaches (`INJECT still armed`), and `closed_sum_epoch` asks for an epoch that its CODE_INIT of 768 gives only at the four-lane code rate, which the bench halves at eight lanes (`no code phase gives the epoch asked for`). `take_once_rerun`, which failed there with `channel 37 has 1 records, expected 2`, now passes with `rate_take_window` and `take_once_replay`. It had placed its disable and its rate write 150 cycles after Y's take, which at eight lanes is after X's mismatch, and counted Y's record after a 700-cycle wait, by which time the record had arrived. It now writes halfway through X's run and counts the record from Y's restart.
-- The ECO stage (`make eco`, flow/eco.tcl) has not been run: no layout on the 45% outline has reached detailed routing.
-- The global-route stage's antenna repair now may end congested (`-allow_congestion`), and the stage saves its repaired database before that step; neither change has been run. place-17's stage stopped there with GRT-0232 after 1 h 50 min of one-thread reroutes (runs/place-17.rst).
-- Clock slew: on place-14's tree 43 register clock pins exceeded sign-off's 150 ps at tt on the placement's estimate, all on inner tree nets where the builder had left 61 registers and clock gates. The tree step now moves them to their nearest leaf buffer (flow/clock_inner.tcl), which on the same tree leaves none over (worst 138.5 ps, runs/cts-4.rst); no routed tree has been measured, and routed wires add to these slews.
+- ECO round 1 (route-3) cleared the wires of 10,431 nets beside its new and moved cells, besides the 2,012 that its repairs changed, so that the router would not stop with DRT-1231 as the first try did; the router's retry on DRT-1231 has not been needed yet and has not run. The round repaired hold (-0.534 to -0.041 ns at ss in the flow), but setup went from -1.906 to -3.053 ns in the flow (-5.165 ns in sign-off), its three routes ended at 45, 78 and 100 markers, and one rerouted clock leaf runs into an SRAM. The stage also stopped with a Tcl error (`invalid command name "antenna violations: 13"`) after its last line, with every output written; its cause is not found, and commit e8e3788 changes the stage's last lines. Round 2 had not finished at this commit.
+- The global-route stage's antenna repair (`-allow_congestion`) ran through on route-3 (6,432 diodes and 247 jumpers, 6 nets left), but the detailed routes then left 120 nets over the ratio and the ECO's two rounds on the detailed routes 13.
+- Clock slew: the tree step moves registers off inner tree nets (flow/clock_inner.tcl, runs/cts-4.rst), but on route-3's routed wires 56 clock pins are over sign-off's 150 ps at tt (397.16 ps), the far sinks of leaf nets 200 to 600 um long in both banks. ECO round 2 splits such nets; it has not been judged by sign-off.
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
 - `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
