@@ -71,7 +71,10 @@ Rounds 0 to 12: 68,823, 36,367, 34,588, 7,797, 1,473, 302, 80, 27, 25,
 25, 8, 8 and 0 markers, 24 min 49 s; wire 5.75 m (met1 1.53, met2 1.79,
 met3 1.67, met4 0.77 m), 924,065 vias. The stage's own rule left antenna
 repair to the ECO, since 120 nets were over (more than 50). Six rounds, the
-old default, would have left 80 markers.
+old default, would have left 80 markers. ``signoff run --only
+routing,antenna`` on this database (scratch configuration) passes routing,
+with no marker, open or short, and finds 120 nets over the antenna ratio,
+worst ``bank_rdata[18]`` on met3 at 930.68 against 400.
 
 ECO round 1
 -----------
@@ -203,7 +206,9 @@ cell area 1,058,779 um2, wire 5.76 m, 932,065 vias, power 95.674 mW at
 full load (SRAM share an estimate), IR drop 0.159% (VDD) and 0.149% (VSS)
 from the met5 strap ends, an estimate on the SRAMs' typical-only view.
 
-The routing and LVS misses are on one rerouted clock leaf of
+The detailed route before the ECO passed sign-off's routing check, so the
+routing markers and shorts come from the ECO's reroutes. The routing and
+LVS misses are on one rerouted clock leaf of
 ``u_eng1/u_bank``, and the worst setup and slew misses are on nets of the
 same bank; the one such net compared before and after the ECO
 (``u_eng1/u_bank/_06845_``) extracts at three times its capacitance before

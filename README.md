@@ -16,7 +16,7 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
 | utilization at placement, before the tree | 44 to 46% | 44.24% on the 45% outline with the macros in rows; route-2 33.54% | place-10, flow commit f25001b; route-2, commit a87177d |
 | global route overflow after the tree | 0 | 0 in the first route after the tree; 2 tiles over by one in `u_eng1/u_bank` after the stage's repairs | route-3, commit c07c9fa |
-| detailed route markers | 0 | 0 after the detailed route (round 12); 24 router markers and 2 supply shorts after ECO round 1, on one clock net run into an SRAM; 1 DRC marker (npc.2); LVS: that short and one wire at an SRAM's inner met1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
+| detailed route markers | 0 | 0 after the detailed route (round 12), where sign-off's routing check passes; 24 router markers and 2 supply shorts after ECO round 1, on one clock net run into an SRAM; 1 DRC marker (npc.2); LVS: that short and one wire at an SRAM's inner met1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | antenna | no violation | 6 nets after the global-route stage, 120 after the detailed route, 13 after ECO round 1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -5.165 ns at ss (279 endpoints, u_eng1's bank), met at tt and ff; hold -0.220 ns at tt (9 scan inputs) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | clk_core port skew of the port registers | 0.5 ns | 0.559 ns at ss (5 of 87) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
