@@ -37,8 +37,17 @@ proc clear_neighbours {block snapshot} {
             }
         }
     }
-    set margin_x [expr {5 * $dbu}]
-    set margin_y [expr {3 * $dbu}]
+    # ECO_NEIGHBOUR_X and ECO_NEIGHBOUR_Y (um) set the reach; the defaults are the first round's.
+    set reach_x 5.0
+    set reach_y 3.0
+    if {[info exists ::env(ECO_NEIGHBOUR_X)]} {
+        set reach_x $::env(ECO_NEIGHBOUR_X)
+    }
+    if {[info exists ::env(ECO_NEIGHBOUR_Y)]} {
+        set reach_y $::env(ECO_NEIGHBOUR_Y)
+    }
+    set margin_x [expr {round($reach_x * $dbu)}]
+    set margin_y [expr {round($reach_y * $dbu)}]
     set cleared 0
     set seen [dict create]
     foreach inst [$block getInsts] {
