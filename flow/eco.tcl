@@ -1,6 +1,7 @@
-# The stage runs twice: round 1 from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco) and round 2 from
-# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco, ECO_CLOCK 1), which also mends the routed clock tree's
-# slow leaves and early port registers, as round 1's sign-off run on route-3 showed them.
+# Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco). Round 2 (make eco-round2) works
+# from round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco, ECO_CLOCK 1) and also mends the routed clock
+# tree's slow leaves and early port registers, as round 1's sign-off run on route-3 showed them; on route-3
+# it left setup at -10.283 ns and hold at -2.160 ns at ss, so fill takes round 1's result.
 set eco_in $::env(FLOW_BUILD)/$::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $eco_in.odb
