@@ -215,3 +215,56 @@ same bank; the one such net compared before and after the ECO
 it. Round 1 cleared 10,431 nets beside its new cells to avoid DRT-1231, and
 the bank's band is where their new routes were drawn; how many of them
 detour was not counted.
+
+ECO round 2
+-----------
+
+Round 2 (``make eco-round2`` now, commit 0fdae3f's flow, 6 threads, 111
+min beside the sign-off run) started from round 1's result. Its clock
+edits: a tt session of the project's own found 386 clock pins over 0.135
+ns, and 82 ``clkbuf_16`` split their leaf nets; 8 port registers more than
+0.25 ns before the mean at the flow's slow corner (87 registers, 5.609 to
+6.220 ns, mean 5.970 ns) got a ``clkbuf_2`` in front of their clock pins.
+Then repair_design (87 slew, 5 fanout, 22 capacitance violations), setup
+repair (94 endpoints, 249 resized), hold repair (354 endpoints, 430
+buffers); 1,464 nets changed, 531 cells added, 10,935 nets beside them
+cleared. The three routes ended at 69, 89 and 105 markers, with 3 antenna
+nets left (139 and 49 diodes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - on extracted wires
+     - before (round 1's result)
+     - after round 2
+   * - setup ss
+     - -3.053 ns (97)
+     - -10.283 ns (539)
+   * - hold ss
+     - -0.041 ns (1)
+     - -2.160 ns (541)
+   * - setup ff
+     - +3.959 ns
+     - -0.251 ns (8)
+   * - hold ff
+     - -0.175 ns (14)
+     - -1.321 ns (814)
+
+The worst setup path runs from ``u_eng1/u_sched/cfg_channel[3]`` through
+repair buffers in ``u_eng1/u_bank`` whose nets extract at about 1 pF each
+(``load_slew3712`` 0.988 pF, ``load_slew2895`` 1.109 pF, ``load_slew2894``
+1.039 pF) and whose wire delays reach 4.3 and 5.5 ns, so the reroutes in
+the bank detour further in each round. Round 2 is kept as a make target
+for its clock edits, but fill takes round 1's result (commit 40ecc2a). No
+sign-off run was made on round 2.
+
+Trial: round 1 clearing abutting cells only
+-------------------------------------------
+
+The same round 1 from the same detailed route, with
+``ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0`` (commit 30e520b, scratch folder,
+8 threads at lower priority), cleared 4,795 neighbouring nets instead of
+10,431. Its router stopped with DRT-1231 on the same pin as the first try
+(``u_eng0/u_sched/written_q\[7\]$_DFF_PN0_/RESET_B``); the stage's retry
+cleared that cell's 6 nets and the route went on, ending at 35 markers in
+its first route (round 1: 45).

@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`; place-13 to place-20 and route-3 are of 0bd8844. route-3 is the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run (runs/route-3.rst). Its global route after the tree has no overflow, the global-route stage's repairs and antenna step ran through, and the detailed route ended with no marker. The first ECO round on the routed database repaired hold but rerouted over 12,000 nets, and sign-off on its result fails in routing, LVS, DRC, antenna, setup at ss (-5.165 ns), clock slew, port skew and electrical rules, most of it in u_eng1's register bank, where the one rerouted net that was compared extracts at three times its capacitance before the ECO. A second ECO round, which also splits the routed tree's slow clock leaves, is in the flow and had not finished at this commit.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`; place-13 to place-20 and route-3 are of 0bd8844. route-3 is the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run (runs/route-3.rst). Its global route after the tree has no overflow, the global-route stage's repairs and antenna step ran through, and the detailed route ended with no marker. The first ECO round on the routed database repaired hold but rerouted over 12,000 nets, and sign-off on its result fails in routing, LVS, DRC, antenna, setup at ss (-5.165 ns), clock slew, port skew and electrical rules, most of it in u_eng1's register bank, where the one rerouted net that was compared extracts at three times its capacitance before the ECO. A second ECO round, which also split the routed tree's slow clock leaves, left setup at -10.283 ns and hold at -2.160 ns at ss, as the bank's reroutes detoured further, so fill takes round 1's result.
 
 ![route-3 after detailed route](runs/route-3.png)
 
@@ -42,7 +42,7 @@ It runs the bench, coverage and mutants through `signoff`, the project's own che
 
 builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist and the SDC), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt. It has run once from a clean checkout, on commit a87177d (runs/route-2.rst): about 2 h 40 min to the views on 8 threads, then 32 minutes for the whole sign-off run. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
 
-Other targets: `make bench`, `make bench-checks` (the bench with the bridge request check bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (two ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
+Other targets: `make bench`, `make bench-checks` (the bench with the bridge request check bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (an ECO round on the routed database, flow/eco.tcl and flow/eco_route.tcl), `make eco-round2` (a second round that also splits slow clock leaves; no stage uses it), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
 
 ## Layout of the repository
 
@@ -70,8 +70,8 @@ Weaknesses found and not closed:
 - Mutants 96 and 98 survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
 - At eight lanes (the copy of the top that `make bench-lanes8` builds), the review's run of `design.json` fails in two tests that assume four-lane runs. `restart_replay_fields` injects in run cycle 200, which a 128-cycle run never reaches (`INJECT still armed`), and `closed_sum_epoch` asks for an epoch that its CODE_INIT of 768 gives only at the four-lane code rate, which the bench halves at eight lanes (`no code phase gives the epoch asked for`). `take_once_rerun`, which failed there with `channel 37 has 1 records, expected 2`, now passes with `rate_take_window` and `take_once_replay`. It had placed its disable and its rate write 150 cycles after Y's take, which at eight lanes is after X's mismatch, and counted Y's record after a 700-cycle wait, by which time the record had arrived. It now writes halfway through X's run and counts the record from Y's restart.
-- ECO round 1 (route-3) cleared the wires of 10,431 nets beside its new and moved cells, besides the 2,012 that its repairs changed, so that the router would not stop with DRT-1231 as the first try did; a trial of round 1 that cleared only abutting cells (4,795 nets, `ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0`, scratch folder) met DRT-1231 on the same pin, and the stage's retry cleared its 6 nets and routed on. The round repaired hold (-0.534 to -0.041 ns at ss in the flow), but setup went from -1.906 to -3.053 ns in the flow (-5.165 ns in sign-off), its three routes ended at 45, 78 and 100 markers, and one rerouted clock leaf runs into an SRAM. The stage also stopped with a Tcl error (`invalid command name "antenna violations: 13"`) after its last line, with every output written; its cause is not found, and commit e8e3788 changes the stage's last lines. Round 2 had not finished at this commit.
+- ECO round 1 (route-3) cleared the wires of 10,431 nets beside its new and moved cells, besides the 2,012 that its repairs changed, so that the router would not stop with DRT-1231 as the first try did; a trial of round 1 that cleared only abutting cells (4,795 nets, `ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0`, scratch folder) met DRT-1231 on the same pin, and the stage's retry cleared its 6 nets and routed on. The round repaired hold (-0.534 to -0.041 ns at ss in the flow), but setup went from -1.906 to -3.053 ns in the flow (-5.165 ns in sign-off), its three routes ended at 45, 78 and 100 markers, and one rerouted clock leaf runs into an SRAM. The stage also stopped with a Tcl error (`invalid command name "antenna violations: 13"`) after its last line, with every output written; its cause is not found, and commit e8e3788 changes the stage's last lines. Round 2 (`make eco-round2`) made setup and hold far worse (runs/route-3.rst).
 - The global-route stage's antenna repair (`-allow_congestion`) ran through on route-3 (6,432 diodes and 247 jumpers, 6 nets left), but the detailed routes then left 120 nets over the ratio and the ECO's two rounds on the detailed routes 13.
-- Clock slew: the tree step moves registers off inner tree nets (flow/clock_inner.tcl, runs/cts-4.rst), but on route-3's routed wires 56 clock pins are over sign-off's 150 ps at tt (397.16 ps), the far sinks of leaf nets 200 to 600 um long in both banks. ECO round 2 splits such nets; it has not been judged by sign-off.
+- Clock slew: the tree step moves registers off inner tree nets (flow/clock_inner.tcl, runs/cts-4.rst), but on route-3's routed wires 56 clock pins are over sign-off's 150 ps at tt (397.16 ps), the far sinks of leaf nets 200 to 600 um long in both banks. ECO round 2 splits such nets, but its reroutes broke setup and hold, and it was not judged by sign-off.
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
 - `make model` needs the Debian package `rumur`, which .ci/run does not install, because CI does not run the models.
