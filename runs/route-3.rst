@@ -155,7 +155,9 @@ Sign-off's power check on the detailed route (scratch configuration,
 5.303 mW (clock 3.716, sequential 1.425, combinational 0.162), full load
 95.656 mW of which standard cells 39.361 mW (clock 15.048, sequential
 12.383, combinational 11.931). The ratio is 13.47%, under 15%; route-2's
-was 19.78%. SRAM power is an estimate (typical-only view).
+was 19.78%. SRAM power is an estimate (typical-only view). ``make
+idle-power FULL_REPORT=... IDLE_REPORT=...`` on those two reports:
+``idle_power: PASS, 13.47% is at most 15%``.
 
 By instance at idle (``power/instances.tsv``, 5.304 mW of standard cells):
 flip-flops and latches 1.425 mW (13,080), the 118 delay buffers
@@ -268,3 +270,14 @@ The same round 1 from the same detailed route, with
 (``u_eng0/u_sched/written_q\[7\]$_DFF_PN0_/RESET_B``); the stage's retry
 cleared that cell's 6 nets and the route went on, ending at 35 markers in
 its first route (round 1: 45).
+
+Project's own checks
+--------------------
+
+``make metrics`` on the main build folder, with ECO round 1's final
+netlist and database (the same fill run as the sign-off run's):
+``utilization: PASS, 44.39% is within 44.0% to 46.0%`` (placement, 136,657
+cells); ``gated_share: PASS, 97.68% is at least 90%`` (12,770 of 13,073
+flip-flops); ``hold_area: PASS, 2.10% is under 8.0%`` (4,436 buffers,
+22,201 um2); ``netlists: PASS, no unapproved cell in 4 netlists``. The scan
+shift and four-state reset checks were not run on this layout.

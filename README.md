@@ -14,19 +14,19 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 | RTL line and branch coverage | 90% each | 99.3%, 98.0% | `make function`, commit 0bd8844; sign-off on route-3 |
 | mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | `make function`, commit 0bd8844 |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
-| utilization at placement, before the tree | 44 to 46% | 44.24% on the 45% outline with the macros in rows; route-2 33.54% | place-10, flow commit f25001b; route-2, commit a87177d |
+| utilization at placement, before the tree | 44 to 46% | 44.39% on the 45% outline with the macro rows 5 to 9 placement rows in | route-3, `make metrics` on its placement and on ECO round 1's final netlist and database |
 | global route overflow after the tree | 0 | 0 in the first route after the tree; 2 tiles over by one in `u_eng1/u_bank` after the stage's repairs | route-3, commit c07c9fa |
 | detailed route markers | 0 | 0 after the detailed route (round 12), where sign-off's routing check passes; 24 router markers and 2 supply shorts after ECO round 1, on one clock net run into an SRAM; 1 DRC marker (npc.2); LVS: that short and one wire at an SRAM's inner met1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | antenna | no violation | 6 nets after the global-route stage, 120 after the detailed route, 13 after ECO round 1 | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | func setup -5.165 ns at ss (279 endpoints, u_eng1's bank), met at tt and ff; hold -0.220 ns at tt (9 scan inputs) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | clk_core port skew of the port registers | 0.5 ns | 0.559 ns at ss (5 of 87) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | clock slew at tt (sign-off) | 150 ps | 397.16 ps on 56 of 13,080 clock pins, far sinks of long leaf nets in the banks | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
-| flip-flops behind clock gates | 90% at least | 97.69% | route-2, commit a87177d |
-| hold-fix buffers | under 8% of cell area | 1.78% | route-2, commit a87177d |
-| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | route-2, commit a87177d |
+| flip-flops behind clock gates | 90% at least | 97.68% (12,770 of 13,073) | route-3, `make metrics` on its placement and on ECO round 1's final netlist and database |
+| hold-fix buffers | under 8% of cell area | 2.10% (4,436 buffers, 22,201 um2) | route-3, `make metrics` on its placement and on ECO round 1's final netlist and database |
+| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | route-3, `make metrics` on its placement and on ECO round 1's final netlist and database |
 | static IR drop per rail | 2.5% | 0.159% (VDD) and 0.149% (VSS), fed at the met5 strap ends; an estimate: the SRAMs' view is typical only | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
 | standard-cell and macro power, full load | none | 95.674 mW, of it 56.290 mW in the SRAMs (an estimate, typical-only SRAM view) | route-3 (ECO round 1), flow commits c07c9fa to f65df8c, sign-off configuration of d8f4f23 with round 1's files |
-| idle to full-load standard-cell power | 15% at most | 13.47% (5.303 of 39.361 mW) by sign-off's power check on the detailed route before the ECO; `make idle-power` not yet run on a final database; route-2 19.78% | route-3, detailed route of commit f46de81 |
+| idle to full-load standard-cell power | 15% at most | 13.47% (5.304 of 39.362 mW), `make idle-power` on sign-off's power reports of the detailed route before the ECO; not yet on a final database; route-2 19.78% | route-3, detailed route of commit f46de81 |
 
 ## Using it
 
