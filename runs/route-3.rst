@@ -279,5 +279,7 @@ netlist and database (the same fill run as the sign-off run's):
 ``utilization: PASS, 44.39% is within 44.0% to 46.0%`` (placement, 136,657
 cells); ``gated_share: PASS, 97.68% is at least 90%`` (12,770 of 13,073
 flip-flops); ``hold_area: PASS, 2.10% is under 8.0%`` (4,436 buffers,
-22,201 um2); ``netlists: PASS, no unapproved cell in 4 netlists``. The scan
-shift and four-state reset checks were not run on this layout.
+22,201 um2); ``netlists: PASS, no unapproved cell in 4 netlists``. ``make scan-shift`` on the
+same final netlist: ``13073 scan flip-flops in 8 chains, 1634 to 1635
+long``, ``scan_shift: pass`` (compile 83 s); ``make reset-x-final``:
+``reset_x: pass``.
