@@ -269,7 +269,14 @@ The same round 1 from the same detailed route, with
 10,431. Its router stopped with DRT-1231 on the same pin as the first try
 (``u_eng0/u_sched/written_q\[7\]$_DFF_PN0_/RESET_B``); the stage's retry
 cleared that cell's 6 nets and the route went on, ending at 35 markers in
-its first route (round 1: 45).
+its first route (round 1: 45). After two antenna rounds (1,675 and 291
+nets cleared beside the diodes) it ended at 88 markers and 5 antenna nets
+(round 1: 100 and 13), with setup -2.995 ns at ss on 101 endpoints, hold
+-0.045 ns at ss and -0.175 ns at ff (round 1: -3.053 ns on 97, -0.041 and
+-0.175 ns), 65 min in all. Clearing fewer neighbours therefore does not
+bring setup back: the loss comes with the changed nets' and the antenna
+rounds' reroutes, not with the neighbours'. No sign-off run was made on
+the trial.
 
 Project's own checks
 --------------------
