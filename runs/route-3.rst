@@ -123,7 +123,8 @@ what the net's extent needs, so the reroutes in the bank take long detours;
 (``invalid command name "antenna violations: 13"``) after its last line,
 with its database, SPEF and reports written; a scratch run of the same
 closing lines without routing passed, so the cause is not found.
-Commit e8e3788 writes the counts to their own report before the database.
+Commit e8e3788 writes the counts to their own report before the database;
+round 2 and the trial below ran those lines without the error.
 
 Clock slew and port skew on the routed tree
 -------------------------------------------

@@ -70,7 +70,7 @@ Weaknesses found and not closed:
 - Mutants 96 and 98 survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
 - At eight lanes (the copy of the top that `make bench-lanes8` builds), the review's run of `design.json` fails in two tests that assume four-lane runs. `restart_replay_fields` injects in run cycle 200, which a 128-cycle run never reaches (`INJECT still armed`), and `closed_sum_epoch` asks for an epoch that its CODE_INIT of 768 gives only at the four-lane code rate, which the bench halves at eight lanes (`no code phase gives the epoch asked for`). `take_once_rerun`, which failed there with `channel 37 has 1 records, expected 2`, now passes with `rate_take_window` and `take_once_replay`. It had placed its disable and its rate write 150 cycles after Y's take, which at eight lanes is after X's mismatch, and counted Y's record after a 700-cycle wait, by which time the record had arrived. It now writes halfway through X's run and counts the record from Y's restart.
-- ECO round 1 (route-3) cleared the wires of 10,431 nets beside its new and moved cells, besides the 2,012 that its repairs changed, so that the router would not stop with DRT-1231 as the first try did; a trial of round 1 that cleared only abutting cells (4,795 nets, `ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0`, scratch folder) met DRT-1231 on the same pin, and the stage's retry cleared its 6 nets and routed on; that trial ended with the same setup (-2.995 ns in the flow), so the loss comes with the reroutes of the changed nets and of the antenna rounds. The round repaired hold (-0.534 to -0.041 ns at ss in the flow), but setup went from -1.906 to -3.053 ns in the flow (-5.165 ns in sign-off), its three routes ended at 45, 78 and 100 markers, and one rerouted clock leaf runs into an SRAM. The stage also stopped with a Tcl error (`invalid command name "antenna violations: 13"`) after its last line, with every output written; its cause is not found, and commit e8e3788 changes the stage's last lines. Round 2 (`make eco-round2`) made setup and hold far worse (runs/route-3.rst).
+- ECO round 1 (route-3) cleared the wires of 10,431 nets beside its new and moved cells, besides the 2,012 that its repairs changed, so that the router would not stop with DRT-1231 as the first try did; a trial of round 1 that cleared only abutting cells (4,795 nets, `ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0`, scratch folder) met DRT-1231 on the same pin, and the stage's retry cleared its 6 nets and routed on; that trial ended with the same setup (-2.995 ns in the flow), so the loss comes with the reroutes of the changed nets and of the antenna rounds. The round repaired hold (-0.534 to -0.041 ns at ss in the flow), but setup went from -1.906 to -3.053 ns in the flow (-5.165 ns in sign-off), its three routes ended at 45, 78 and 100 markers, and one rerouted clock leaf runs into an SRAM. The stage also stopped with a Tcl error (`invalid command name "antenna violations: 13"`) after its last line, with every output written; its cause is not found; commit e8e3788 changed the stage's last lines, which then ran without it in round 2 and in the trial. Round 2 (`make eco-round2`) made setup and hold far worse (runs/route-3.rst).
 - The global-route stage's antenna repair (`-allow_congestion`) ran through on route-3 (6,432 diodes and 247 jumpers, 6 nets left), but the detailed routes then left 120 nets over the ratio and the ECO's two rounds on the detailed routes 13.
 - Clock slew: the tree step moves registers off inner tree nets (flow/clock_inner.tcl, runs/cts-4.rst), but on route-3's routed wires 56 clock pins are over sign-off's 150 ps at tt (397.16 ps), the far sinks of leaf nets 200 to 600 um long in both banks. ECO round 2 splits such nets, but its reroutes broke setup and hold, and it was not judged by sign-off.
 - CNT_STOPPED counts one when two channels of an engine stop in the same cycle.
