@@ -9,6 +9,7 @@ source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(PROJECT_ROOT)/flow/rc.tcl
 source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
 source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
+source $::env(PROJECT_ROOT)/flow/eco_edit_procs.tcl
 set block [ord::get_db_block]
 
 # constraints as on the global routes
@@ -74,7 +75,7 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
     puts "eco: [skew_gated_branches $block 0.1 16] delay stages behind clock gates"
 }
 
-# useful skew at the SRAMs' write ports (flow/eco_procs.tcl), unless ECO_MACRO_SKEW = 0
+# useful skew at the SRAMs' write ports (flow/eco_edit_procs.tcl), unless ECO_MACRO_SKEW = 0
 if {![info exists ::env(ECO_MACRO_SKEW)] || $::env(ECO_MACRO_SKEW)} {
     catch {check_placement}
     puts "eco: [skew_macro_write_ports $block 0.1 8] delay stages at SRAM write ports"

@@ -28,7 +28,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/rc
 	$(call OPENROAD_STAGE,flow/global_route.tcl,5_1_grt)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/eco_procs.tcl
-	$(call OPENROAD_STAGE,flow/detail_route.tcl,5_2_route)
+	$(call OPENROAD_STAGE,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
 # ECO rounds on the routed database: repairs on the extracted wires, the changed nets routed again.
 # Round 1 works from the detailed route, and fill takes its result. Round 2 (make eco-round2) works from
@@ -38,7 +38,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 
 eco-round2: $(FLOW_BUILD)/5_4_eco.odb
 
-ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_edit_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
 
 $(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
 	export ECO_IN=5_route ECO_OUT=5_3_eco ECO_CLOCK=0 && $(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)

@@ -18,14 +18,20 @@ SRAM_LEF := $(FLOW_BUILD)/macros/$(SRAM_NAME).lef
 ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/kaduna_corr/base
 ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_RTL="$(FLOW_RTL)" \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_RTL="$(FLOW_RTL)" \
 	LANES=$(LANES) CELLS_DIR=$(CELLS_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF)
 
 export FLOW_BUILD CELLS_DIR KIT_LIB_DIR KIT_LEF SRAM_LIB SRAM_LEF PROJECT_ROOT NUM_CORES
 
-# one openroad session per stage, logged beside its database
+# Thread counts of the layout stages. The placer, router and repairs give the same database again only at
+# the same thread count, so these are fixed and NUM_CORES does not change them: synthesis to the global
+# route and the ECO rounds run on FLOW_THREADS, the detailed route on ROUTE_THREADS (route-6's counts).
+FLOW_THREADS := 6
+ROUTE_THREADS := 12
+
+# one openroad session per stage, logged beside its database; a third argument sets the thread count
 OPENROAD_STAGE = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
-	openroad -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; \
+	openroad -exit -no_init -threads $(or $(3),$(FLOW_THREADS)) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: cells check-cells synth floorplan place place-congestion global-congestion ci-flow check-floorplan check-cases flow-clean
