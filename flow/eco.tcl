@@ -28,7 +28,8 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 # child session (flow/extract.tcl), because extract_parasitics drops the router's patches from the wires
 # of the session that runs it, and this one writes the database.
 set eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
-extract_spef $eco_in.odb $eco_in.spef [expr {$eco_clock ? {slow fast typical} : {slow fast}}]
+set eco_clock_slew [expr {$eco_clock || ([info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW))}]
+extract_spef $eco_in.odb $eco_in.spef [expr {$eco_clock_slew ? {slow fast typical} : {slow fast}}]
 slack_summary ${eco_out}_before
 
 # what each net connects to, to find the nets that the repairs change
@@ -58,9 +59,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The slew limit is 0.135 ns against sign-off's 0.15 ns at tt, for the new wires' share. Port registers
 # more than 0.25 ns before their mean at the slow corner get a later clock: sign-off allows 0.5 ns, and on
 # route-3 its maximum-RC extraction spread them by 0.556 ns where this session's saw 0.387 ns.
-if {$eco_clock} {
+# ECO_CLOCK_SLEW = 1 splits the slow leaves alone, without moving the port registers' clocks: route-6's
+# detailed route left 44 clock pins between 150 and 169 ps at tt, on leaf nets of 6 to 13 sinks spread
+# over 200 to 500 um behind clkbuf_16 drivers (u_smp, u_eng0/u_bank and u_eng1/u_bank).
+if {$eco_clock_slew} {
+    catch {check_placement}
     set slow_pins [clock_slew_pins $eco_in.odb ${eco_in}_typical.spef 0.135]
     puts "eco: [llength $slow_pins] clock pins over 0.135 ns at tt, [split_clock_nets $block $slow_pins] clock buffers added"
+}
+if {$eco_clock} {
     puts "eco: [delay_early_port_registers $block 0.25] port registers' clocks delayed"
 }
 
