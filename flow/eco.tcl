@@ -1,7 +1,7 @@
-# Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco). Round 2 (make eco-round2) works
-# from round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco, ECO_CLOCK 1) and also mends the routed clock
-# tree's slow leaves and early port registers, as round 1's sign-off run on route-3 showed them; on route-3
-# it left setup at -10.283 ns and hold at -2.160 ns at ss, so fill takes round 1's result.
+# Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco, ECO_CLOCK_SLEW 1) and round 2 from
+# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits; fill takes round 2's result
+# (mk/backend.mk). ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on
+# route-3 they left setup at -10.283 ns and hold at -2.160 ns at ss, so no stage uses it.
 set eco_in $::env(FLOW_BUILD)/$::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $eco_in.odb
@@ -51,9 +51,15 @@ proc net_shapes {block} {
 set before [net_shapes $block]
 set placed_before [placement_snapshot $block]
 
+# SRAM input pins over an antenna ratio on the detailed routes (flow/eco_edit_procs.tcl), unless
+# ECO_MACRO_ANTENNA = 0. The check reads the routes, so it runs before any other edit.
+global_route -start_incremental
+if {![info exists ::env(ECO_MACRO_ANTENNA)] || $::env(ECO_MACRO_ANTENNA)} {
+    puts "eco: [buffer_macro_antenna_pins $block $eco_out] SRAM pins over an antenna ratio buffered"
+}
+
 # repairs
 # Electrical rules first, then setup and hold, on the extracted parasitics.
-global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Round 2's clock edits come first, so that the repairs that follow see their delays.
 # The slew limit is 0.135 ns against sign-off's 0.15 ns at tt, for the new wires' share. Port registers
@@ -89,6 +95,11 @@ if {![info exists ::env(ECO_MACRO_SKEW)] || $::env(ECO_MACRO_SKEW)} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
+# nets that repair_design leaves over the electrical limits (flow/eco_edit_procs.tcl), unless
+# ECO_BUFFER_VIOLATORS = 0
+if {![info exists ::env(ECO_BUFFER_VIOLATORS)] || $::env(ECO_BUFFER_VIOLATORS)} {
+    puts "eco: [buffer_violator_nets $block $eco_out] nets over the electrical limits buffered"
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.02
 

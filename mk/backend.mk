@@ -1,7 +1,7 @@
 FLOW_BUILD ?= $(CURDIR)/build/flow
 BACKEND_CHECK_CELLS = python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt --macro $(SRAM_NAME)
 
-.PHONY: scan cts global-route route eco eco-round2 final gds views
+.PHONY: scan cts global-route route eco final gds views
 
 # scan chains
 scan: $(FLOW_BUILD)/4_1_scan.odb
@@ -31,23 +31,23 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/
 	$(call OPENROAD_STAGE,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
 # ECO rounds on the routed database: repairs on the extracted wires, the changed nets routed again.
-# Round 1 works from the detailed route, and fill takes its result. Round 2 (make eco-round2) works from
-# round 1's result and also splits the clock tree's slow leaves and delays early port registers
-# (flow/eco.tcl); on route-3 it made setup and hold far worse (runs/route-3.rst), so no stage uses it.
-eco: $(FLOW_BUILD)/5_3_eco.odb
-
-eco-round2: $(FLOW_BUILD)/5_4_eco.odb
+# Round 1 works from the detailed route; round 2 works from round 1's result with the same edits but no clock
+# edits, for what round 1's reroutes leave (hold on the split clock leaves, nets that the antenna rounds
+# moved), and fill takes its result. The clock edits of route-3's round 2 (split leaves and delayed port
+# registers, ECO_CLOCK=1) made setup and hold far worse there (runs/route-3.rst); round 1 now splits the
+# slow leaves alone (ECO_CLOCK_SLEW=1, flow/eco.tcl).
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
 ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_edit_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
 
-$(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
-	export ECO_IN=5_route ECO_OUT=5_3_eco ECO_CLOCK=0 && $(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)
+$(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) flow/clock_slew.tcl constraints/kaduna_corr.sdc
+	export ECO_IN=5_route ECO_OUT=5_3_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=1 && $(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_3_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_3_eco_route)
 
-$(FLOW_BUILD)/5_4_eco_edit.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_SCRIPTS) flow/clock_slew.tcl constraints/kaduna_corr.sdc
-	export ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_CLOCK=1 && $(call OPENROAD_STAGE,flow/eco.tcl,5_4_eco)
+$(FLOW_BUILD)/5_4_eco_edit.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
+	export ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 && $(call OPENROAD_STAGE,flow/eco.tcl,5_4_eco)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_4_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_4_eco_route)
@@ -55,7 +55,7 @@ $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco_edit.odb flow/eco_route.tcl $(E
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl
 	$(call OPENROAD_STAGE,flow/finish.tcl,6_final)
 	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/6_final.v
 
