@@ -416,3 +416,30 @@ produce the figure.
      - 0 after the tree and after the repairs
      - 0 router markers after the detailed route and its antenna round
      - -
+   * - `route-6 eco-a <route-6-eco.rst>`_
+     - 23c0447 (ECO round 1 with the write-port skew) on route-6's detailed route
+     - ECO round, fill and GDS; sign-off's slack, clocks, electrical, antenna, routing, DRC and LVS checks (scratch configuration)
+     - +0.154 (sign-off)
+     - 0 (sign-off)
+     - +0.016 (tt, sign-off; +0.020 at ss)
+     - -
+     - 0 router markers; sign-off's routing, DRC and LVS pass
+     - -
+   * - `route-6 eco-b <route-6-eco.rst>`_
+     - 2911cc0 (eco-a with the clock leaves split, ECO_CLOCK_SLEW=1) on route-6's detailed route
+     - ECO round, fill and GDS; sign-off's slack, clocks, electrical and antenna checks (scratch configuration)
+     - met (sign-off)
+     - 0 (sign-off)
+     - -0.075 (tt, sign-off, 21 endpoints); -0.070 (ff, 57)
+     - -
+     - 0 router markers
+     - -
+   * - `route-7 <route-7.rst>`_
+     - 23c0447 (route-6's RTL and flow, fixed thread counts), clean clone
+     - detailed route running at the landing
+     - -1.146 (global routes, before repair); -0.858 (after the stage)
+     - -4.037 (after the stage)
+     - +0.062 (slow, global routes)
+     - none reported (no GRT-0115, no congestion report written)
+     - -
+     - -
