@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`, and commit d58789a (RTL at 51c1477: a register transfer takes three core cycles, each bank registering its read strobes in W0 and its read word in W1, because the bridge-to-bank read path missed setup by 1.987 ns on route-4), which passes the bench, the bound checks and coverage; place-13 to place-20, route-3, route-4 and route-5 are of 0bd8844, and route-6 (runs/route-6.rst) is of 51c1477. route-3 (runs/route-3.rst) was the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run, which failed in routing, LVS, DRC, antenna, setup, clocks and electrical rules after its ECO's reroutes. route-4 (runs/route-4.rst) lays out the same RTL on the same floorplan with the flow's wire parasitics fitted to sign-off's extraction: the platform's figures had read 1.5 to 1.9 times less wire resistance, so every repair had seen the long nets of `u_eng1`'s register bank as fast. Sign-off's timing of route-4's detailed route, before any ECO, reads -1.987 ns of setup at ss on 68 endpoints (route-3: -3.381 ns), equal to the flow's own figure, and hold -0.358 ns at ss; a whole sign-off run on that detailed route passes 25 checks, routing, DRC and LVS among them, and fails antenna (13 nets), slack, clock slew and electrical rules. Those paths end at registers behind clock gates with time to spare after them. An ECO round that delayed such gates' outputs (useful skew) fixed setup on its estimate but needed 3,454 hold buffers in the bank's band, and its detailed route stalled at 12,842 markers, so route-4 has no final database of the flow's own; `make eco` now takes the skew only with `ECO_SKEW=1`. route-6 (runs/route-6.rst) lays out the three-cycle transfer on the same floorplan and flow: its global routes have no overflow, and sign-off's checks on its detailed route read -0.340 ns of setup at ss on one endpoint (an SRAM write-port input, which the ECO's new write-port skew addresses), -0.008 ns of hold on two, clock slew 169.3 ps on 44 pins and 13 antenna nets; its ECO round, fill, views and a recorded whole sign-off run have not been run to their end.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`, and commit d58789a (RTL at 51c1477: a register transfer takes three core cycles, each bank registering its read strobes in W0 and its read word in W1, because the bridge-to-bank read path missed setup by 1.987 ns on route-4), which passes the bench, the bound checks and coverage; place-13 to place-20, route-3, route-4 and route-5 are of 0bd8844, and route-6 (runs/route-6.rst) is of 51c1477. route-3 (runs/route-3.rst) was the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run, which failed in routing, LVS, DRC, antenna, setup, clocks and electrical rules after its ECO's reroutes. route-4 (runs/route-4.rst) lays out the same RTL on the same floorplan with the flow's wire parasitics fitted to sign-off's extraction: the platform's figures had read 1.5 to 1.9 times less wire resistance, so every repair had seen the long nets of `u_eng1`'s register bank as fast. Sign-off's timing of route-4's detailed route, before any ECO, reads -1.987 ns of setup at ss on 68 endpoints (route-3: -3.381 ns), equal to the flow's own figure, and hold -0.358 ns at ss; a whole sign-off run on that detailed route passes 25 checks, routing, DRC and LVS among them, and fails antenna (13 nets), slack, clock slew and electrical rules. Those paths end at registers behind clock gates with time to spare after them. An ECO round that delayed such gates' outputs (useful skew) fixed setup on its estimate but needed 3,454 hold buffers in the bank's band, and its detailed route stalled at 12,842 markers, so route-4 has no final database of the flow's own; `make eco` now takes the skew only with `ECO_SKEW=1`. route-6 (runs/route-6.rst) lays out the three-cycle transfer on the same floorplan and flow: its global routes have no overflow, and sign-off's checks on its detailed route read -0.340 ns of setup at ss on one endpoint (an SRAM write-port input, which the ECO's new write-port skew addresses), -0.008 ns of hold on two, clock slew 169.3 ps on 44 pins and 13 antenna nets; ECO trials on that detailed route (runs/route-6-eco.rst) show the write-port skew closing setup and hold in sign-off (eco-a: +0.154 ns of setup at ss, +0.016 ns of hold at tt, with routing, DRC and LVS passing), the split of the slow clock leaves passing the clock check (eco-b, which then missed hold by 0.070 ns at ff), and the causes of what the ECO left: detoured routes in `u_eng1` (up to 501 fF of wire between pins 327 um apart) behind the slew and capacitance misses, and SRAM input pins that no diode mends. The ECO is now two rounds that also buffer those nets and pins (commit d44cad0); it was running on route-6's detailed route at the landing, unmeasured. route-7 (runs/route-7.rst) rebuilds route-6 from a clean checkout on fixed thread counts: synthesis and placement repeat byte for byte, the global-route stage does not, and its detailed route was running at the landing. No database of the flow's own has had a whole sign-off run since route-2.
 
 ![route-6 after detailed route](runs/route-6.png)
 
@@ -16,11 +16,11 @@ The design is not signed off. The RTL is frozen at commit f7381d3, the register-
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,088 at synthesis (check_cells); sign-off's size check passed at 102,340 on the RTL before the revision | synth-2, commit 558cb55; size-1, commit 42ad53f |
 | utilization at placement, before the tree | 44 to 46% | 45.61% on the 45% outline (route-4: 45.71%) | route-6, `make metrics-utilization` on its placed database |
 | global route overflow after the tree | 0 | 0 in the first route after the tree and after the stage's repairs (route-4: 10 tiles over by one in `u_eng1/u_bank`) | route-6, RTL 51c1477, flow commit 518835c |
-| detailed route markers | 0 | 0 after the detailed route and its antenna round (route-4 also 0, with sign-off's routing, DRC and LVS passing) | route-6, RTL 51c1477, flow commit 518835c |
-| antenna | no violation | 2 nets after the global-route stage, 121 after the detailed route, 13 after the stage's antenna round (sign-off: 13) | route-6 detailed route, RTL 51c1477, flow commit 518835c; sign-off's slack, clocks, electrical and antenna checks (scratch configuration) |
-| setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | detailed route, before the ECO: func setup -0.340 ns at ss on 1 endpoint (`u_eng0/u_state/u_hi` `din0[31]`; route-4: -1.987 ns on 68), hold -0.008 ns at ss on 2 scan inputs, tt and ff met | route-6 detailed route, RTL 51c1477, flow commit 518835c; sign-off's slack, clocks, electrical and antenna checks (scratch configuration) |
+| detailed route markers | 0 | 0 after the detailed route and after the ECO round; sign-off's routing, DRC and LVS pass on the ECO round's fill and GDS | route-6 (flow commit 518835c) and its ECO trial eco-a (flow commit 23c0447) |
+| antenna | no violation | 2 nets after the ECO round (SRAM pin `u_eng1/u_state/u_hi` `addr1[6]`, met3, 12,953 against 10,251, and `u_eng0/u_sched/net969`); 13 after the detailed route | route-6 ECO trial eco-a, flow commit 23c0447; sign-off's checks (scratch configuration) |
+| setup and hold after routing, both modes, all corners (sign-off) | no failing endpoint | met after the ECO round: setup +0.154 ns at ss (`u_eng1/u_state/u_hi` `din0[31]`), hold +0.016 ns at tt, +0.020 ns at ss, +0.019 ns at ff; before it -0.340 ns of setup on 1 endpoint | route-6 ECO trial eco-a, flow commit 23c0447; sign-off's checks (scratch configuration) |
 | clk_core port skew of the port registers | 0.5 ns | within 0.5 ns at every corner | route-6 detailed route, RTL 51c1477, flow commit 518835c; sign-off's slack, clocks, electrical and antenna checks (scratch configuration) |
-| clock slew at tt (sign-off) | 150 ps | 169.3 ps on 44 of 13,120 clock pins, worst `u_smp/sample[3]` (route-4: 700.01 ps on 39) | route-6 detailed route, RTL 51c1477, flow commit 518835c; sign-off's slack, clocks, electrical and antenna checks (scratch configuration) |
+| clock slew at tt (sign-off) | 150 ps | 168.78 ps on 44 of 13,120 clock pins, worst `u_smp/sample[3]`; with the slow leaves split, the clock check passes (eco-b) | route-6 ECO trials eco-a and eco-b (runs/route-6-eco.rst); sign-off's checks (scratch configuration) |
 | flip-flops behind clock gates | 90% at least | 97.68% | route-4 detailed route with fill, `make metrics-gated` |
 | hold-fix buffers | under 8% of cell area | 1.61% (3,461 buffers, 17,337 um2) | route-4 detailed route with fill, `make metrics-hold` |
 | unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and filled netlists | route-4, scripts/check_cells.py |
@@ -42,7 +42,7 @@ It runs the bench, coverage and mutants through `signoff`, the project's own che
 
 builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without supply pins, the GDS and one SDC for each mode), loads them as an integrator would (`make check-views`, runs/views-1.rst), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt, and `SIGNOFF_FLAGS=--record` has the sign-off run write its figures to runs/signoff.csv. It has run once from a clean checkout, on commit a87177d (runs/route-2.rst): about 2 h 40 min to the views on 8 threads, then 32 minutes for the whole sign-off run. The layout stages run on fixed thread counts whatever `NUM_CORES` says (`FLOW_THREADS` 6, and `ROUTE_THREADS` 12 for the detailed route, in mk/flow.mk), because the placer, router and repairs give the same database again only at the same count; these are route-6's counts. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
 
-Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (an ECO round on the routed database, flow/eco.tcl and flow/eco_route.tcl), `make eco-round2` (a second round that also splits slow clock leaves; no stage uses it), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
+Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (two ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; fill takes round 2), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
 
 ## Layout of the repository
 
