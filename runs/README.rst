@@ -436,10 +436,10 @@ produce the figure.
      - -
    * - `route-7 <route-7.rst>`_
      - 23c0447 (route-6's RTL and flow, fixed thread counts), clean clone
-     - detailed route running at the landing
+     - detailed route (0 markers, 22 antenna nets); no ECO or sign-off yet
      - -1.146 (global routes, before repair); -0.858 (after the stage)
      - -4.037 (after the stage)
      - +0.062 (slow, global routes)
      - none reported (no GRT-0115, no congestion report written)
-     - -
+     - 0 router markers after the detailed route and its antenna round
      - -

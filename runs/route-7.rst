@@ -57,11 +57,26 @@ detail.
 The runs shared the machine: route-7's placement and global route ran
 beside eco-a and eco-b (6 threads each), and its detailed route beside
 eco-c, at a load of about 15 on 15 cores. The global-route stage took 61
-minutes.
+minutes, and the whole ``make route`` 248 minutes.
+
+Detailed route
+--------------
+
+The stage on 12 threads took 130 minutes beside eco-c (load about 15 to
+17): rounds 0 to 13 from 64,971 markers to 0 (route-6: 64,934 to 0 in 12
+rounds). 123 nets were then over the antenna ratio (route-6: 121), and the
+stage's antenna round routed again from 14,117 markers to 0 in 9 rounds,
+leaving 22 nets (route-6: 13). 14 of the 22 break the ratio at an SRAM
+input: ``din0`` pins of ``u_eng0/u_state/u_lo`` (28 to 31 and 17, as on
+route-6), ``u_eng1/u_state/u_lo`` and ``u_eng0/u_state/u_hi``, ``addr1[4]``
+of ``u_eng0/u_state/u_hi``, ``addr1[7]`` and ``csb1`` of
+``u_eng1/u_state/u_hi``. The ECO's round 1 buffers such pins
+(runs/route-6-eco.rst).
 
 At the landing
 --------------
 
-route-7's detailed route was running (round 2, 34,088 markers). Its ECO
-rounds (commit d44cad0 or later), fill, views and a whole sign-off run with
-``--record`` are the next steps of issue 9.
+route-7's detailed route is done (``5_route.odb``, 0 markers, 22 antenna
+nets). Its ECO rounds (commit d44cad0 or later), fill, views and a whole
+sign-off run with ``--record`` are the next steps of issue 9; sign-off has
+not read route-7.
