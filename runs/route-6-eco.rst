@@ -133,6 +133,15 @@ and ``read_hi[0]``, and buffered all 15. Round 1 of eco-c itself buffered
 cleared 4,561 neighbouring nets for its route, which was running at the
 landing.
 
+eco-c was started twice in the same build folder, 83 seconds apart, by a
+launch command whose first start went unseen; the second make was stopped
+37 minutes later, in its route. Both edit stages ran the same script on
+the same input and wrote the same SPEF files and stage log. The log that
+is left reads as one run, with eco-b's clock split and hold figures (277
+pins, 57 buffers, 84 hold buffers), but a session may have read a SPEF
+while the other rewrote it, so eco-c's figures are a trial's and its logs
+are not a clean record.
+
 .. image:: route-6-eco-a.png
 
 eco-a's final database (fill of its ECO round): the ECO's 45 cells and
