@@ -146,3 +146,54 @@ are not a clean record.
 
 eco-a's final database (fill of its ECO round): the ECO's 45 cells and
 reroutes do not change the picture of runs/route-6.rst.
+
+eco-c's round 1, judged
+-----------------------
+
+Round 1's route: the changed and cleared nets to 0 markers, two antenna
+rounds (55 violations, 1,315 nets cleared, 2 left; 14, 335 cleared, 1 left).
+Its own extraction after the route: setup +0.165 ns at ss, hold -0.951 ns
+at ss on 17 endpoints and -0.360 ns at ff on 86. Sign-off's slack, clocks,
+electrical and antenna checks on a scratch fill and GDS of round 1's
+database (round 2 was running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - eco-a
+     - eco-c round 1
+   * - setup
+     - +0.154 ns at ss
+     - met
+   * - hold
+     - +0.016 ns at tt
+     - -0.951 ns at ss (15 endpoints), -0.590 ns at tt (47), -0.360 ns at
+       ff (84); worst ``u_eng1/u_bank/g_channel[12].code_rate[21]`` to the
+       scan input of ``u_eng1/u_bank/taken_carr_rate[7]``, a register on a
+       split leaf of ``take_clock``
+   * - clocks
+     - 44 pins over at tt
+     - pass (22 of 22 items)
+   * - slew pins over, ss / tt / ff
+     - 93 / 21 / 7
+     - 92 / 1 / 1, worst ``u_eng1/u_bank/_07999_/A1`` 2.333 ns at ss, on
+       the net of ``_07984_`` (616 fF)
+   * - capacitance pins over, ss / tt / ff
+     - 4 / 1 / 1
+     - 1 / 0 / 0 (``_07984_/Y``, 616 fF against 599.7); the SRAM
+       ``dout1[0]`` pin is within its limit
+   * - antenna nets
+     - 2
+     - 1: ``eco_clock_split_net13345`` on met2 at
+       ``taken_carr_rate[29]`` CLK, 453.6 against 400; no SRAM pin is left
+
+Round 1 closes the clock slew and the SRAM pin antennas and takes the tt and
+ff slew misses to one pin each. It opens hold on the scan inputs of the
+registers moved to the split leaves, up to 0.951 ns at ss: the split adds
+a clkbuf_16 stage, and the hold repair before the reroute saw the new
+leaves' wires as estimates. Round 2 (repairs only) was running at the
+landing. Not yet known: whether round 2's hold buffers close these
+endpoints, and where the remaining 92 slew pins at ss lie (the worst is a
+net that round 1 did not list, ``_07984_``, whose slew rose past the limit
+after the route).

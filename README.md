@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`, and commit d58789a (RTL at 51c1477: a register transfer takes three core cycles, each bank registering its read strobes in W0 and its read word in W1, because the bridge-to-bank read path missed setup by 1.987 ns on route-4), which passes the bench, the bound checks and coverage; place-13 to place-20, route-3, route-4 and route-5 are of 0bd8844, and route-6 (runs/route-6.rst) is of 51c1477. route-3 (runs/route-3.rst) was the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run, which failed in routing, LVS, DRC, antenna, setup, clocks and electrical rules after its ECO's reroutes. route-4 (runs/route-4.rst) lays out the same RTL on the same floorplan with the flow's wire parasitics fitted to sign-off's extraction: the platform's figures had read 1.5 to 1.9 times less wire resistance, so every repair had seen the long nets of `u_eng1`'s register bank as fast. Sign-off's timing of route-4's detailed route, before any ECO, reads -1.987 ns of setup at ss on 68 endpoints (route-3: -3.381 ns), equal to the flow's own figure, and hold -0.358 ns at ss; a whole sign-off run on that detailed route passes 25 checks, routing, DRC and LVS among them, and fails antenna (13 nets), slack, clock slew and electrical rules. Those paths end at registers behind clock gates with time to spare after them. An ECO round that delayed such gates' outputs (useful skew) fixed setup on its estimate but needed 3,454 hold buffers in the bank's band, and its detailed route stalled at 12,842 markers, so route-4 has no final database of the flow's own; `make eco` now takes the skew only with `ECO_SKEW=1`. route-6 (runs/route-6.rst) lays out the three-cycle transfer on the same floorplan and flow: its global routes have no overflow, and sign-off's checks on its detailed route read -0.340 ns of setup at ss on one endpoint (an SRAM write-port input, which the ECO's new write-port skew addresses), -0.008 ns of hold on two, clock slew 169.3 ps on 44 pins and 13 antenna nets; ECO trials on that detailed route (runs/route-6-eco.rst) show the write-port skew closing setup and hold in sign-off (eco-a: +0.154 ns of setup at ss, +0.016 ns of hold at tt, with routing, DRC and LVS passing), the split of the slow clock leaves passing the clock check (eco-b, which then missed hold by 0.070 ns at ff), and the causes of what the ECO left: detoured routes in `u_eng1` (up to 501 fF of wire between pins 327 um apart) behind the slew and capacitance misses, and SRAM input pins that no diode mends. The ECO is now two rounds that also buffer those nets and pins (commit d44cad0); it was running on route-6's detailed route at the landing, unmeasured. route-7 (runs/route-7.rst) rebuilds route-6 from a clean checkout on fixed thread counts: synthesis and placement repeat byte for byte, the global-route stage does not, and its detailed route was running at the landing. No database of the flow's own has had a whole sign-off run since route-2.
+The design is not signed off. The RTL is frozen at commit f7381d3, the register-file revision (runs/synth-2.rst), with two changes since: commit db9a46a (the scheduler's cursor only moves forward) and commit 0bd8844 (the residue check selects after both residue trees, and `csr` registers the engines' counter events, so counters and IRQ_STATUS update one core cycle after the event), both passing `make function`, and commit d58789a (RTL at 51c1477: a register transfer takes three core cycles, each bank registering its read strobes in W0 and its read word in W1, because the bridge-to-bank read path missed setup by 1.987 ns on route-4), which passes the bench, the bound checks and coverage; place-13 to place-20, route-3, route-4 and route-5 are of 0bd8844, and route-6 (runs/route-6.rst) is of 51c1477. route-3 (runs/route-3.rst) was the first layout on the 45% outline (2,391.48 x 1,708.52 um, the six SRAMs in two rows of three, 5 to 9 placement rows from the core edge, each row's read data facing the band of logic between them) to reach detailed routing, GDS and a whole sign-off run, which failed in routing, LVS, DRC, antenna, setup, clocks and electrical rules after its ECO's reroutes. route-4 (runs/route-4.rst) lays out the same RTL on the same floorplan with the flow's wire parasitics fitted to sign-off's extraction: the platform's figures had read 1.5 to 1.9 times less wire resistance, so every repair had seen the long nets of `u_eng1`'s register bank as fast. Sign-off's timing of route-4's detailed route, before any ECO, reads -1.987 ns of setup at ss on 68 endpoints (route-3: -3.381 ns), equal to the flow's own figure, and hold -0.358 ns at ss; a whole sign-off run on that detailed route passes 25 checks, routing, DRC and LVS among them, and fails antenna (13 nets), slack, clock slew and electrical rules. Those paths end at registers behind clock gates with time to spare after them. An ECO round that delayed such gates' outputs (useful skew) fixed setup on its estimate but needed 3,454 hold buffers in the bank's band, and its detailed route stalled at 12,842 markers, so route-4 has no final database of the flow's own; `make eco` now takes the skew only with `ECO_SKEW=1`. route-6 (runs/route-6.rst) lays out the three-cycle transfer on the same floorplan and flow: its global routes have no overflow, and sign-off's checks on its detailed route read -0.340 ns of setup at ss on one endpoint (an SRAM write-port input, which the ECO's new write-port skew addresses), -0.008 ns of hold on two, clock slew 169.3 ps on 44 pins and 13 antenna nets; ECO trials on that detailed route (runs/route-6-eco.rst) show the write-port skew closing setup and hold in sign-off (eco-a: +0.154 ns of setup at ss, +0.016 ns of hold at tt, with routing, DRC and LVS passing), the split of the slow clock leaves passing the clock check (eco-b, which then missed hold by 0.070 ns at ff), and the causes of what the ECO left: detoured routes in `u_eng1` (up to 501 fF of wire between pins 327 um apart) behind the slew and capacitance misses, and SRAM input pins that no diode mends. The ECO is now two rounds that also buffer those nets and pins (commit d44cad0). Sign-off's checks on its round 1 on route-6's detailed route (eco-c) pass the clock check, leave 1 antenna net (on a split clock leaf) and 1 slew pin at tt and ff (92 at ss), and open hold on the scan inputs of the registers on the split leaves, -0.951 ns at ss; round 2, which repairs only, was running at the landing. route-7 (runs/route-7.rst) rebuilds route-6 from a clean checkout on fixed thread counts: synthesis and placement repeat byte for byte, the global-route stage does not, and its detailed route was running at the landing. No database of the flow's own has had a whole sign-off run since route-2.
 
 ![route-6 after detailed route](runs/route-6.png)
 
