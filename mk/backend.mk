@@ -44,13 +44,13 @@ $(FLOW_BUILD)/5_3_eco_edit.odb: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) flow/cl
 	export ECO_IN=5_route ECO_OUT=5_3_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=1 && $(call OPENROAD_STAGE,flow/eco.tcl,5_3_eco)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
-	export ECO_OUT=5_3_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_3_eco_route)
+	export ECO_OUT=5_3_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_3_eco_route,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_4_eco_edit.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
 	export ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 && $(call OPENROAD_STAGE,flow/eco.tcl,5_4_eco)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
-	export ECO_OUT=5_4_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_4_eco_route)
+	export ECO_OUT=5_4_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_4_eco_route,$(ROUTE_THREADS))
 
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb

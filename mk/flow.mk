@@ -25,7 +25,8 @@ export FLOW_BUILD CELLS_DIR KIT_LIB_DIR KIT_LEF SRAM_LIB SRAM_LEF PROJECT_ROOT N
 
 # Thread counts of the layout stages. The placer, router and repairs give the same database again only at
 # the same thread count, so these are fixed and NUM_CORES does not change them: synthesis to the global
-# route and the ECO rounds run on FLOW_THREADS, the detailed route on ROUTE_THREADS (route-6's counts).
+# route and the ECO rounds' edits run on FLOW_THREADS, the detailed route and the ECO rounds' reroutes on
+# ROUTE_THREADS (route-6's counts; the reroutes took 2 h 16 min a round on 6 threads in eco-c).
 FLOW_THREADS := 6
 ROUTE_THREADS := 12
 
