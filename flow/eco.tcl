@@ -1,12 +1,46 @@
-# Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco, ECO_CLOCK_SLEW 1) and round 2 from
-# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits; fill takes round 2's result
-# (mk/backend.mk). ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on
+# Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco, ECO_CLOCK_SLEW 1), round 2 from
+# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits, and round 3 from round 2's
+# (ECO_IN 5_4_eco, ECO_OUT 5_5_eco, ECO_TYPICAL 1); fill takes round 3's result (mk/backend.mk). ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on
 # route-3 they left setup at -10.283 ns and hold at -2.160 ns at ss, so no stage uses it.
 set eco_in $::env(FLOW_BUILD)/$::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $eco_in.odb
-source $::env(PROJECT_ROOT)/flow/corners.tcl
+# ECO_TYPICAL = 1 adds the typical corner, so that the repairs also see hold at tt. The flow's other stages
+# time the slow and fast corners only, and sign-off found hold at tt 6 ps short on one scan input of
+# route-7's round 2 (u_eng1/u_sched/pass_count[15], runs/route-7.rst), where the fast corner had its
+# 0.02 ns margin. The typical corner's estimates for new nets take the fast corner's wire figures.
+set eco_typical [expr {[info exists ::env(ECO_TYPICAL)] && $::env(ECO_TYPICAL)}]
+if {$eco_typical} {
+    define_corners slow fast typical
+    read_liberty -corner slow $::env(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner slow $::env(SRAM_LIB)
+    read_liberty -corner fast $::env(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    read_liberty -corner fast $::env(SRAM_LIB)
+    read_liberty -corner typical $::env(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+    read_liberty -corner typical $::env(SRAM_LIB)
+} else {
+    source $::env(PROJECT_ROOT)/flow/corners.tcl
+}
 source $::env(PROJECT_ROOT)/flow/rc.tcl
+if {$eco_typical} {
+    dict for {layer rc} [dict get $layer_rc fast] {
+        set_layer_rc -corner typical -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    }
+    dict for {via resistance} $via_rc {
+        set_layer_rc -corner typical -via $via -resistance $resistance
+    }
+    # placement estimates, as rc.tcl gives the fast corner
+    set layers [dict get $layer_rc fast]
+    foreach {kind shares} {signal {met1 0.27 met2 0.31 met3 0.29 met4 0.13} clock {met3 0.5 met4 0.5}} {
+        set resistance 0.0
+        set capacitance 0.0
+        foreach {layer share} $shares {
+            set resistance [expr {$resistance + $share * [lindex [dict get $layers $layer] 0]}]
+            set capacitance [expr {$capacitance + $share * [lindex [dict get $layers $layer] 1]}]
+        }
+        set_wire_rc -corner typical -$kind -resistance $resistance -capacitance $capacitance
+    }
+}
 source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
 source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
 source $::env(PROJECT_ROOT)/flow/eco_edit_procs.tcl
@@ -29,8 +63,14 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 # of the session that runs it, and this one writes the database.
 set eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
 set eco_clock_slew [expr {$eco_clock || ([info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW))}]
-extract_spef $eco_in.odb $eco_in.spef [expr {$eco_clock_slew ? {slow fast typical} : {slow fast}}]
+extract_spef $eco_in.odb $eco_in.spef [expr {($eco_clock_slew || $eco_typical) ? {slow fast typical} : {slow fast}}]
+if {$eco_typical} {
+    read_spef -corner typical ${eco_in}_typical.spef
+}
 slack_summary ${eco_out}_before
+if {$eco_typical} {
+    report_checks -path_delay min -corner typical -format end -group_path_count 3
+}
 
 # what each net connects to, to find the nets that the repairs change
 proc net_shapes {block} {
@@ -102,6 +142,9 @@ if {![info exists ::env(ECO_BUFFER_VIOLATORS)] || $::env(ECO_BUFFER_VIOLATORS)} 
 }
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.02
+if {$eco_typical} {
+    report_checks -path_delay min -corner typical -format end -group_path_count 3
+}
 
 # Only new and resized cells move: every other cell is locked around the legalization.
 set locked {}

@@ -33,10 +33,13 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/
 # ECO rounds on the routed database: repairs on the extracted wires, the changed nets routed again.
 # Round 1 works from the detailed route; round 2 works from round 1's result with the same edits but no clock
 # edits, for what round 1's reroutes leave (hold on the split clock leaves, nets that the antenna rounds
-# moved), and fill takes its result. The clock edits of route-3's round 2 (split leaves and delayed port
+# moved). Round 3 repeats round 2 with the typical corner added, for what round 2's reroute leaves and for
+# hold at tt, which the other stages do not time (route-7's round 2: 8 pins over the slew limit at ss beside
+# two new diodes and one hold endpoint 6 ps short at tt in sign-off, runs/route-7.rst); fill takes its
+# result. The clock edits of route-3's round 2 (split leaves and delayed port
 # registers, ECO_CLOCK=1) made setup and hold far worse there (runs/route-3.rst); round 1 now splits the
 # slow leaves alone (ECO_CLOCK_SLEW=1, flow/eco.tcl).
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 
 ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_edit_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
 
@@ -52,10 +55,16 @@ $(FLOW_BUILD)/5_4_eco_edit.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_SCRIPTS) constra
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_4_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_4_eco_route,$(ROUTE_THREADS))
 
+$(FLOW_BUILD)/5_5_eco_edit.odb: $(FLOW_BUILD)/5_4_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
+	export ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_TYPICAL=1 && $(call OPENROAD_STAGE,flow/eco.tcl,5_5_eco)
+
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_5_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_5_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
+
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb flow/finish.tcl
 	$(call OPENROAD_STAGE,flow/finish.tcl,6_final)
 	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/6_final.v
 
