@@ -73,6 +73,126 @@ of ``u_eng0/u_state/u_hi``, ``addr1[7]`` and ``csb1`` of
 ``u_eng1/u_state/u_hi``. The ECO's round 1 buffers such pins
 (runs/route-6-eco.rst).
 
+ECO rounds
+----------
+
+``make eco final gds NUM_CORES=6`` ran in the same clone, pulled to commit
+60a5503: the ECO as of commit d44cad0, with its reroutes on 12 threads
+(``ROUTE_THREADS``) in place of 6. Round 1's edit had already run on 6
+threads at commit 3560a0b (same ECO scripts) before the last session's
+stop; the make run took it as built and started at round 1's reroute.
+The whole run took 145 minutes beside a views trial on 3 threads: round 1's
+reroute and extraction 89 minutes, round 2's edit 5, its reroute and
+extraction 50, fill, the final database and the GDS 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's own timing on the extracted wires)
+     - round 1 (``5_3_eco``)
+     - round 2 (``5_4_eco``)
+   * - before the edits: setup / hold at ss, hold at ff
+     - -0.275 ns (1 endpoint, an SRAM write port) / -0.011 / -0.019 ns
+     - +0.128 / -0.140 (3 endpoints) / -0.080 ns (52)
+   * - SRAM inputs over an antenna ratio, buffered
+     - 14: ``din0`` of ``u_eng0/u_state/u_lo`` (5 pins),
+       ``u_eng0/u_state/u_hi`` (1) and ``u_eng1/u_state/u_lo`` (5),
+       ``addr1[4]`` of ``u_eng0/u_state/u_hi``, ``addr1[7]`` and ``csb1``
+       of ``u_eng1/u_state/u_hi``
+     - 0
+   * - clock pins over 0.135 ns at tt, leaves split
+     - 277 pins, 60 clock buffers
+     - not run (round 2 makes no clock edit)
+   * - write-port skew
+     - 2 delay stages at ``u_eng0/u_state/u_hi`` ``clk0``
+     - none needed
+   * - repair_design
+     - 14 resized, 11 buffers in 30 nets
+     - 1 resized, 1 buffer in 8 nets
+   * - nets still over slew or capacitance, buffered midway
+     - 13
+     - 1 (``u_eng1/u_bank/net3580``)
+   * - hold buffers (margin 0.02 ns)
+     - 83
+     - 106
+   * - nets changed / nets of neighbouring cells cleared
+     - 367 / 4,285
+     - 209 / 1,924
+   * - reroute: markers after round 0, rounds to 0
+     - 21,073, 0 after its rounds
+     - 9,410, 0 after its rounds
+   * - antenna nets after the reroute, after antenna rounds 1 and 2
+     - 18, 4, 2 (``u_eng1/u_bank/_00048_`` met3 833 against 400 at a
+       clock-gate GATE pin, ``u_eng1/u_bank/net5624`` met2 704 against 400)
+     - 4, 0
+   * - after the round: setup / hold at ss, hold at ff
+     - +0.128 / -0.140 / -0.080 ns
+     - +0.141 / +0.031 / +0.016 ns (fast setup +3.963 ns)
+
+Round 1's hold buffers were sized on estimates for the split clock leaves,
+whose new wires had no extraction yet; once routed and extracted, the
+registers on those leaves missed hold on their scan inputs (-0.140 ns at
+ss), as on route-6's eco-c. Round 2 repairs them on the extracted wires,
+and its reroute leaves hold met. The fill, final database and GDS read
+round 2's result; the final netlist has 334,403 cells of 158 types
+(fill included) and passes the approved cell check.
+
+.. image:: route-7-final.png
+
+The picture is the final database (``make`` target ``final``), cells
+coloured by module, drawn by flow/layout_image.tcl.
+
+Sign-off on round 2
+-------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the same clone read
+round 2's final database (``signoff run signoff/kaduna_corr.toml --record
+-j 8``, 4,949 s beside CI and round 3's first stages). SIGNOFF FAIL: 24
+checks pass, among them routing, DRC, LVS, RTL comparison, equivalence,
+gate-level simulation, power, IR drop, macros, grid and goals; 6 have
+nothing to judge (no lock folder beside the clone, nothing frozen, rebuilt,
+hardened or fault-listed, and the record, which was written). What is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - antenna
+     - passes (0 nets); fails only because signoff/pending still held a row
+       for it, which must go
+   * - slack
+     - setup met in both modes at every corner (worst +0.095 ns at ss);
+       hold met at ss (+0.031 ns) and ff (+0.016 ns), missed at tt by
+       0.006 ns on one endpoint, ``u_eng1/u_sched/pass_count[15]`` ``SCD``
+       from ``u_eng0/u_bank/rdata[15]``
+   * - clocks
+     - 12 of 13,120 clock pins over 150 ps at tt, worst 169.51 ps at
+       ``u_eng0/u_bank/g_channel[12].code_phase[6]`` (a tree leaf,
+       ``clknet_2_2__leaf_..register_clock[2]``, that round 1 did not
+       split; six of its pins are over), and the clock pins of five lane
+       sample registers and ``ring_pending_q`` in ``u_eng0``, of which
+       ``u_lane[0].u_core/sample_i_q[0]`` hangs on a leaf that round 1
+       split (``eco_clock_split_net13359``)
+   * - electrical
+     - 8 pins over the 1 ns slew limit at ss and 4 at tt and ff: the net
+       from ``wire13525`` (a buffer of repair_design) to
+       ``u_eng0/u_acc/_10543_/B`` and the diodes ``ANTENNA_684`` and
+       ``ANTENNA_6229``, 3.619 ns at ss with 197.3 fF on ``wire13525/X``
+       against 81.49, and at ss the net of
+       ``u_eng0/u_sched/wb_carr[29]`` (1.128 ns)
+
+The flow's own typical extraction of round 2's database
+(``5_4_eco_typical.spef``, written by round 3's first step) with
+flow/clock_slew.tcl at 0.150 ns lists the same 12 pins and the same worst
+slew, 169.512 ps, so the flow can see these pins; round 1 had measured on
+the detailed route, before its own and round 2's reroutes. The sign-off
+figures written by ``--record`` were: setup +0.094744 ns, hold -0.006322
+ns, power 96.476 mW (an estimate, typical-only SRAM view), IR drop 0.159%
+(2.868 mV), die 4,085,891 um2, 59,585 timed endpoints, wire 5,517,490 um,
+104,881 cells at synthesis, port skew 0.350 ns. Line and branch coverage
+99.34% and 97.96%, mutants 100% and 90% in that run.
+
 At the landing
 --------------
 

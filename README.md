@@ -40,9 +40,9 @@ It runs the bench, coverage and mutants through `signoff`, the project's own che
 
     make signoff
 
-builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without supply pins, the GDS and one SDC for each mode), loads them as an integrator would (`make check-views`, runs/views-1.rst), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt, and `SIGNOFF_FLAGS=--record` has the sign-off run write its figures to runs/signoff.csv. It has run once from a clean checkout, on commit a87177d (runs/route-2.rst): about 2 h 40 min to the views on 8 threads, then 32 minutes for the whole sign-off run. The layout stages run on fixed thread counts whatever `NUM_CORES` says (`FLOW_THREADS` 6, and `ROUTE_THREADS` 12 for the detailed route, in mk/flow.mk), because the placer, router and repairs give the same database again only at the same count; these are route-6's counts. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
+builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without supply pins, the GDS and one SDC for each mode), loads them as an integrator would (`make check-views`, runs/views-1.rst), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt, and `SIGNOFF_FLAGS=--record` has the sign-off run write its figures to runs/signoff.csv. A whole sign-off run takes about 65 minutes on 8 cores at this size (route-7, runs/route-7.rst); the layout from an empty build folder takes about 4 h to the detailed route and 2 h 30 min for the ECO rounds on a shared machine. The layout stages run on fixed thread counts whatever `NUM_CORES` says (`FLOW_THREADS` 6, and `ROUTE_THREADS` 12 for the detailed route, in mk/flow.mk), because the placer, router and repairs give the same database again only at the same count; these are route-6's counts. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
 
-Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (two ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; fill takes round 2), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
+Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (three ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; round 3 repairs again with the typical corner added, for hold at tt; fill takes round 3), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
 
 ## Layout of the repository
 
