@@ -143,8 +143,14 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        congestion map of place-3. The congestion map shows overflow at the
        port 1 pin edges of both ``u_state.u_lo`` macros. In place-5b the
        channels are 149 um with soft blockages and the worst tiles are still
-       at their inner corners (runs/place-5.rst), so the channels' width is
-       still open.
+       at their inner corners (runs/place-5.rst). The column was then given
+       up: since place-10 the six macros stand in two rows of three, 5 to 9
+       placement rows from the core's north and south edges, with each row's
+       read data facing the band of logic between them and the pins over
+       the rows' gaps (runs/place-10.rst). ``check_floorplan`` holds that
+       arrangement on every placed database and fails on its bad inputs in
+       ``make test``; route-7's global routes after the tree have no
+       overflow (runs/route-7.rst).
    * - R11
      - The 45% utilization was undefined against the tool's figure (81% with
        the macros), and taps, buffers and repair would add 7 to 10 points
@@ -154,10 +160,13 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        the placed and repaired database before CTS, 45% at RTL freeze, and
        the die area is locked from it.
      - The floorplan check prints this figure on every placed database, and
-       ``make metrics`` holds it to 44 to 46%. The RTL is frozen at 3d301bc.
-       The outline was set by routing, not by this rule: 34.4% in place-5b,
-       because 47.8% (place-3) and 39.5% (place-5a) overflow. Open, listed
-       in signoff/pending.
+       ``make metrics`` holds it to 44 to 46%. The first outlines were set
+       by routing, not by this rule: 34.4% in place-5b, because 47.8%
+       (place-3) and 39.5% (place-5a) overflowed. The 45% outline
+       (2,391.48 x 1,708.52 um, locked as ``die_area_um2`` at most
+       4,100,000 um2) routes since place-10; route-7 places at @@UTIL@@
+       (``make metrics`` in its sign-off steps) on the RTL frozen at
+       f7381d3 with the later changes that the README lists.
    * - S1
      - A record gave only the epoch count, so software could not tell in
        which sample an epoch fell, nor relate records to time after a skip.

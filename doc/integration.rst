@@ -183,6 +183,22 @@ met4 straps are every 108.56 um, which gives an estimated drop of 1.00% at
 VDD and 0.49% at VSS, so the block stays within its half even with some
 growth in power.
 
+Idle
+----
+
+Software brings the block to idle by writing ENABLE = 0 in the CH_CTRL
+register of every channel (0x400 + 0x20 c). An engine with no channel whose
+ENABLE or RESTART_PENDING is set stops its whole clock subtree at its root
+gate from the next segment (specification, Clock gating), and a core reset
+does the same for both engines. The sample domain, ``ring_writer`` and the
+rings' port 0 keep running, so samples still arrive and the rings hold the
+current segment, and the register port stays usable on ``hclk``. A channel
+enabled again restarts at its next segment with no other preparation.
+Holding ``smp_rst_n`` low as well stops the sample writes, but every enabled
+channel's next record then carries LOST.
+
+@@IDLE@@
+
 Pins
 ----
 
@@ -252,7 +268,9 @@ The Makefile builds the hand-off views from the final routed database.
      - routed layout of ``kaduna_corr``
    * - LEF
      - abstract with the outline, the signal pins, the met5 supply straps
-       as pins and obstructions on met1 to met5
+       as ``VDD`` and ``VSS`` pins, obstructions on met1 to met4 over the
+       whole block, and each input pin's gate and diode areas summed over
+       the cell pins behind it
    * - Liberty
      - timing model of the ports in ``func`` mode at the slow, typical and
        fast corners, each written in a session of its own
@@ -261,8 +279,9 @@ The Makefile builds the hand-off views from the final routed database.
    * - SPEF
      - parasitics extracted from the routed layout
    * - SDC
-     - the block's constraints for ``func`` and ``shift``, one file with
-       the mode chosen by ``SIGNOFF_MODE``
+     - the block's constraints evaluated on the routed block, one file
+       for ``func`` and one for ``shift``, naming the port reference
+       registers that the budgets count from
 
 The only timing view of the SRAM macro is typical, so the Liberty model and
 any timing through the macros are estimates (a 10% derate is applied to the

@@ -436,13 +436,31 @@ produce the figure.
      - -
    * - `route-7 <route-7.rst>`_
      - 23c0447 (route-6's RTL and flow, fixed thread counts), clean clone
-     - detailed route (0 markers, 22 antenna nets); no ECO or sign-off yet
+     - detailed route (0 markers, 22 antenna nets)
      - -1.146 (global routes, before repair); -0.858 (after the stage)
      - -4.037 (after the stage)
      - +0.062 (slow, global routes)
      - none reported (no GRT-0115, no congestion report written)
      - 0 router markers after the detailed route and its antenna round
      - -
+   * - `route-7 round 2 <route-7.rst>`_
+     - 60a5503 (ECO rounds 1 and 2, reroutes on 12 threads) on route-7's detailed route, same clone
+     - ECO rounds 1 and 2, fill, GDS; whole sign-off run with ``--record`` (SIGNOFF FAIL)
+     - +0.095 (sign-off)
+     - 0 (sign-off)
+     - -0.006 (tt, sign-off, 1 endpoint); +0.031 (ss), +0.016 (ff)
+     - -
+     - 0 router markers; sign-off's routing, DRC and LVS pass
+     - 1,081,961 (sign-off's cell area)
+   * - `route-7 round 3 <route-7.rst>`_
+     - 51d5d71 (ECO round 3 with the typical corner) on route-7's round 2, second clone
+     - ECO round 3, fill, GDS, views; whole sign-off run with ``--record`` (@@R3VERDICT@@)
+     - @@R3SETUP@@
+     - 0 (sign-off)
+     - @@R3HOLD@@
+     - -
+     - @@R3DRC@@
+     - @@R3AREA@@
 
 Layout history to route-7
 -------------------------
@@ -502,3 +520,33 @@ counts: synthesis and placement repeat byte for byte, the global-route stage
 does not; its ECO rounds, final database and whole sign-off run are in
 runs/route-7.rst. Between route-2 and route-7 no database of the flow's own
 had a whole sign-off run.
+
+Weaknesses of route-3's ECO, listed in the README until route-7:
+
+- ECO round 1 (route-3) cleared the wires of 10,431 nets beside its new and
+  moved cells, besides the 2,012 that its repairs changed, so that the
+  router would not stop with DRT-1231 as the first try did; a trial of round
+  1 that cleared only abutting cells (4,795 nets, ``ECO_NEIGHBOUR_X=0.5
+  ECO_NEIGHBOUR_Y=0``, scratch folder) met DRT-1231 on the same pin, and the
+  stage's retry cleared its 6 nets and routed on; that trial ended with the
+  same setup (-2.995 ns in the flow), so the loss comes with the reroutes of
+  the changed nets and of the antenna rounds. The round repaired hold
+  (-0.534 to -0.041 ns at ss in the flow), but setup went from -1.906 to
+  -3.053 ns in the flow (-5.165 ns in sign-off), its three routes ended at
+  45, 78 and 100 markers, and one rerouted clock leaf runs into an SRAM. The
+  stage also stopped with a Tcl error (``invalid command name "antenna
+  violations: 13"``) after its last line, with every output written; its
+  cause is not found; commit e8e3788 changed the stage's last lines, which
+  then ran without it in round 2 and in the trial. Round 2 (``make eco-
+  round2``) made setup and hold far worse (runs/route-3.rst).
+
+- The global-route stage's antenna repair (``-allow_congestion``) ran
+  through on route-3 (6,432 diodes and 247 jumpers, 6 nets left), but the
+  detailed routes then left 120 nets over the ratio and the ECO's two rounds
+  on the detailed routes 13.
+
+- Clock slew: the tree step moves registers off inner tree nets
+  (flow/clock_inner.tcl, runs/cts-4.rst), but on route-3's routed wires 56
+  clock pins are over sign-off's 150 ps at tt (397.16 ps), the far sinks of
+  leaf nets 200 to 600 um long in both banks. ECO round 2 splits such nets,
+  but its reroutes broke setup and hold, and it was not judged by sign-off.

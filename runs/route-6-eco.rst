@@ -192,8 +192,11 @@ Round 1 closes the clock slew and the SRAM pin antennas and takes the tt and
 ff slew misses to one pin each. It opens hold on the scan inputs of the
 registers moved to the split leaves, up to 0.951 ns at ss: the split adds
 a clkbuf_16 stage, and the hold repair before the reroute saw the new
-leaves' wires as estimates. Round 2 (repairs only) was running at the
-landing. Not yet known: whether round 2's hold buffers close these
-endpoints, and where the remaining 92 slew pins at ss lie (the worst is a
-net that round 1 did not list, ``_07984_``, whose slew rose past the limit
-after the route).
+leaves' wires as estimates. Round 2's edit (repairs only) read the same
+hold on round 1's extracted wires (-0.951 ns at ss on 17 endpoints, -0.360
+ns at ff on 86) and inserted 263 hold buffers, after which the flow read
++0.021 ns; 3,398 nets of neighbouring cells lost their wires. Its reroute
+was stopped by the session's end and was not run again, since route-7's
+rounds took its place (runs/route-7.rst). Not known: where the remaining
+92 slew pins at ss lie (the worst is a net that round 1 did not list,
+``_07984_``, whose slew rose past the limit after the route).

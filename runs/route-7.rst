@@ -193,6 +193,44 @@ ns, power 96.476 mW (an estimate, typical-only SRAM view), IR drop 0.159%
 104,881 cells at synthesis, port skew 0.350 ns. Line and branch coverage
 99.34% and 97.96%, mutants 100% and 90% in that run.
 
+Round 3
+-------
+
+Round 3 (commit 51d5d71, ``5_5_eco``) repeats round 2's edits with the
+typical corner loaded beside slow and fast, so that the hold repair and
+the electrical repairs also see tt, and fill reads its result. It ran in a
+second clone (commit 51d5d71, then 7d766c7 for signoff/pending only) whose
+build folder holds copies of route-7's stage files up to round 2;
+the clone's source files were dated before them so that make took them as
+built, and ``make eco final gds NUM_CORES=6`` ran round 3, fill and the GDS
+in 39 minutes (the edit 13 minutes with three extractions, the reroute and
+extraction 23, fill and GDS 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's own timing on the extracted wires)
+     - round 3 (``5_5_eco``)
+   * - before the edits: setup / hold at ss, hold at ff, hold at tt
+     - +0.141 / +0.031 / +0.016 ns, -0.006 ns at tt
+       (``u_eng1/u_sched/pass_count[15]`` ``SCD``, as sign-off read it)
+   * - repair_design
+     - 6 slew, 1 capacitance and 1 fanout violations found; 2 cells
+       resized, no buffer
+   * - nets still over slew or capacitance, buffered midway
+     - 0
+   * - hold buffers (margin 0.02 ns at ss, tt and ff)
+     - 5; hold at tt afterwards +0.02 ns (``u_eng1/u_sched/seg_cycles[6]``)
+   * - nets changed / nets of neighbouring cells cleared
+     - 17 / 212
+   * - reroute: markers after round 0
+     - 1,398, then 0 (0 antenna nets, no antenna round)
+   * - after the round: setup / hold at ss, hold at ff
+     - +0.140 / +0.079 / +0.021 ns (fast setup +3.963 ns)
+
+The final netlist has 334,408 cells of 157 types (fill included) and
+passes the approved cell check.
+
 At the landing
 --------------
 
