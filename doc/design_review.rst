@@ -164,7 +164,7 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        by routing, not by this rule: 34.4% in place-5b, because 47.8%
        (place-3) and 39.5% (place-5a) overflowed. The 45% outline
        (2,391.48 x 1,708.52 um, locked as ``die_area_um2`` at most
-       4,100,000 um2) routes since place-10; route-7 places at @@UTIL@@
+       4,100,000 um2) routes since place-10; route-7 places at 45.61%
        (``make metrics`` in its sign-off steps) on the RTL frozen at
        f7381d3 with the later changes that the README lists.
    * - S1

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. signoff.csv
-holds the main figures of the last whole sign-off run, route-2's, written by
-``signoff run signoff/kaduna_corr.toml --record``; sign-off's ``record`` check
-holds later runs to it. Figures are at
+holds the main figures of the last whole sign-off run, route-7 round 3's
+(commit 7d766c7), written by ``signoff run signoff/kaduna_corr.toml
+--record``; sign-off's ``record`` check holds later runs to it. Figures are at
 ss_100C_1v60 unless a record says otherwise. A dash means that the stage did not
 produce the figure.
 
@@ -454,13 +454,13 @@ produce the figure.
      - 1,081,961 (sign-off's cell area)
    * - `route-7 round 3 <route-7.rst>`_
      - 51d5d71 (ECO round 3 with the typical corner) on route-7's round 2, second clone
-     - ECO round 3, fill, GDS, views; whole sign-off run with ``--record`` (@@R3VERDICT@@)
-     - @@R3SETUP@@
+     - ECO round 3, fill, GDS, views; whole sign-off run with ``--record`` (SIGNOFF OPEN, clocks open)
+     - +0.089 (sign-off)
      - 0 (sign-off)
-     - @@R3HOLD@@
+     - +0.021 (ff, sign-off); +0.022 (tt), +0.079 (ss)
      - -
-     - @@R3DRC@@
-     - @@R3AREA@@
+     - 0 router markers; sign-off's routing, DRC and LVS pass
+     - 1,081,993 (sign-off's cell area)
 
 Layout history to route-7
 -------------------------

@@ -137,11 +137,6 @@ and its reroute leaves hold met. The fill, final database and GDS read
 round 2's result; the final netlist has 334,403 cells of 158 types
 (fill included) and passes the approved cell check.
 
-.. image:: route-7-final.png
-
-The picture is the final database (``make`` target ``final``), cells
-coloured by module, drawn by flow/layout_image.tcl.
-
 Sign-off on round 2
 -------------------
 
@@ -168,12 +163,14 @@ hardened or fault-listed, and the record, which was written). What is left:
        from ``u_eng0/u_bank/rdata[15]``
    * - clocks
      - 12 of 13,120 clock pins over 150 ps at tt, worst 169.51 ps at
-       ``u_eng0/u_bank/g_channel[12].code_phase[6]`` (a tree leaf,
-       ``clknet_2_2__leaf_..register_clock[2]``, that round 1 did not
-       split; six of its pins are over), and the clock pins of five lane
-       sample registers and ``ring_pending_q`` in ``u_eng0``, of which
-       ``u_lane[0].u_core/sample_i_q[0]`` hangs on a leaf that round 1
-       split (``eco_clock_split_net13359``)
+       ``u_eng0/u_bank/g_channel[12].code_phase[6]``. Six are sinks of the
+       tree leaf ``clknet_2_2__leaf_..register_clock[2]``: round 1 moved
+       its pins over 0.135 ns (``code_phase[12]``, ``[14]`` and others) to
+       a new buffer, and these six, under 0.135 ns on the detailed route,
+       are over afterwards. The other six, five lane sample registers and
+       ``ring_pending_q`` of ``u_eng0``, were at 0.143 to 0.147 ns on the
+       detailed route, were moved to split leaves (``sample_i_q[0]`` of
+       lane 0 to ``eco_clock_split_net13359``), and read 150.8 to 153.2 ps
    * - electrical
      - 8 pins over the 1 ns slew limit at ss and 4 at tt and ff: the net
        from ``wire13525`` (a buffer of repair_design) to
@@ -231,10 +228,76 @@ extraction 23, fill and GDS 3).
 The final netlist has 334,408 cells of 157 types (fill included) and
 passes the approved cell check.
 
-At the landing
---------------
+.. image:: route-7-final.png
 
-route-7's detailed route is done (``5_route.odb``, 0 markers, 22 antenna
-nets). Its ECO rounds (commit d44cad0 or later), fill, views and a whole
-sign-off run with ``--record`` are the next steps of issue 9; sign-off has
-not read route-7.
+The picture is round 3's final database (``make`` target ``final``),
+cells coloured by module, drawn by flow/layout_image.tcl.
+
+Sign-off on round 3
+-------------------
+
+In the second clone at commit 7d766c7, ``make signoff-run NUM_CORES=10
+SIGNOFF_FLAGS=--record`` (``signoff run signoff/kaduna_corr.toml --record
+-j 10``) ran beside CI and, as separate make targets one after another,
+``make views``, ``make check-views`` (runs/views-2.rst), ``make
+signoff-idle`` and the project's checks; ``make idle-power`` followed the
+sign-off run. These are the steps of ``make signoff``, which runs them one
+after another. The sign-off run took 3,640 s to its last check (DRC) and ended
+``SIGNOFF OPEN kaduna_corr (not signed off): 27 passed; open: clocks; not
+applicable: lock, frozen, rebuilt, levels, faults, record``. The lock check
+had nothing to compare because the clone has no lock folder beside it; in
+the project's own checkout ``signoff lock`` gives ``LOCK PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - round 3
+   * - slack
+     - passes, 42 of 42 items: setup +0.089 ns at ss, +2.910 at tt, +3.963
+       at ff (func); hold +0.079 ns at ss, +0.022 at tt, +0.021 at ff
+       (func and shift alike); shift setup +9.901 ns at ss
+   * - electrical
+     - passes, 19 of 19 items (no pin over slew, capacitance or fanout)
+   * - antenna, routing, DRC, LVS
+     - pass (0 antenna nets, 0 router markers, 0 DRC markers)
+   * - clocks
+     - open, 20 of 22 items: the same 12 pins as round 2, 169.51 ps at tt
+       in both modes; port skew 0.349 ns (limit 0.5)
+   * - ir, power
+     - pass: 0.159% (2.868 mV) of drop, 96.476 mW at full load, of which
+       56.285 mW in the SRAMs (estimates, typical-only SRAM view)
+   * - bench, coverage, mutants
+     - pass: 4,096 cycles a segment, lines 99.34%, branches 97.96%,
+       mutants 100% and 90%; the bench's runs took 41.0 s together
+   * - size, structure, placement, macros, grid, crossings, equiv, rtl,
+       gatesim, exceptions, constrained, sdc, corners, parasitics, goals
+     - pass
+
+The project's checks on the same database, each passing (build/signoff
+steps list empty): utilization at placement 45.61%, 97.68% of flip-flops
+(12,808 of 13,112) behind 276 clock gates, hold buffers 2.11% of cell area
+(4,561 buffers, 22,844 um2), no unapproved cell in the synthesis,
+placement, tree and final netlists, the scan shift through 8 chains of
+1,639 flip-flops from three starts, the four-state reset check on the
+synthesis and final netlists, and each check's bad input failing.
+``make idle-power``: 5.655 mW of standard-cell power at idle against
+40.191 mW at full load, 14.07% (limit 15%); SRAM power is an estimate.
+``--record`` wrote runs/signoff.csv from this run.
+
+Not done and why
+----------------
+
+- Clock slew at tt stays open: 12 pins over 150 ps. Round 1's split
+  moves only the pins over its 0.135 ns threshold of each slow leaf to a
+  new buffer at their centre; on route-7 that left six sinks of one leaf
+  slower than before and six moved sinks still over. Rounds 2 and 3 make no
+  clock edit. Splitting again in a later round would need one more repair
+  round for the hold of the split leaves, as round 1 needed round 2.
+- No ``signoff run --release`` and no release 1.0, because an item is open.
+- The three rounds did not run in one make run from an empty build
+  folder: rounds 1 and 2 ran at 60a5503 in route-7's clone, round 3 in a
+  second clone from copies of its stage files (section Round 3). Whether
+  a clean ``make signoff`` repeats these figures is not known; route-7
+  showed that the global-route stage does not repeat to the byte.
+
