@@ -1,7 +1,10 @@
 # Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco, ECO_CLOCK_SLEW 1), round 2 from
 # round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits, and round 3 from round 2's
-# (ECO_IN 5_4_eco, ECO_OUT 5_5_eco, ECO_TYPICAL 1); fill takes round 3's result (mk/backend.mk). ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on
-# route-3 they left setup at -10.283 ns and hold at -2.160 ns at ss, so no stage uses it.
+# (ECO_IN 5_4_eco, ECO_OUT 5_5_eco, ECO_TYPICAL 1). Round 4 (ECO_IN 5_5_eco, ECO_OUT 5_6_eco,
+# ECO_CLOCK_CLONE 1) only splits the slow clock leaves, and round 5 (ECO_IN 5_6_eco, ECO_OUT 5_7_eco,
+# ECO_TYPICAL 1) repairs after it on the extracted wires; fill takes round 5's result (mk/backend.mk).
+# ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on route-3 they left
+# setup at -10.283 ns and hold at -2.160 ns at ss, so no stage uses it.
 set eco_in $::env(FLOW_BUILD)/$::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $eco_in.odb
@@ -63,7 +66,13 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {hclk smp_clk}]
 # of the session that runs it, and this one writes the database.
 set eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
 set eco_clock_slew [expr {$eco_clock || ([info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW))}]
-extract_spef $eco_in.odb $eco_in.spef [expr {($eco_clock_slew || $eco_typical) ? {slow fast typical} : {slow fast}}]
+# ECO_CLOCK_CLONE = 1 makes a round that splits the slow clock leaves (clone_clock_leaves,
+# flow/eco_edit_procs.tcl) and makes no other edit: the repairs of this session would time the new leaves
+# without their wires, as round 1's did (hold at -0.14 to -0.95 ns after its reroute, runs/route-7.rst),
+# so the round after it repairs on the extracted wires.
+set eco_clock_clone [expr {[info exists ::env(ECO_CLOCK_CLONE)] && $::env(ECO_CLOCK_CLONE)}]
+extract_spef $eco_in.odb $eco_in.spef [expr {($eco_clock_slew || $eco_typical || $eco_clock_clone) ?
+    {slow fast typical} : {slow fast}}]
 if {$eco_typical} {
     read_spef -corner typical ${eco_in}_typical.spef
 }
@@ -94,7 +103,7 @@ set placed_before [placement_snapshot $block]
 # SRAM input pins over an antenna ratio on the detailed routes (flow/eco_edit_procs.tcl), unless
 # ECO_MACRO_ANTENNA = 0. The check reads the routes, so it runs before any other edit.
 global_route -start_incremental
-if {![info exists ::env(ECO_MACRO_ANTENNA)] || $::env(ECO_MACRO_ANTENNA)} {
+if {!$eco_clock_clone && (![info exists ::env(ECO_MACRO_ANTENNA)] || $::env(ECO_MACRO_ANTENNA))} {
     puts "eco: [buffer_macro_antenna_pins $block $eco_out] SRAM pins over an antenna ratio buffered"
 }
 
@@ -116,6 +125,13 @@ if {$eco_clock_slew} {
 if {$eco_clock} {
     puts "eco: [delay_early_port_registers $block 0.25] port registers' clocks delayed"
 }
+# The leaves with a sink over 0.130 ns at tt are split, against sign-off's 0.150 ns. On route-7's round 3
+# the worst leaves read 169.5 and 153.2 ps, twelve more lay between 130 and 139 ps, and the rest stayed
+# under 130 ps (runs/route-7.rst). The 20 ps left are for the reroutes of this round and the next.
+if {$eco_clock_clone} {
+    set slow_pins [clock_slew_pins $eco_in.odb ${eco_in}_typical.spef 0.130]
+    puts "eco: [llength $slow_pins] clock pins over 0.130 ns at tt, [clone_clock_leaves $block $slow_pins] leaves split"
+}
 
 # useful skew behind clock gates (flow/eco_procs.tcl), with ECO_SKEW = 1
 # On route-4 the 37 stages took setup at ss from -1.987 to +0.011 ns on the estimate, but hold repair then
@@ -129,19 +145,21 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
 }
 
 # useful skew at the SRAMs' write ports (flow/eco_edit_procs.tcl), unless ECO_MACRO_SKEW = 0
-if {![info exists ::env(ECO_MACRO_SKEW)] || $::env(ECO_MACRO_SKEW)} {
+if {!$eco_clock_clone && (![info exists ::env(ECO_MACRO_SKEW)] || $::env(ECO_MACRO_SKEW))} {
     catch {check_placement}
     puts "eco: [skew_macro_write_ports $block 0.1 8] delay stages at SRAM write ports"
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-# nets that repair_design leaves over the electrical limits (flow/eco_edit_procs.tcl), unless
-# ECO_BUFFER_VIOLATORS = 0
-if {![info exists ::env(ECO_BUFFER_VIOLATORS)] || $::env(ECO_BUFFER_VIOLATORS)} {
-    puts "eco: [buffer_violator_nets $block $eco_out] nets over the electrical limits buffered"
+if {!$eco_clock_clone} {
+    repair_design -slew_margin 10 -cap_margin 10
+    # nets that repair_design leaves over the electrical limits (flow/eco_edit_procs.tcl), unless
+    # ECO_BUFFER_VIOLATORS = 0
+    if {![info exists ::env(ECO_BUFFER_VIOLATORS)] || $::env(ECO_BUFFER_VIOLATORS)} {
+        puts "eco: [buffer_violator_nets $block $eco_out] nets over the electrical limits buffered"
+    }
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 4
+    repair_timing -hold -hold_margin 0.02
 }
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 0.02
 if {$eco_typical} {
     report_checks -path_delay min -corner typical -format end -group_path_count 3
 }

@@ -194,3 +194,113 @@ proc buffer_macro_antenna_pins {block stage} {
     }
     return $added
 }
+
+# Splits each slow clock leaf into two leaves at the same depth of the tree. The sinks of a leaf net with a
+# pin over the limit are cut at the median of their positions along the net's longer side; the driver
+# keeps one half and moves to its centre, and a copy of the driver, on the same input net, drives the other
+# half from its centre. Every sink of the leaf moves, so no sink is left on a net that still reaches the
+# far half (ECO round 1's split_clock_nets moves only the pins over its limit to a new buffer below the
+# leaf; on route-7 the six sinks that it left behind rose to 169.5 ps at tt, since the leaf then also drove
+# the two new clkbuf_16 inputs at the far ends). The drivers' output slew is most of the sinks' slew on
+# route-7 (164.2 of 169.5 ps): the leaf's wire and pins load a clkbuf_16 with about 0.14 pF, so halving
+# the load is the cure, and a copy at the same depth keeps the sinks' clock arrival close to the other
+# leaves'. A leaf whose driver is not a buffer is left as it is and named. Returns the number of leaves
+# split.
+proc clone_clock_leaves {block pins} {
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach entry $pins {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $entry 0]]]]
+        dict set nets [$net getName] $net
+    }
+    set split 0
+    dict for {name net} $nets {
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} {
+            puts "eco: clock net $name has no cell driver or fewer than two sinks, not split"
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![regexp {__clkbuf_|__buf_} [$master getName]]} {
+            puts "eco: clock net $name is driven by [$inst getName] ([$master getName]), not a buffer, not split"
+            continue
+        }
+        set input [$inst findITerm A]
+        set input_net [$input getNet]
+        if {$input_net eq "NULL"} {
+            error "eco: clock buffer [$inst getName] has no input net"
+        }
+        # sinks in order along the longer side of their box
+        set box [$net getTermBBox]
+        set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+        set placed {}
+        foreach iterm $sinks {
+            set sink_box [[$iterm getInst] getBBox]
+            set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0}]
+            set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2.0}]
+            lappend placed [list [lindex [list $x $y] $axis] $x $y $iterm]
+        }
+        set placed [lsort -real -index 0 $placed]
+        set half [expr {[llength $placed] / 2}]
+        set groups [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+        set centres {}
+        foreach group $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach entry $group {
+                set sum_x [expr {$sum_x + [lindex $entry 1]}]
+                set sum_y [expr {$sum_y + [lindex $entry 2]}]
+            }
+            lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+        # The driver keeps the half whose centre is nearer to it.
+        set driver_box [$inst getBBox]
+        set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+        set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+        set distance {}
+        foreach centre $centres {
+            lappend distance [expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}]
+        }
+        set keep [expr {[lindex $distance 0] <= [lindex $distance 1] ? 0 : 1}]
+        set move [expr {1 - $keep}]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        # the copy and its net
+        set copy_name "eco_clock_clone_$split"
+        while {[$block findInst $copy_name] ne "NULL"} {
+            append copy_name "_"
+        }
+        set copy [odb::dbInst_create $block $master $copy_name]
+        set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+        $copy_net setSigType [$net getSigType]
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        foreach entry [lindex $groups $move] {
+            set iterm [lindex $entry 3]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        foreach {cell index} [list $inst $keep $copy $move] {
+            lassign [lindex $centres $index] x y
+            $cell setOrient R0
+            $cell setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+            $cell setPlacementStatus PLACED
+        }
+        puts [format "eco: clock leaf %s split, %d sinks kept by %s at (%.1f, %.1f), %d moved to %s at (%.1f, %.1f)" \
+            $name [llength [lindex $groups $keep]] [$inst getName] \
+            [expr {[lindex $centres $keep 0] / $dbu}] [expr {[lindex $centres $keep 1] / $dbu}] \
+            [llength [lindex $groups $move]] $copy_name \
+            [expr {[lindex $centres $move 0] / $dbu}] [expr {[lindex $centres $move 1] / $dbu}]]
+        incr split
+    }
+    return $split
+}

@@ -78,6 +78,14 @@ proc clear_neighbours {block snapshot} {
                             [dict exists $seen [$net getName]]} {
                             continue
                         }
+                        # ECO_KEEP_CLOCK_WIRES = 1 keeps the wires of clock nets (rounds 4 and 5): a leaf
+                        # routed again can come out longer and slower at tt, as round 1's did on route-7.
+                        # A clock pin that the router then cannot reach stops it with DRT-1231, and
+                        # route_with_retry clears that net.
+                        if {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES) &&
+                            [$net getSigType] eq "CLOCK"} {
+                            continue
+                        }
                         dict set seen [$net getName] 1
                         set wire [$net getWire]
                         if {$wire ne "NULL"} {

@@ -1,4 +1,4 @@
-# ECO_OUT names the round (5_3_eco, 5_4_eco or 5_5_eco, flow/eco.tcl).
+# ECO_OUT names the round (5_3_eco to 5_7_eco, flow/eco.tcl).
 set eco_out $::env(ECO_OUT)
 read_db $::env(FLOW_BUILD)/${eco_out}_edit.odb
 source $::env(PROJECT_ROOT)/flow/corners.tcl

@@ -39,7 +39,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/
 # result. The clock edits of route-3's round 2 (split leaves and delayed port
 # registers, ECO_CLOCK=1) made setup and hold far worse there (runs/route-3.rst); round 1 now splits the
 # slow leaves alone (ECO_CLOCK_SLEW=1, flow/eco.tcl).
-eco: $(FLOW_BUILD)/5_5_eco.odb
+# Round 4 splits each clock leaf with a sink over 0.130 ns at tt into two leaves at the same depth and makes
+# no other edit; round 5 repeats round 3's repairs for what the split leaves change. Both keep the clock
+# nets' wires beside their new cells (ECO_KEEP_CLOCK_WIRES). Round 3's result on route-7 left 12 clock pins
+# between 150.8 and 169.5 ps at tt in sign-off, on two leaves, one of which round 1 had split.
+eco: $(FLOW_BUILD)/5_7_eco.odb
 
 ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_edit_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
 
@@ -61,10 +65,24 @@ $(FLOW_BUILD)/5_5_eco_edit.odb: $(FLOW_BUILD)/5_4_eco.odb $(ECO_SCRIPTS) constra
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_5_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_5_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
 
+$(FLOW_BUILD)/5_6_eco_edit.odb: $(FLOW_BUILD)/5_5_eco.odb $(ECO_SCRIPTS) flow/clock_slew.tcl constraints/kaduna_corr.sdc
+	export ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_CLOCK_CLONE=1 ECO_KEEP_CLOCK_WIRES=1 && \
+		$(call OPENROAD_STAGE,flow/eco.tcl,5_6_eco)
+
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_6_eco ECO_KEEP_CLOCK_WIRES=1 && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_6_eco_route,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_7_eco_edit.odb: $(FLOW_BUILD)/5_6_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
+	export ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_TYPICAL=1 ECO_KEEP_CLOCK_WIRES=1 && \
+		$(call OPENROAD_STAGE,flow/eco.tcl,5_7_eco)
+
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_7_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_7_eco ECO_KEEP_CLOCK_WIRES=1 && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_7_eco_route,$(ROUTE_THREADS))
+
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_7_eco.odb flow/finish.tcl
 	$(call OPENROAD_STAGE,flow/finish.tcl,6_final)
 	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/6_final.v
 
