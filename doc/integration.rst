@@ -181,8 +181,8 @@ full load, with each SRAM at 5 mW, the block draws about 40 mA from each
 rail, shared between the west and east ends of its 61 straps per rail. The
 met4 straps are every 108.56 um, which gives an estimated drop of 1.00% at
 VDD and 0.49% at VSS, so the block stays within its half even with some
-growth in power. Sign-off's ir check on route-7's final database (round 3), fed at the
-met5 strap ends, reads 0.159% (2.868 mV) at its worst rail, an estimate
+growth in power. Sign-off's ir check on route-7's final database (round 5), fed at the
+met5 strap ends, reads 0.159% (2.869 mV) at its worst rail, an estimate
 because the SRAMs' view is typical only.
 
 Idle
@@ -199,9 +199,9 @@ enabled again restarts at its next segment with no other preparation.
 Holding ``smp_rst_n`` low as well stops the sample writes, but every enabled
 channel's next record then carries LOST.
 
-On route-7's final database (round 3), sign-off's power runs give 5.655 mW
-of standard-cell power at idle against 40.191 mW in the sustained workload,
-14.07% (limit 15%, ``make idle-power``), and 41.763 mW for the whole block
+On route-7's final database (round 5), sign-off's power runs give 5.686 mW
+of standard-cell power at idle against 40.240 mW in the sustained workload,
+14.13% (limit 15%, ``make idle-power``), and 41.794 mW for the whole block
 at idle, of which 36.108 mW is the SRAMs' (an estimate: their view is
 typical only, and the ring writes go on at idle).
 
@@ -234,7 +234,7 @@ Scan
 ====
 
 All 13,112 flip-flops are mux-D scan flip-flops in 8 chains of 1,639
-flip-flops each (route-7 round 3's final netlist, ``make scan-shift``). A chain that changes clock
+flip-flops each (route-7 round 5's final netlist, ``make scan-shift``). A chain that changes clock
 domain has a lockup latch. The SRAM macros are not in the chains.
 
 .. list-table:: Modes

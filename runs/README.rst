@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. signoff.csv
-holds the main figures of the last whole sign-off run, route-7 round 3's
-(commit 7d766c7), written by ``signoff run signoff/kaduna_corr.toml
+holds the main figures of the last whole sign-off run, route-7 round 5's
+(commit 14fc171), written by ``signoff run signoff/kaduna_corr.toml
 --record``; sign-off's ``record`` check holds later runs to it. Figures are at
 ss_100C_1v60 unless a record says otherwise. A dash means that the stage did not
 produce the figure.
@@ -461,6 +461,15 @@ produce the figure.
      - -
      - 0 router markers; sign-off's routing, DRC and LVS pass
      - 1,081,993 (sign-off's cell area)
+   * - `route-7 round 5 <route-7.rst>`_
+     - cbb0891 (ECO rounds 4 and 5: clock leaves split at the same depth, then repairs) on route-7's round 3, third clone; sign-off at 14fc171
+     - ECO rounds 4 and 5, fill, GDS, views; whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - +0.090 (sign-off)
+     - 0 (sign-off)
+     - +0.008 (ff, sign-off); +0.012 (tt), +0.102 (ss)
+     - -
+     - 0 router markers; sign-off's routing, DRC and LVS pass
+     - 1,082,533 (sign-off's cell area)
 
 Layout history to route-7
 -------------------------

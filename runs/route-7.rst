@@ -285,19 +285,183 @@ synthesis and final netlists, and each check's bad input failing.
 40.191 mW at full load, 14.07% (limit 15%); SRAM power is an estimate.
 ``--record`` wrote runs/signoff.csv from this run.
 
+Rounds 4 and 5
+--------------
+
+Sign-off on round 3 left 12 clock pins over 150 ps at tt on two leaves.
+flow/clock_leaves.tcl (commit 90536aa) on round 3's database and its
+typical extraction (``5_5_eco_typical.spef``) lists each clock net by its
+slowest sink, with the driver's input and output slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf (driver ``clkbuf_16``)
+     - sinks
+     - box of the sinks
+     - driver input / output slew
+     - slowest sink
+   * - ``clknet_2_2__leaf_u_eng0/u_bank/g_channel[12].register_clock[2]``
+     - 10
+     - 261 x 106 um
+     - 132.2 / 164.2 ps
+     - 169.5 ps
+   * - ``eco_clock_split_net13359`` (round 1's split)
+     - 6
+     - 280 x 283 um
+     - 68.0 / 150.2 ps
+     - 153.2 ps
+   * - the next twelve leaves
+     - 3 to 16
+     - up to 463 um on a side
+     - output 128.1 to 136.3 ps
+     - 130.2 to 138.6 ps
+
+The driver's output slew is most of each sink's slew: the wire from the
+driver to the sinks adds 0.1 to 5.3 ps. The cause is the load on the leaf
+buffer, wire and pins together, and not the wire's resistance or the slew
+coming into the leaf: by the kit's tt table for ``clkbuf_16`` (123 ps at
+0.105 pF, 409 ps at 0.402 pF), 164 ps is about 0.14 pF. Round 1 had split the leaves by
+moving the pins over its threshold to a new buffer below the leaf; the six
+sinks that it left on the channel-12 leaf were then slower than before,
+because the leaf also drove the two new buffers' inputs at the far ends.
+
+Round 4 (commit cbb0891, ``ECO_CLOCK_CLONE=1``, flow/eco_edit_procs.tcl
+``clone_clock_leaves``) splits each leaf with a sink over 0.130 ns at tt
+into two leaves at the same depth: the sinks are cut at the median of their
+positions along the leaf's longer side, the driver keeps the half nearer to
+it and moves to that half's centre, and a copy of the driver on the same
+input net drives the other half from its centre. It makes no other edit,
+because this session's repairs would time the new leaves without wires, as
+round 1's did. Round 5 repeats round 3's repairs (slow, fast and typical
+corners) on round 4's extracted wires. In both rounds the clock nets beside
+new cells keep their wires (``ECO_KEEP_CLOCK_WIRES=1``), so that no leaf is
+routed again except one whose pins changed.
+
+Both rounds ran in a third clone (``/var/cache`` folder r9, commit cbb0891)
+whose build folder holds copies of the second clone's stage files up to
+round 3, its source files dated before them: ``make eco final gds
+NUM_CORES=6`` took 102 minutes (round 4 63, round 5 37, fill and GDS 2),
+beside the clean-checkout run's placement and global route on 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's own timing on the extracted wires)
+     - round 4 (``5_6_eco``)
+     - round 5 (``5_7_eco``)
+   * - before the edits: setup / hold at ss, hold at ff
+     - +0.140 / +0.079 / +0.021 ns
+     - +0.140 / -0.031 (5 endpoints) / -0.053 ns (17); hold at tt
+       -0.071 ns (``u_eng1/u_bank/taken_carr_rate[1]`` ``SCD``)
+   * - clock pins over 0.130 ns at tt, leaves split
+     - 105 pins on 14 leaves, 14 ``clkbuf_16`` copies; 14 drivers moved
+     - not run (round 5 makes no clock edit)
+   * - repair_design, nets still over the limits
+     - not run
+     - 5 slew, 1 capacitance and 1 fanout violations found, 7 nets
+       repaired without a new cell; none left
+   * - hold buffers (margin 0.02 ns at ss, tt and ff)
+     - not run
+     - 32 ``clkbuf_2`` (the repair's own line counts 9); hold at tt
+       afterwards +0.02 ns (``u_eng1/u_sched/seg_cycles[6]``)
+   * - nets changed / nets of neighbouring cells cleared
+     - 41 / 899
+     - 64 / 651
+   * - reroute: markers after round 0, rounds to 0
+     - 5,787, 0 after its rounds
+     - 4,549, 0 after its rounds
+   * - antenna nets after the reroute, after antenna round 1
+     - 12 (12 diodes), 0
+     - 0
+   * - after the round: setup / hold at ss, hold at ff
+     - +0.140 / -0.031 / -0.053 ns
+     - +0.140 / +0.102 / +0.008 ns (fast setup +3.963 ns)
+   * - clock pins over 150 ps / 130 ps at tt (flow/clock_slew.tcl on the
+       round's typical extraction), worst
+     - 0 / 0, worst 129.1 ps (``u_eng1/u_bank/g_channel[1].code_rate[9]``);
+       round 3's database: 12 / 105, worst 169.5 ps
+     - not extracted at tt by the flow (sign-off below)
+
+Round 4 left hold misses at ss and ff that the round before it did not
+have. The split leaves' sinks arrive earlier than before, since each driver
+carries half the load, which is the likely cause; whether each missing path
+starts or ends on a split leaf was not checked. The worst at tt before
+round 5, ``u_eng1/u_bank/taken_carr_rate[1]`` ``SCD``, is clocked by round
+1's split net ``eco_clock_split_net13380``, not by a leaf of round 4.
+
+.. image:: route-7-round5.png
+
+The picture is round 5's final database (``make`` target ``final``),
+cells coloured by module, drawn by flow/layout_image.tcl.
+
+Sign-off on round 5
+-------------------
+
+In the third clone at commit 14fc171 (signoff/pending emptied), ``make
+signoff-run NUM_CORES=8 SIGNOFF_FLAGS=--record`` (``signoff run
+signoff/kaduna_corr.toml --record -j 8``) ran beside ``make views
+check-views signoff-idle metrics metrics-cases scan-shift scan-shift-case
+reset-x reset-x-final reset-x-case NUM_CORES=2`` and the clean-checkout
+run's detailed route on 12 threads, at a load of 16 to 18 on 15 cores;
+``make idle-power`` followed. The sign-off run took 72 minutes and ended
+``SIGNOFF PASS kaduna_corr: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record``. The lock check had nothing to compare
+because the clone has no lock folder beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - round 5
+   * - slack
+     - passes, 42 of 42 items: setup +0.090 ns at ss, +2.906 at tt, +3.963
+       at ff (func); hold +0.102 ns at ss, +0.012 at tt, +0.008 at ff
+       (func and shift alike); shift setup +9.901 ns at ss
+   * - clocks
+     - passes, 22 of 22 items: clock slew 129.04 ps at worst at tt (limit
+       150); port skew 0.362 ns (limit 0.5)
+   * - electrical
+     - passes, 19 of 19 items
+   * - antenna, routing, DRC, LVS
+     - pass (0 antenna nets, 0 router markers, 0 DRC markers)
+   * - ir, power
+     - pass: 0.159% (2.869 mV) of drop, 96.525 mW at full load, of which
+       56.285 mW in the SRAMs (estimates, typical-only SRAM view)
+   * - bench, coverage, mutants
+     - pass: 4,096 cycles a segment, lines 99.34%, branches 97.96%,
+       mutants 100% and 90%; the bench's runs took 37 s together
+   * - size, structure, placement, macros, grid, crossings, equiv, rtl,
+       gatesim, exceptions, constrained, sdc, corners, parasitics, goals
+     - pass
+
+Sign-off's figures written by ``--record`` to runs/signoff.csv: setup
++0.089781 ns, hold +0.008112 ns, power 96.525 mW, cell area 1,082,533 um2,
+wire 5,519,795 um, 59,585 timed endpoints, 17 exceptions.
+
+The project's checks on the same database, each passing: utilization at
+placement 45.61%, 97.68% of flip-flops (12,808 of 13,112) behind 276
+clock gates, hold buffers 2.12% of cell area (4,588 buffers, 22,980 um2
+of 1,082,533), no unapproved cell in the synthesis, placement, tree and
+final netlists, the scan shift through 8 chains of 1,639 flip-flops from
+three starts, the four-state reset check on the synthesis and final
+netlists, and each check's bad input failing. ``make idle-power``: 5.686
+mW of standard-cell power at idle against 40.240 mW at full load, 14.13%
+(limit 15%); SRAM power is an estimate. The views rebuilt on round 5 load
+as before (runs/views-2.rst, section Rebuilt on round 5).
+
 Not done and why
 ----------------
 
-- Clock slew at tt stays open: 12 pins over 150 ps. Round 1's split
-  moves only the pins over its 0.135 ns threshold of each slow leaf to a
-  new buffer at their centre; on route-7 that left six sinks of one leaf
-  slower than before and six moved sinks still over. Rounds 2 and 3 make no
-  clock edit. Splitting again in a later round would need one more repair
-  round for the hold of the split leaves, as round 1 needed round 2.
-- No ``signoff run --release`` and no release 1.0, because an item is open.
-- The three rounds did not run in one make run from an empty build
-  folder: rounds 1 and 2 ran at 60a5503 in route-7's clone, round 3 in a
-  second clone from copies of its stage files (section Round 3). Whether
-  a clean ``make signoff`` repeats these figures is not known; route-7
-  showed that the global-route stage does not repeat to the byte.
-
+- The five rounds did not run in one make run from an empty build folder:
+  rounds 1 and 2 ran at 60a5503 in route-7's clone, round 3 in a second
+  clone and rounds 4 and 5 in a third, each from copies of the clone
+  before it (sections Round 3 and Rounds 4 and 5). One ``make signoff``
+  from a clean clone of commit cbb0891 started beside round 4 and had
+  reached its detailed route when this record was written. Whether it
+  repeats these figures is not known; route-7 showed that the global-route
+  stage does not repeat to the byte.
+- No ``signoff run --release`` recorded and no release 1.0: both wait on
+  that clean run.
+- Hold at ff (+0.008 ns) and tt (+0.012 ns) ends under the flow's margin
+  of 0.02 ns after round 5's reroute; sign-off passes it.

@@ -1,5 +1,5 @@
-views-2: hand-off views of route-7's round 3
-============================================
+views-2: hand-off views of route-7's rounds 3 and 5
+===================================================
 
 ``make views`` and then ``make check-views`` ran in the second clone of
 route-7 (commit 7d766c7; runs/route-7.rst, section Round 3) on its final
@@ -92,3 +92,21 @@ The GDS check found 331 cells under one top cell ``kaduna_corr``, 6 SRAM
 instances and a die of 2,391.48 x 1,708.52 um at the origin, as in the
 abstract. Both bad inputs of the check failed as they must: an abstract
 whose ``VDD`` has no met5 port, and an empty library. ``check_views: PASS``.
+
+Rebuilt on round 5
+------------------
+
+``make views check-views`` ran again in route-7's third clone (commit
+14fc171; runs/route-7.rst, section Rounds 4 and 5) on round 5's final
+database, beside the sign-off run on it (8 jobs) and the clean-checkout
+run's detailed route (12 threads). The views took 16 minutes (06:27 to
+06:43), one session at a time on 6 threads, and ``make check-views``
+passed with the same figures as on round 3 but for two, to the
+picosecond: setup at ``hwdata[0]`` at the slow corner 18.792 ns (round 3:
+18.791) and hold at ``hrdata[0]`` at the typical corner 1.109 ns (1.108).
+The abstract, the pin counts by side and layer, the 245 arc sets a corner,
+the GDS's 331 cells and 6 SRAM instances, the die and both bad inputs'
+failures are unchanged. Each timing-model session again reports 702
+drivers without parasitics, and no port is timed through an SRAM. On the
+round-5 views' typical SPEF, flow/clock_slew.tcl finds no clock pin over
+130 ps at tt (worst 129.0 ps, ``u_eng0/u_bank/g_channel[4].code_phase[4]``).

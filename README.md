@@ -2,35 +2,35 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**The block is not signed off.** The last whole sign-off run, `make signoff-run SIGNOFF_FLAGS=--record` on route-7's final database after three ECO rounds (commit 7d766c7; runs/route-7.rst), ends `SIGNOFF OPEN`: 27 checks pass, among them slack, electrical rules, antenna, routing, DRC, LVS, the RTL comparison, equivalence, gate-level simulation, IR drop, power and the goals, and one stays open: clock slew at tt, 169.51 ps against 150 on 12 of 13,120 clock pins. Every project check passes on that database. Because of the open item, no `--release` run and no release 1.0 have been made.
+**`SIGNOFF PASS`** on route-7's final database after five ECO rounds: `make signoff-run SIGNOFF_FLAGS=--record` (commit 14fc171; runs/route-7.rst, section Sign-off on round 5) passes all 28 checks that apply, among them slack, clock slew and port skew, electrical rules, antenna, routing, DRC, LVS, the RTL comparison, equivalence, gate-level simulation, IR drop, power and the goals, and every project check passes on that database. That database was built in three clones from copies of each other's stage files (section Status), not by one `make signoff` from an empty build folder; that run, from a clean clone of commit cbb0891, had reached its detailed route at this commit and has not finished, and release 1.0 waits on it.
 
-![route-7 after ECO round 3, fill and GDS](runs/route-7-final.png)
+![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | sign-off run on route-7 round 3, commit 7d766c7, bench |
-| RTL line and branch coverage | 90% each | 99.3%, 98.0% | sign-off run on route-7 round 3, commit 7d766c7, coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | sign-off run on route-7 round 3, commit 7d766c7, mutants |
-| cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,881 at synthesis; size check passes | sign-off run on route-7 round 3, commit 7d766c7, size |
-| die area (goal) | 4,100,000 um2 at most | 4,085,891 um2 (2,391.48 x 1,708.52 um) | sign-off run on route-7 round 3, commit 7d766c7, goals |
-| utilization at placement, before the tree | 44 to 46% | 45.61% (1,005,921 um2 of cells over 2,205,672 um2 of core less the six macros) | `make metrics` on route-7's placed database (round 3's clone), commit 7d766c7 |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | sign-off run on route-7 round 5, commit 14fc171, bench |
+| RTL line and branch coverage | 90% each | 99.3%, 98.0% | sign-off run on route-7 round 5, commit 14fc171, coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | sign-off run on route-7 round 5, commit 14fc171, mutants |
+| cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,881 at synthesis; size check passes | sign-off run on route-7 round 5, commit 14fc171, size |
+| die area (goal) | 4,100,000 um2 at most | 4,085,891 um2 (2,391.48 x 1,708.52 um) | sign-off run on route-7 round 5, commit 14fc171, goals |
+| utilization at placement, before the tree | 44 to 46% | 45.61% (1,005,921 um2 of cells over 2,205,672 um2 of core less the six macros) | `make metrics` on route-7's placed database (round 5's clone), commit 14fc171 |
 | global route overflow after the tree | 0 | 0 in the first route after the tree and after the stage's repairs | route-7 global-route stage, commit 23c0447 (runs/route-7.rst) |
-| detailed route markers, DRC, LVS | 0 / pass / pass | 0 markers; routing, DRC and LVS pass | sign-off run on route-7 round 3, commit 7d766c7, routing, drc, lvs |
-| antenna | no violation | 0 nets | sign-off run on route-7 round 3, commit 7d766c7, antenna |
-| setup and hold after routing, both modes, all corners | no failing endpoint | met in func and shift at every corner: setup +0.089 ns at ss (+2.910 at tt, +3.963 at ff), hold +0.079 ns at ss, +0.022 at tt, +0.021 at ff | sign-off run on route-7 round 3, commit 7d766c7, slack |
-| clk_core port skew of the port registers | 0.5 ns | 0.349 ns | sign-off run on route-7 round 3, commit 7d766c7, clocks |
-| clock slew at tt | 150 ps | 169.51 ps on 12 of 13,120 clock pins, worst `u_eng0/u_bank/g_channel[12].code_phase[6]`: open | sign-off run on route-7 round 3, commit 7d766c7, clocks |
-| signal slew and capacitance | 1 ns (SDC); each pin's limit | no pin over the slew, capacitance or fanout limits in either mode at any corner | sign-off run on route-7 round 3, commit 7d766c7, electrical |
-| flip-flops behind clock gates | 90% at least | 97.68% (12,808 of 13,112 flip-flops, 276 clock gates) | `make metrics` on route-7 round 3's final database, commit 7d766c7 |
-| hold-fix buffers | under 8% of cell area | 2.11% (4,561 buffers, 22,844 um2 of 1,081,993 um2) | `make metrics` on route-7 round 3's final database, commit 7d766c7 |
-| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | `make metrics` on route-7 round 3's final database, commit 7d766c7 |
-| static IR drop per rail | 2.5% | 0.159% (2.868 mV), fed at the met5 strap ends; an estimate: the SRAMs' view is typical only | sign-off run on route-7 round 3, commit 7d766c7, ir |
-| standard-cell and macro power, full load | none | 96.476 mW, of which SRAM 56.285 mW (an estimate, typical-only SRAM view) | sign-off run on route-7 round 3, commit 7d766c7, power |
-| idle to full-load standard-cell power | 15% at most | 14.07% (5.655 mW of standard-cell power at idle against 40.191 mW at full load; SRAM power an estimate) | `make idle-power` on the round-3 sign-off run's power report and `make signoff-idle`'s, commit 7d766c7 |
-| scan shift through every chain | all chains | 8 chains of 1,639 flip-flops (13,112), each passed bit for bit from zeros, ones and random starts | `make scan-shift` on route-7 round 3's final netlist, commit 7d766c7 |
-| four-state reset, synthesis and final netlists | no unknown control output | no control output (`hreadyout`, `hresp`, `irq`, `dump_valid`) unknown in or after reset, in the synthesis and final netlists | `make reset-x` and `make reset-x-final` on route-7 round 3, commit 7d766c7 |
+| detailed route markers, DRC, LVS | 0 / pass / pass | 0 markers; routing, DRC and LVS pass | sign-off run on route-7 round 5, commit 14fc171, routing, drc, lvs |
+| antenna | no violation | 0 nets | sign-off run on route-7 round 5, commit 14fc171, antenna |
+| setup and hold after routing, both modes, all corners | no failing endpoint | met in func and shift at every corner: setup +0.090 ns at ss (+2.906 at tt, +3.963 at ff), hold +0.102 ns at ss, +0.012 at tt, +0.008 at ff | sign-off run on route-7 round 5, commit 14fc171, slack |
+| clk_core port skew of the port registers | 0.5 ns | 0.362 ns | sign-off run on route-7 round 5, commit 14fc171, clocks |
+| clock slew at tt | 150 ps | 129.04 ps at worst; no pin over (round 3: 169.51 ps on 12 pins) | sign-off run on route-7 round 5, commit 14fc171, clocks |
+| signal slew and capacitance | 1 ns (SDC); each pin's limit | no pin over the slew, capacitance or fanout limits in either mode at any corner | sign-off run on route-7 round 5, commit 14fc171, electrical |
+| flip-flops behind clock gates | 90% at least | 97.68% (12,808 of 13,112 flip-flops, 276 clock gates) | `make metrics` on route-7 round 5's final database, commit 14fc171 |
+| hold-fix buffers | under 8% of cell area | 2.12% (4,588 buffers, 22,980 um2 of 1,082,533 um2) | `make metrics` on route-7 round 5's final database, commit 14fc171 |
+| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | `make metrics` on route-7 round 5's final database, commit 14fc171 |
+| static IR drop per rail | 2.5% | 0.159% (2.869 mV), fed at the met5 strap ends; an estimate: the SRAMs' view is typical only | sign-off run on route-7 round 5, commit 14fc171, ir |
+| standard-cell and macro power, full load | none | 96.525 mW, of which SRAM 56.285 mW (an estimate, typical-only SRAM view) | sign-off run on route-7 round 5, commit 14fc171, power |
+| idle to full-load standard-cell power | 15% at most | 14.13% (5.686 mW of standard-cell power at idle against 40.240 mW at full load; SRAM power an estimate) | `make idle-power` on the round-5 sign-off run's power report and `make signoff-idle`'s, commit 14fc171 |
+| scan shift through every chain | all chains | 8 chains of 1,639 flip-flops (13,112), each passed bit for bit from zeros, ones and random starts | `make scan-shift` on route-7 round 5's final netlist, commit 14fc171 |
+| four-state reset, synthesis and final netlists | no unknown control output | no control output (`hreadyout`, `hresp`, `irq`, `dump_valid`) unknown in or after reset, in the synthesis and final netlists | `make reset-x` and `make reset-x-final` on route-7 round 5, commit 14fc171 |
 
 ## Using it
 
@@ -44,9 +44,9 @@ It runs the bench, coverage and mutants through `signoff`, the project's own che
 
     make signoff
 
-builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without supply pins, the GDS and one SDC for each mode), loads them as an integrator would (`make check-views`, runs/views-1.rst), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt, and `SIGNOFF_FLAGS=--record` has the sign-off run write its figures to runs/signoff.csv. On route-7 (runs/route-7.rst), on a shared machine, `make route` took 248 minutes from an empty build folder, the ECO rounds' reroutes, rounds 2 and 3, fill and GDS about 3 h (round 1's edit ran in an earlier session and is not counted), the views 16 minutes and the whole sign-off run 61 minutes on 10 jobs. The layout stages run on fixed thread counts whatever `NUM_CORES` says (`FLOW_THREADS` 6, and `ROUTE_THREADS` 12 for the detailed route, in mk/flow.mk), because the placer, router and repairs give the same database again only at the same count; these are route-6's counts. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
+builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without supply pins, the GDS and one SDC for each mode), loads them as an integrator would (`make check-views`, runs/views-1.rst), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt, and `SIGNOFF_FLAGS=--record` has the sign-off run write its figures to runs/signoff.csv. On route-7 (runs/route-7.rst), on a shared machine, `make route` took 248 minutes from an empty build folder, the ECO rounds' reroutes, rounds 2 and 3, fill and GDS about 3 h (round 1's edit ran in an earlier session and is not counted), rounds 4 and 5 with fill and GDS 102 minutes, the views 16 minutes and the whole sign-off run 61 minutes on 10 jobs (72 minutes on 8 jobs beside other runs on round 5). The layout stages run on fixed thread counts whatever `NUM_CORES` says (`FLOW_THREADS` 6, and `ROUTE_THREADS` 12 for the detailed route, in mk/flow.mk), because the placer, router and repairs give the same database again only at the same count; these are route-6's counts. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
 
-Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (three ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; round 3 repairs again with the typical corner added, for hold at tt; fill takes round 3), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
+Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (five ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; round 3 repairs again with the typical corner added, for hold at tt; round 4 splits each clock leaf with a sink over 130 ps at tt into two leaves at the same depth and makes no other edit; round 5 repeats round 3's repairs after it; fill takes round 5), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
 
 The approved cell list is generated, not kept: `make cells` runs scripts/cell_list.py on the kit's LEF and its ss, tt and ff Liberty files and writes build/cells/approved.txt and its complement dont_use.txt (with the reason for each removed cell in removed.tsv), which synthesis and every layout stage read. Any gate-level netlist, the integrator's top included, is checked against it with
 
@@ -73,9 +73,14 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes three core cycles (W0 to W2) with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); route-3 is the first layout of that RTL. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); sign-off's RTL comparison on route-3's final netlist pairs every register.
 
-Open: clock slew at tt (signoff/pending). On route-7's final database 12 clock pins are over 150 ps, worst 169.51 ps at `u_eng0/u_bank/g_channel[12].code_phase[6]`. Six are sinks of one tree leaf of channel 12's register clock in `u_eng0`'s bank: ECO round 1 moved that leaf's pins over 0.135 ns at tt (`code_phase[12]`, `[14]` and others) to a new clock buffer, and the six that stayed, under 0.135 ns on the detailed route, are over 150 ps after the reroutes of rounds 1 and 2. The other six (five lane sample registers and `ring_pending_q` of `u_eng0`) were over 0.135 ns on the detailed route (0.143 to 0.147 ns), were moved to split leaves, and read 150.8 to 153.2 ps afterwards. Round 1 splits only the pins over its threshold and places each new buffer at its group's centre, so a split can leave the rest of a leaf slower. The flow's own typical extraction gives the same 12 pins and the same 169.512 ps as sign-off, so the next attempt can be judged in the flow.
+Closed in this revision: clock slew at tt. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves. flow/clock_leaves.tcl showed that each leaf buffer's own output slew made most of it (164.2 of 169.5 ps), from the load of the leaf's wire and pins, about 0.14 pF on a `clkbuf_16`. ECO round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth of the tree, a copy of the leaf buffer on the same input driving the far half, and round 5 repairs the hold misses left after round 4's reroute (5 endpoints at ss, 17 at ff, and -0.071 ns at tt on a scan input of `u_eng1`'s bank). Sign-off then reads 129.04 ps at worst and passes. signoff/pending holds no row.
 
-How the final database was built: route-7 is `make route` from a clean clone of commit 23c0447; its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b, same scripts), and round 3 ran in a second clone at commit 51d5d71 from copies of that clone's stage files, its source files dated before them so that make took them as built. The views, the sign-off run, the idle power run and the project's checks then ran there as separate make targets at commit 7d766c7 (`make signoff` runs the same steps one after another). No single `make signoff` from an empty build folder has run through the three ECO rounds.
+Open:
+- One `make signoff` from an empty build folder has not yet run to its end. It started from a clean clone of commit cbb0891 (the flow of rounds 4 and 5) and had reached its detailed route at this commit. The database that passed was built in steps (below), and route-7 showed that the global-route stage does not give the same database twice, so the clean run's figures will differ from those in the table.
+- Release 1.0 and its `signoff run signoff/kaduna_corr.toml --release` wait on that clean run.
+- Hold margins are thin at the fast and typical corners: +0.008 ns at ff and +0.012 ns at tt in sign-off, against the flow's 0.02 ns margin, after round 5's reroute.
+
+How the signed-off database was built: route-7 is `make route` from a clean clone of commit 23c0447. Its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b with the same scripts). Round 3 ran in a second clone at commit 51d5d71, from copies of the first clone's stage files. Rounds 4 and 5, fill and GDS ran in a third clone at commit cbb0891, from copies of the second clone's stage files. In each later clone the source files were dated before the copied stage files, so that make took those as built. The views, the sign-off run, the idle power run and the project's checks then ran in the third clone at commit 14fc171 as separate make targets (`make signoff` runs the same steps one after another).
 
 Weaknesses found and not closed:
 - The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s.
