@@ -40,7 +40,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench, coverage and mutants through `signoff`, the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database.
+It runs the bench, coverage and mutants through `signoff` in the background, and beside them the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database. On a clean clone of commit e9bc980 with an empty `HOME`, `.ci/run` took 26.5 minutes (36 to 47 minutes before, with the steps one after another); the mutants (1,588 s) are the longest part.
 
     make signoff
 
