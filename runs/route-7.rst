@@ -450,6 +450,20 @@ mW of standard-cell power at idle against 40.240 mW at full load, 14.13%
 (limit 15%); SRAM power is an estimate. The views rebuilt on round 5 load
 as before (runs/views-2.rst, section Rebuilt on round 5).
 
+Release bars on round 5
+-----------------------
+
+In the same clone, after the sign-off run had written runs/signoff.csv,
+``signoff run signoff/kaduna_corr.toml --release -j 6 --out
+build/signoff/release`` ran beside CI and the clean-checkout run's
+detailed route and took 84 minutes. It ended ``SIGNOFF PASS kaduna_corr: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults``: every
+check of the sign-off run passed again with the same figures, and the
+release's record check passed 16 of 16 items against runs/signoff.csv.
+This run is not release 1.0, which is to name the commit whose
+clean-checkout ``make signoff`` gives the figures, and which waits on that
+run (below).
+
 Not done and why
 ----------------
 
@@ -461,7 +475,7 @@ Not done and why
   reached its detailed route when this record was written. Whether it
   repeats these figures is not known; route-7 showed that the global-route
   stage does not repeat to the byte.
-- No ``signoff run --release`` recorded and no release 1.0: both wait on
-  that clean run.
+- No release 1.0: it waits on that clean run and a ``--release`` run on
+  its database. The ``--release`` run above read this record's database.
 - Hold at ff (+0.008 ns) and tt (+0.012 ns) ends under the flow's margin
   of 0.02 ns after round 5's reroute; sign-off passes it.

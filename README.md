@@ -77,7 +77,7 @@ Closed in this revision: clock slew at tt. Round 3's database had 12 clock pins 
 
 Open:
 - One `make signoff` from an empty build folder has not yet run to its end. It started from a clean clone of commit cbb0891 (the flow of rounds 4 and 5) and had reached its detailed route at this commit. The database that passed was built in steps (below), and route-7 showed that the global-route stage does not give the same database twice, so the clean run's figures will differ from those in the table.
-- Release 1.0 and its `signoff run signoff/kaduna_corr.toml --release` wait on that clean run.
+- Release 1.0 waits on that clean run and a `signoff run signoff/kaduna_corr.toml --release` on its database. On route-7's round-5 database the `--release` run passes (29 checks, the record check 16 of 16 against runs/signoff.csv; runs/route-7.rst, section Release bars on round 5).
 - Hold margins are thin at the fast and typical corners: +0.008 ns at ff and +0.012 ns at tt in sign-off, against the flow's 0.02 ns margin, after round 5's reroute.
 
 How the signed-off database was built: route-7 is `make route` from a clean clone of commit 23c0447. Its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b with the same scripts). Round 3 ran in a second clone at commit 51d5d71, from copies of the first clone's stage files. Rounds 4 and 5, fill and GDS ran in a third clone at commit cbb0891, from copies of the second clone's stage files. In each later clone the source files were dated before the copied stage files, so that make took those as built. The views, the sign-off run, the idle power run and the project's checks then ran in the third clone at commit 14fc171 as separate make targets (`make signoff` runs the same steps one after another).
