@@ -472,9 +472,10 @@ Not done and why
   clone and rounds 4 and 5 in a third, each from copies of the clone
   before it (sections Round 3 and Rounds 4 and 5). One ``make signoff``
   from a clean clone of commit cbb0891 started beside round 4 and had
-  reached its detailed route when this record was written. Whether it
-  repeats these figures is not known; route-7 showed that the global-route
-  stage does not repeat to the byte.
+  finished its detailed route (0 router markers, 13 antenna nets) and ECO
+  round 1's edit when this record was last changed; round 1's reroute was
+  running. Whether it repeats these figures is not known; route-7 showed
+  that the global-route stage does not repeat to the byte.
 - No release 1.0: it waits on that clean run and a ``--release`` run on
   its database. The ``--release`` run above read this record's database.
 - Hold at ff (+0.008 ns) and tt (+0.012 ns) ends under the flow's margin

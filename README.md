@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**`SIGNOFF PASS`** on route-7's final database after five ECO rounds: `make signoff-run SIGNOFF_FLAGS=--record` (commit 14fc171; runs/route-7.rst, section Sign-off on round 5) passes all 28 checks that apply, among them slack, clock slew and port skew, electrical rules, antenna, routing, DRC, LVS, the RTL comparison, equivalence, gate-level simulation, IR drop, power and the goals, and every project check passes on that database. That database was built in three clones from copies of each other's stage files (section Status), not by one `make signoff` from an empty build folder; that run, from a clean clone of commit cbb0891, had reached its detailed route at this commit and has not finished, and release 1.0 waits on it.
+**`SIGNOFF PASS`** on route-7's final database after five ECO rounds: `make signoff-run SIGNOFF_FLAGS=--record` (commit 14fc171; runs/route-7.rst, section Sign-off on round 5) passes all 28 checks that apply, among them slack, clock slew and port skew, electrical rules, antenna, routing, DRC, LVS, the RTL comparison, equivalence, gate-level simulation, IR drop, power and the goals, and every project check passes on that database. That database was built in three clones from copies of each other's stage files (section Status), not by one `make signoff` from an empty build folder; that run, from a clean clone of commit cbb0891, had finished its detailed route (0 markers) and was in ECO round 1 when this README was last changed, and has not finished, and release 1.0 waits on it.
 
 ![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
@@ -76,7 +76,7 @@ The register-file revision is in the RTL: each engine holds its 16 channels in a
 Closed in this revision: clock slew at tt. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves. flow/clock_leaves.tcl showed that each leaf buffer's own output slew made most of it (164.2 of 169.5 ps), from the load of the leaf's wire and pins, about 0.14 pF on a `clkbuf_16`. ECO round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth of the tree, a copy of the leaf buffer on the same input driving the far half, and round 5 repairs the hold misses left after round 4's reroute (5 endpoints at ss, 17 at ff, and -0.071 ns at tt on a scan input of `u_eng1`'s bank). Sign-off then reads 129.04 ps at worst and passes. signoff/pending holds no row.
 
 Open:
-- One `make signoff` from an empty build folder has not yet run to its end. It started from a clean clone of commit cbb0891 (the flow of rounds 4 and 5) and had reached its detailed route at this commit. The database that passed was built in steps (below), and route-7 showed that the global-route stage does not give the same database twice, so the clean run's figures will differ from those in the table.
+- One `make signoff` from an empty build folder has not yet run to its end. It started from a clean clone of commit cbb0891 (the flow of rounds 4 and 5) and had finished its detailed route (0 router markers, 13 antenna nets left to the ECO rounds) and round 1's edit when this README was last changed. The database that passed was built in steps (below), and route-7 showed that the global-route stage does not give the same database twice, so the clean run's figures will differ from those in the table.
 - Release 1.0 waits on that clean run and a `signoff run signoff/kaduna_corr.toml --release` on its database. On route-7's round-5 database the `--release` run passes (29 checks, the record check 16 of 16 against runs/signoff.csv; runs/route-7.rst, section Release bars on round 5).
 - Hold margins are thin at the fast and typical corners: +0.008 ns at ff and +0.012 ns at tt in sign-off, against the flow's 0.02 ns margin, after round 5's reroute.
 
