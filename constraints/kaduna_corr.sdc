@@ -92,7 +92,8 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
 # keeps the assertion within one cycle of that domain's clock, and hold does not apply to an asynchronous input.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-# hresetn reaches only the hclk reset synchronizer, so its bound is one hclk period.
+# hresetn reaches the hclk reset synchronizer and two bridge flip-flops (early and hreadyout), all in hclk, so
+# its bound is one hclk period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 # smp_rst_n reaches only the smp_clk reset synchronizer, and the core sees the sample domain's reset
@@ -101,18 +102,25 @@ set_max_delay 61.095 -ignore_clock_latency -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports smp_rst_n]
 
 # clock domain crossings
-# Requests and responses between hclk and clk_core cross by a handshake with two-flip-flop synchronizers,
-# and the data are held until the other side acknowledges. One core period bounds the skew between the
-# data and the synchronized flag, and hold does not apply between the asynchronous clocks.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
-# The interrupt level and the handshake acknowledgement cross from clk_core to hclk the same way.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-# A sample word is held for eight sample periods while its toggle flag crosses through a synchronizer,
-# so one core period bounds the word against the flag.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]
+# These exceptions hold in func mode only, where the three clocks are asynchronous. In shift mode one tester
+# clock drives all three clock ports, so the paths between the domains, the scan chains' steps through their
+# lockup latches among them, are timed for setup and hold like any other.
+if {$sdc_mode eq "func"} {
+    # Requests and responses between hclk and clk_core cross by a handshake with two-flip-flop synchronizers,
+    # and the data are held until the other side acknowledges. One core period bounds the skew between the
+    # data and the synchronized flag, and hold does not apply between the asynchronous clocks.
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+    # The interrupt level, the handshake acknowledgement and the returned request cross from clk_core to hclk
+    # the same way.
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+    # A sample word is held for eight sample periods while its toggle flag crosses through a synchronizer,
+    # so one core period bounds the word against the flag.
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]
+}
+
 # Scan lockup latches: where a chain passes from clk_core or hclk flip-flops to smp_clk ones, a lockup latch
 # of the earlier clock drives the first smp_clk flip-flop's scan input. In func mode scan_en is 0, so that
 # flip-flop takes its data input and no functional path crosses into smp_clk; the path is bounded by one

@@ -685,18 +685,26 @@ module eng_sched #(
       end
 
       // uncorrectable word at a load
+      // A load that ends here also ends its spread, after the step above, so that a load starting in the next
+      // cycle finds the spread neither running nor done. The code jump and the residues of taken rates need
+      // no such end: the next load's start clears jump_wait and sets res_todo, and neither jump_start nor the
+      // residue step can act in a cycle without ld_busy.
       if (ld_retry) begin
         ctx_checked[cur_tag] <= 1'b1;
         ctx_replayed[cur_tag] <= !ctx_skip[cur_tag];
         ctx_failures[cur_tag] <= ctx_failures[cur_tag] + 2'd1;
         ld_busy <= 1'b0;
         ld_issue <= 3'd7;
+        spread_on <= 1'b0;
+        spread_done <= 1'b0;
       end
 
       if (ld_stop) begin
         ctx_state[cur_tag] <= FREE;
         ld_busy <= 1'b0;
         ld_issue <= 3'd7;
+        spread_on <= 1'b0;
+        spread_done <= 1'b0;
       end
 
       // run start, skip start and the cursor moving on

@@ -108,6 +108,7 @@ module kaduna_corr #(
   ahb_bridge u_bridge (
     .hclk         (hclk),
     .hclk_rst_n   (hclk_rst_n),
+    .hclk_clear_n (hresetn | test_mode),
     .clk_core     (clk_core),
     .core_rst_n   (core_rst_n),
     .test_enable  (scan_en),

@@ -7,6 +7,13 @@ modes = ["func"]
 reason = "rst_core_n clears both flip-flops of the clk_core reset_sync asynchronously and is released through its two stages"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_bridge.early", "u_bridge.hreadyout"]
+modes = ["func"]
+reason = "hresetn clears the bridge's early-accept flip-flop and sets hreadyout directly, so that hreadyout is high in reset and an address phase in the two cycles before the synchronized reset rises is held with hreadyout low; at the edge that releases them both inputs equal the reset values, because a master drives IDLE in reset, so the release cannot make them metastable"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_rst_hclk.first", "u_rst_hclk.second"]
@@ -30,13 +37,13 @@ reason = "four-phase request level into u_bridge.u_sync_request, raised only aft
 scheme = "qualified"
 from = ["u_bridge.held_write", "u_bridge.held_addr"]
 to = ["u_bridge.csr_write", "u_bridge.csr_addr"]
-reason = "held from the address phase until the acknowledge is seen, and copied by the u_request_gate clock whose enable take follows the synchronized request"
+reason = "loaded from the address phase's copy in the edge that raises the request, held until the acknowledge is seen, and copied by the u_request_gate clock whose enable take follows the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.held_wdata"]
 to = ["u_bridge.csr_wdata"]
-reason = "held_wdata is loaded in the data phase, last in the edge that raises the request, and is copied with the address into the core flip-flops csr_wdata by the u_request_gate clock, whose enable take follows the synchronized request, so csr and the banks write from core flip-flops only"
+reason = "held_wdata is loaded in the edge that raises the request, and is copied with the address into the core flip-flops csr_wdata by the u_request_gate clock, whose enable take follows the synchronized request, so csr and the banks write from core flip-flops only"
 
 # register response, clk_core to hclk
 [[crossing]]
@@ -48,6 +55,11 @@ reason = "four-phase acknowledge level into u_bridge.u_sync_acknowledge, raised 
 scheme = "qualified"
 from = ["u_bridge.response_rdata", "u_bridge.response_error"]
 reason = "response loaded by the u_response_gate clock at the end of W2, in the edge that raises the acknowledge, held until the next request, and read on hclk only in WAIT once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_sync_request.q"]
+reason = "the core's synchronized request level, returned into u_bridge.u_sync_request_echo, so that after an hresetn the bridge raises a request only once the core has seen the cut one low"
 
 [[crossing]]
 scheme = "synchroniser"
