@@ -99,8 +99,18 @@ module kaduna_corr_tb;
     .scan_out(scan_out)
   );
 
-  // single slave, so hready is its own hreadyout
-  assign hready = hreadyout;
+  // The interconnect's HREADY is the slave's hreadyout while a transfer to it is in its data phase, and high
+  // otherwise, after a reset too, so a master can start a transfer in the first cycle after hresetn rises.
+  logic data_phase;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      data_phase <= 1'b0;
+    else if (hready)
+      data_phase <= hsel && htrans[1];
+  end
+
+  assign hready = data_phase ? hreadyout : 1'b1;
 
   // run control
   string test_name;
@@ -802,7 +812,7 @@ module kaduna_corr_tb;
     hwrite = write;
     hsize = size;
     waits = 0;
-    while (hreadyout !== 1'b1) begin
+    while (hready !== 1'b1) begin
       @(negedge hclk);
       waits++;
       if (waits > AHB_TIMEOUT) begin
@@ -822,7 +832,7 @@ module kaduna_corr_tb;
     previous_resp = 1'b0;
     previous_ready = 1'b1;
     waits = 0;
-    while (hreadyout !== 1'b1) begin
+    while (hready !== 1'b1) begin
       previous_resp = hresp;
       previous_ready = hreadyout;
       @(negedge hclk);
@@ -1420,6 +1430,70 @@ module kaduna_corr_tb;
     expect_counters("inject end", 0, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // An uncorrectable word that ends a load while its lane spread is still running, with the next load starting
+  // in the spread's last step. At four lanes these are W word 6 of a run with its own rates, W word 4 of a run
+  // that takes new rates and computes their residues, and C word 4 under a replay, whose stop starts the load
+  // of the channel waiting behind it in the next cycle. At eight lanes it is W and C word 4, whose stop is
+  // followed five cycles later by the next channel's load. The next record of each channel after the segment
+  // must match the model.
+  task automatic run_reload_in_spread();
+    int channels [$];
+    int victims [$];
+    int segment [CHANNELS];
+    longint limit;
+    bit done;
+    replay_possible = 1'b1;
+    channels = '{5, 7, 8, 9, 10, 11, 12};
+    enable_standard(channels, 1'b0);
+
+    // W word 6 with the channel's own rates, then W words 4 and 5 with rates written after the commit
+    inject("W word 6", 5, 4, 6, 9, 0, 0);
+    for (int word = 4; word <= 5; word++) begin
+      int channel;
+      channel = word + 3;
+      inject($sformatf("W word %0d", word), channel, 4, word, 20, 0, 0);
+      write_rate(channel, 1'b0, shadow_carrier_rate[channel] + 32'd9_000);
+    end
+    wait_segments(1.3);
+    expect_counters("W words 4 to 6", 0, 3, 0, 3, 0, 0, 0);
+    expect_rate_pending(7, 1'b0, "W word 4 with new rates");
+    expect_rate_pending(8, 1'b0, "W word 5 with new rates");
+    victims = '{5, 7, 8};
+    foreach (victims[i])
+      segment[victims[i]] = segment_at(sample_count) - 1;
+    clear_counters();
+
+    // W and C word 4, whose stop is followed by channel 10's take, and C word 4 under a replay, whose stop
+    // starts the load of channel 12, loaded before and waiting since the abort
+    inject("W and C word 4", 9, 6, 4, 0, 0, 0);
+    inject("C word 4", 11, 5, 4, 0, 0, 0);
+    reg_write(REG_INJECT, inject_word(11, 0, 0, 0, 60, 0));
+    wait_injection_done("C word 4 under replay");
+    wait_fault(9, "W and C word 4");
+    wait_fault(11, "C word 4 under replay");
+    expect_counters("stops at a load", 0, 3, 1, -1, 2, 0, 0);
+    expect_irq_status("stops at a load", 6'b011001);
+    victims.push_back(10);
+    victims.push_back(12);
+    segment[10] = segment_at(sample_count) - 1;
+    segment[12] = segment[10];
+
+    // records over those segments, whose epochs come about every LANES segments
+    limit = sample_count + longint'(2 * LANES) * SEGMENT_SAMPLES;
+    do begin
+      done = 1'b1;
+      foreach (victims[i])
+        if (latest(victims[i]).last_segment < segment[victims[i]])
+          done = 1'b0;
+      if (!done)
+        wait_samples(256);
+    end while (!done && sample_count < limit);
+    foreach (victims[i])
+      if (latest(victims[i]).last_segment < segment[victims[i]])
+        fail($sformatf("reload_in_spread: channel %0d has no record from segment %0d on", victims[i],
+                       segment[victims[i]]));
+  endtask
+
   // late mismatch with pending rates, and two records in one engine's slots (R3, R7)
   task automatic run_late();
     int channels [$];
@@ -1752,7 +1826,7 @@ module kaduna_corr_tb;
   endtask
 
   function automatic bit reset_test(input string name);
-    return name inside {"reset_core", "reset_hclk", "reset_smp"};
+    return name inside {"reset_core", "reset_hclk", "reset_hclk_data_phase", "reset_smp"};
   endfunction
 
   // Every channel register of each listed channel written and read back in the next transfer, back to back from
@@ -1905,7 +1979,7 @@ module kaduna_corr_tb;
       haddr = channel_address(CHANNEL, CH_CARR_PHASE);
       hwrite = 1'b0;
       hsize = 3'b010;
-      while (hreadyout !== 1'b1)
+      while (hready !== 1'b1)
         @(negedge hclk);
       @(negedge hclk);
       hsel = 1'b0;
@@ -1919,7 +1993,7 @@ module kaduna_corr_tb;
         begin
           int waits;
           waits = 0;
-          while (hreadyout !== 1'b1 && waits < AHB_TIMEOUT) begin
+          while (hready !== 1'b1 && waits < AHB_TIMEOUT) begin
             @(negedge hclk);
             waits++;
           end
@@ -1977,8 +2051,8 @@ module kaduna_corr_tb;
     @(negedge hclk);
     hresetn = 1'b0;
     repeat (3) @(negedge hclk);
-    if (hreadyout !== 1'b0)
-      fail("hreadyout high while the bridge is in reset");
+    if (hreadyout !== 1'b1)
+      fail("hreadyout low while the bridge is in reset");
     if (irq !== 1'b0)
       fail("irq high while the hclk domain is in reset");
     wait_segments(0.3);
@@ -2031,7 +2105,7 @@ module kaduna_corr_tb;
       haddr = channel_address(WRITTEN, CH_CARR_PHASE);
       hwrite = 1'b1;
       hsize = 3'b010;
-      while (hreadyout !== 1'b1)
+      while (hready !== 1'b1)
         @(negedge hclk);
       @(negedge hclk);
       hsel = 1'b0;
@@ -2067,6 +2141,106 @@ module kaduna_corr_tb;
     note($sformatf("reset_hclk: 16 writes cut by hresetn, %0d performed and %0d not", performed, lost));
     if (performed == 0 || lost == 0)
       fail("reset_hclk: the resets did not fall on both sides of the request's crossing");
+  endtask
+
+  // hresetn asserted 0 to 9 hclk cycles into the data phase of a write, for 1 to 3 cycles, with the master reset
+  // with it and a write or a read started in the first cycle after the release. The acknowledge of the cut
+  // write can still be on its way back then.
+  task automatic run_reset_hclk_data_phase();
+    localparam int CUT = 12;
+    localparam int NEXT = 13;
+    real fractions [4] = '{4.0, 9.0, 13.0, 17.0};
+    int channels [$];
+    logic [31:0] cut_state;
+    logic [31:0] next_state;
+    logic [31:0] data;
+    bit error;
+    int performed;
+    int lost;
+    channel_range(0, 5, channels);
+    channels.push_back(18);
+    channels.push_back(19);
+    reset_traffic(channels, "reset_hclk_data_phase");
+    cut_state = 32'd0;
+    next_state = $urandom;
+    reg_write(channel_address(CUT, CH_CARR_PHASE), cut_state);
+    reg_write(channel_address(NEXT, CH_CARR_PHASE), next_state);
+    performed = 0;
+    lost = 0;
+    for (int trial = 0; trial < 60; trial++) begin
+      int placement;
+      int length;
+      bit write;
+      real delay;
+      logic [31:0] value;
+      logic [31:0] next_value;
+      int cycles;
+      string where;
+      placement = trial % 10;
+      length = 1 + (trial / 10) % 3;
+      write = (trial < 30);
+      delay = 20.0 * real'(placement) + fractions[trial % 4];
+      value = {4'h9, 4'(trial % 16), 24'($urandom)};
+      next_value = {4'h6, 4'(trial % 16), 24'($urandom)};
+      where = $sformatf("hresetn %0.0f ns after a write's address phase, %0d cycles long, then a ", delay, length);
+      if (write)
+        where = {where, "write"};
+      else
+        where = {where, "read"};
+
+      // the cut write after an idle bus, the reset timed from its address phase edge
+      repeat (2) @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = channel_address(CUT, CH_CARR_PHASE);
+      hwrite = 1'b1;
+      hsize = 3'b010;
+      while (hready !== 1'b1)
+        @(negedge hclk);
+      @(posedge hclk);
+      fork
+        begin
+          @(negedge hclk);
+          hsel = 1'b0;
+          htrans = 2'b00;
+          hwrite = 1'b0;
+          hwdata = value;
+        end
+        begin
+          #(delay);
+          hresetn = 1'b0;
+          #(20.0 * real'(length) - 8.0);
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+      ahb_transfer(channel_address(NEXT, CH_CARR_PHASE), write, next_value, 3'b010, data, error, 1'b1);
+      cycles = data_cycles;
+      if (error)
+        fail($sformatf("%s: ERROR", where));
+      else if (!write && data !== next_state)
+        fail($sformatf("%s: the read returns %h after %0d cycles, the register holds %h", where, data, cycles,
+                       next_state));
+
+      // the next write performed with its own data, the cut write once or not at all
+      reg_read(channel_address(NEXT, CH_CARR_PHASE), data);
+      if (write && data !== next_value)
+        fail($sformatf("%s: the write of %h completed after %0d cycles, and the register reads %h", where, next_value,
+                       cycles, data));
+      next_state = data;
+      reg_read(channel_address(CUT, CH_CARR_PHASE), data);
+      if (data === value)
+        performed++;
+      else if (data === cut_state)
+        lost++;
+      else
+        fail($sformatf("%s: the cut write's register reads %h, neither %h before it nor %h written", where, data,
+                       cut_state, value));
+      cut_state = data;
+    end
+    note($sformatf("reset_hclk_data_phase: 60 writes cut by hresetn, %0d performed and %0d not", performed, lost));
+    if (performed == 0 || lost == 0)
+      fail("reset_hclk_data_phase: the resets did not fall on both sides of the request's crossing");
   endtask
 
   task automatic run_reset_smp();
@@ -3015,6 +3189,8 @@ module kaduna_corr_tb;
       "stop_behind": return 8;
       "take_once_replay": return 9;
       "drop_at_abort": return 10;
+      "reload_in_spread": return 11;
+      "reset_hclk_data_phase": return 12;
       default: return -1;
     endcase
   endfunction
@@ -3088,6 +3264,18 @@ module kaduna_corr_tb;
   initial forever begin
     wait (requested == 10);
     run_drop_at_abort();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 11);
+    run_reload_in_spread();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 12);
+    run_reset_hclk_data_phase();
     requested = -1;
   end
 
@@ -3180,7 +3368,8 @@ module kaduna_corr_tb;
         "reset_hclk": run_reset_hclk();
         "reset_smp": run_reset_smp();
         "rate_take_window", "restart_replay_fields", "take_once_rerun", "replay_first_run", "closed_sum_epoch",
-        "restart_status_read", "csr_clear_event", "stop_behind", "take_once_replay", "drop_at_abort":
+        "restart_status_read", "csr_clear_event", "stop_behind", "take_once_replay", "drop_at_abort",
+        "reload_in_spread", "reset_hclk_data_phase":
           run_process(tests[i]);
         "disable_window", "enable_take_window": run_process("window_trials");
         default: fail({"unknown test ", tests[i]});
