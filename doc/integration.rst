@@ -59,11 +59,15 @@ asserted.
 Register port
 =============
 
-The bridge holds ``hreadyout`` low while ``hresetn`` is low and for two
-``hclk`` cycles after it rises. A transfer started in the first cycle after
-the release waits and then completes normally. A write in flight when
-``hresetn`` falls is performed once if its request has crossed to the core,
-and otherwise not at all, so software that must know reads it back.
+While ``hresetn`` is low the bridge drives ``hreadyout`` high and ``hresp``
+low, as AHB-Lite requires (AMBA 3 AHB-Lite Protocol Specification, section
+7.1.2). A transfer may start in the first cycle after ``hresetn`` rises. It
+waits in its data phase until the bridge's synchronizers have settled and
+the core has dropped any request cut by the reset, and then completes
+normally, up to three cycles later than after an idle bus. A transfer in
+flight when ``hresetn`` falls is performed once if the core has taken it,
+and otherwise not at all. It is not acknowledged, so software that must
+know whether a write was performed reads the register back.
 
 While the core domain is in reset, and for a few ``hclk`` cycles after
 ``rst_core_n`` rises, every transfer gets an ERROR response after one wait
@@ -74,9 +78,10 @@ then returns the register's value from before the reset). Boot software therefor
 
 The number of wait states is not fixed, because the request and response
 cross between asynchronous clocks. The longest data phase measured in the
-testbench is 11 ``hclk`` cycles (an unmapped read back to back), and a
-synchronizer that resolves late adds one more, so an interconnect time-out
-must allow for 12. The cycle counts
+testbench is 11 ``hclk`` cycles (an unmapped read back to back). The first
+transfer after an ``hresetn`` can take 12, three more than an OKAY transfer
+after an idle bus, and a synchronizer that resolves late adds one more, so
+an interconnect time-out must allow for 13. The cycle counts
 of each kind of transfer are given in the interface specification
 (kaduna_corr interface, section Register port).
 

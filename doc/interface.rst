@@ -208,12 +208,19 @@ bits [4\ *j* + 3 : 4\ *j*] as {q[1:0], i[1:0]}, with i in bits
 [4\ *j* + 1 : 4\ *j*] and q in bits [4\ *j* + 3 : 4\ *j* + 2]. The word is
 written to both rings at the write pointer, which then increments and wraps
 at 512. Word address *a* holds samples 8 (*a* mod 128) to 8 (*a* mod 128) + 7
-of the segment in slot *a*\ [8:7]. Segment *n* is in slot *n* mod 4. After a
-core reset the first word that completes holds samples 0 to 7 of segment 0.
+of the segment in slot *a*\ [8:7]. Segment *n* is in slot *n* mod 4.
 
 Samples are accepted only while both the sample and the core domain are out
-of reset. A word that completes during a core reset is not written. A sample
-reset loses the segment being written (specification, Overrun and skip).
+of reset. After a core reset the first word written is the first whose
+eighth sample is taken later than one ``smp_clk`` period before the third
+rising ``clk_core`` edge after ``rst_core_n`` rises. A word near that point
+may fall either way. The first word written holds samples 0 to 7 of
+segment 0.
+
+A sample reset loses the segment being written (specification, Overrun and
+skip). A sample reset asserted again less than four ``smp_clk`` cycles after
+its release may be taken as part of the first and then loses no further
+segment.
 
 Register port
 =============
@@ -252,10 +259,15 @@ The figures other than that for IDLE and BUSY are measured in the
 testbench, with ``clk_core`` at 80 MHz and ``hclk`` at 50 MHz. A transfer
 back to back with the one before waits until that transfer's acknowledge
 has returned to zero. A synchronizer that resolves late adds one cycle to
-any transfer that crosses to the core. In the core a transfer takes three ``clk_core``
-cycles, so that the channel registers, which sit beside the engines, can
-register the decoded strobes and then the write data or the read word
-(specification, Register transfers).
+any transfer that crosses to the core. After an ``hclk`` reset the bridge
+waits for its reset synchronizer and then for its other synchronizers to
+settle (see Resets). A transfer whose address phase is at the first rising
+``hclk`` edge after ``hresetn`` rises therefore has a data phase three
+cycles longer than after an idle bus, one at the second edge two cycles
+longer, and one at the third edge one cycle longer. In the core a transfer
+takes three ``clk_core`` cycles, so that the channel registers, which sit
+beside the engines, can register the decoded strobes and then the write
+data or the read word (specification, Register transfers).
 
 Transfers
 ---------
@@ -287,12 +299,22 @@ Resets
 
    * - condition
      - outcome
-   * - ``hresetn`` low, and two ``hclk`` cycles after it rises
-     - ``hreadyout`` is low. A transfer started in the first cycle after
-       ``hresetn`` rises waits and then completes normally.
-   * - write in flight when ``hresetn`` falls
-     - performed once if its request has crossed to the core, otherwise not
-       at all. Software that must know reads the register back.
+   * - ``hresetn`` low
+     - ``hreadyout`` is high and ``hresp`` low, as AHB-Lite requires of a
+       slave in reset (AMBA 3 AHB-Lite Protocol Specification, section
+       7.1.2). No transfer is taken.
+   * - transfer whose address phase is in the first cycles after
+       ``hresetn`` rises, the first rising ``hclk`` edge included
+     - waits in its data phase (``hreadyout`` low) until the bridge's
+       synchronizers have settled, two ``hclk`` cycles after its reset
+       synchronizer has released it, and the core has seen any request cut
+       by the reset low and dropped its acknowledge. It then crosses and
+       completes normally with its own address and data.
+   * - transfer in flight when ``hresetn`` falls
+     - performed once if the core has taken its request, otherwise not at
+       all. It is not acknowledged, and no acknowledge of it completes a
+       later transfer. Software that must know whether a write was
+       performed reads the register back.
    * - ``rst_core_n`` low, and a few ``hclk`` cycles after it rises
      - all transfers get ERROR. The bridge sees the core reset through a
        synchronizer, so a transfer started in the first ``hclk`` cycle after
@@ -581,7 +603,8 @@ Counters
      - CNT_CORRECTED
      - 15:0
      - 0
-     - state words corrected at a load
+     - state words corrected at a load. A corrected word is counted at
+       each load that reads it, a load started again included.
    * - 0x044
      - CNT_UNCORRECTABLE
      - 15:0
@@ -753,7 +776,7 @@ segment (see Requests that meet).
      - RO
      - 0
      - a run has committed since the last restart, cleared when a restart
-       is taken
+       is taken. A skip's write-back is not a commit for ACTIVE.
 
 Error injection
 ===============
@@ -785,7 +808,9 @@ from the ports.
      - WORD
      - RW
      - 0
-     - state word 0 to 7
+     - state word 0 to 6 of a copy. Targets 3 to 6 with WORD = 7 fire at
+       the next commit and change nothing, and the firing clears ARMED or
+       decrements COUNT as any other does.
    * - 19:14
      - BIT
      - RW
@@ -798,11 +823,16 @@ from the ports.
      - RW
      - 0
      - run cycle *n* of the flip, targets 0 to 2, below 1,024 / ``LANES``
+       and below 256
    * - 29:28
      - COUNT
      - RW
      - 0
-     - fires on COUNT + 1 consecutive runs of the channel, of any kind
+     - fires on COUNT + 1 consecutive runs of the channel, of any kind. The
+       hardware decrements COUNT at each firing while it is above 0, and the
+       firing at COUNT = 0 clears ARMED. COUNT = 2 reads 0 after its three
+       firings, and COUNT = 3 on a channel stopped after three firings reads
+       0 with ARMED 1.
    * - 31
      - ARMED
      - RW
@@ -819,16 +849,21 @@ from the ports.
    * - 0
      - bit 0 of the IP accumulator residue, in run cycle CYCLE
      - mismatch, the run aborts and is replayed (CNT_MISMATCH, CNT_REPLAY,
-       the record of an epoch in that run carries REPLAYED)
+       the record of an epoch in that run carries REPLAYED). With CYCLE at
+       or above 1,024 / ``LANES`` - 8 the next channel's run is aborted and
+       rerun as well (REPLAYED in the record of an epoch in the rerun).
    * - 1
      - bit 0 of lane 0's carrier-phase residue, in run cycle CYCLE
-     - as target 0
+     - as target 0, with the next channel's run aborted and rerun for CYCLE
+       at or above 1,024 / ``LANES`` - 4
    * - 2
      - bit 0 of lane 0's code-fraction residue, in run cycle CYCLE
-     - as target 0
+     - as target 1
    * - 3
      - bit BIT of W word WORD as it is written at the next commit
-     - corrected at the channel's next load, one count in CNT_CORRECTED
+     - corrected at the channel's next load, one count in CNT_CORRECTED for
+       each load that reads the word (2 when a replay of the previous channel
+       preempts the prefetch and the load is started again)
    * - 4
      - bits BIT and BIT xor 1 of W word WORD at the next commit
      - uncorrectable at the next load, the run is replayed from C
@@ -850,9 +885,11 @@ from the ports.
      - failed write-back check, the run aborts and is replayed
        (CNT_MISMATCH, CNT_REPLAY)
 
-Targets 0 to 2 fire in the first run of the channel that starts after the
-write has reached the core domain, and targets 3 to 7 at the first commit
-that starts after it. Replays and reruns count as runs, so targets 0 to 2
+Targets 0 to 2 fire at run cycle CYCLE of the first run of the channel that
+reaches that cycle after the write has reached the core domain, which can be
+the run in progress. Targets 3 to 7 fire at the first commit that starts
+after the write has reached the core domain. A skip's write-back is not a
+commit for INJECT. Replays and reruns count as runs, so targets 0 to 2
 and 7 with COUNT = 2 fail the original run and both replays, and the channel
 is stopped (CNT_MISMATCH 3, CNT_REPLAY 2, CNT_STOPPED 1). A target 5 fault
 is observed by arming target 5, waiting for ARMED to clear, and then arming
@@ -998,12 +1035,16 @@ Requests that meet
      - never interleaved, the order between the engines is free
    * - transfer during a core reset
      - ERROR, no effect
-   * - transfer during an ``hclk`` reset
-     - ``hreadyout`` stays low, the transfer waits and completes after the
-       reset
+   * - transfer and an ``hclk`` reset
+     - a transfer cut by the reset is performed once if the core has taken
+       it, otherwise not at all, and is not acknowledged. A transfer started
+       after the release waits until the core has seen the cut request low,
+       and completes with its own address and data (see Resets).
    * - INJECT written while a run of its channel is in progress
-     - fires at the channel's next run or commit that starts after the write
-       reaches the core
+     - targets 0 to 2 fire in that run if it reaches run cycle CYCLE after
+       the write reaches the core, and otherwise in the next run that does.
+       Targets 3 to 7 fire at the first commit that starts after the write
+       reaches the core.
    * - INJECT written while ARMED
      - the new setting replaces the old one, including its count. A write in
        the cycle of the last firing leaves the new setting in place.

@@ -105,15 +105,18 @@ against the clock at its pin.
 Each crossing goes through a two-flop synchronizer (``sync_2ff``) or a
 handshake built on them. The crossings are the sample word flag (smp to
 core), the register request and response (hclk to core and back), the
-interrupt level (core to hclk), and the synchronized resets that one domain
-observes of another.
+request echo (core to hclk), the interrupt level (core to hclk), and the
+synchronized resets that one domain observes of another.
 
 The register request and its acknowledge are levels (a four-phase
 handshake), so a reset of either side only returns them to 0 and never
 creates an edge. The ``hclk`` side raises the next request only after it has
-seen the acknowledge low. The request fields are copied into core flip-flops
-before ``csr`` and the channel banks decode them, so no clock gate enable is
-decoded from a signal of the other domain. The write data is copied into
+seen the acknowledge low and the core's view of the request low. The core's
+view returns to ``hclk`` through a synchronizer of its own (the request
+echo), so that after an ``hresetn`` the next request is raised only once the
+core has seen the one cut by the reset low. The request fields are copied
+into core flip-flops before ``csr`` and the channel banks decode them, so no
+clock gate enable is decoded from a signal of the other domain. The write data is copied into
 core flip-flops with them (see Register transfers).
 
 Resets
@@ -149,11 +152,12 @@ Dump stream), and the release order in the integration notes
        holds samples 0 to 7 of segment 0 and is written at address 0.
        ``irq`` falls two ``hclk`` cycles after the reset is asserted.
    * - ``hresetn``
-     - The bridge and ``irq_out`` are reset. ``irq`` is low and
-       ``hreadyout`` is low during the reset and for two cycles after it.
-       No core state is lost. A write whose request had crossed to the core
-       before the reset is performed once, and one that had not is not
-       performed.
+     - The bridge and ``irq_out`` are reset. During the reset ``irq`` is
+       low, ``hreadyout`` high and ``hresp`` low. No core state is lost. A
+       transfer that the core had taken before the reset is performed once
+       and not acknowledged, and one that it had not taken is not
+       performed. The first transfer after the release waits until the
+       core has seen the cut request low.
    * - ``smp_rst_n``
      - ``smp_capture`` is reset. The core sees the reset through a
        synchronizer as a level (STATUS bit 2), ignores the word flag while it
@@ -163,7 +167,9 @@ Dump stream), and the release order in the integration notes
        segment being written when the reset is asserted is lost. The writer
        moves its pointer to the start of the next slot, increments the
        segment count and marks the slot lost. All enabled channels skip
-       the lost segment (see Overrun and skip).
+       the lost segment (see Overrun and skip). A reset asserted again less
+       than four ``smp_clk`` cycles after its release may be taken as part
+       of the first and then loses no further segment.
 
 Modes
 -----
@@ -367,9 +373,11 @@ the record slot switch in the same way.
      - 261
      - X's last comparison is made in cycle 260
 
-A mismatch in one of X's last six groups (250 to 255) is registered in or
-after the cycle in which Y's first group enters L1. It then aborts Y's run as
-well as X's.
+Y's run starts in cycle 253, and a failure of X that is seen after that
+cycle aborts Y's run as well as X's (see Abort, replay and rerun). A
+mismatch is seen after cycle 253 if it is an accumulator mismatch in one of
+X's last eight groups (248 to 255) or a phase mismatch in one of its last
+four (252 to 255).
 
 Channel arithmetic
 ==================
@@ -626,7 +634,7 @@ Normal operation
 Each engine steps through its enabled channels in ascending local index, one
 run per channel per segment, on complete segments only. A disabled channel
 takes no time. An engine whose clock has been stopped starts at the segment
-that completed last.
+being written when a channel is enabled.
 
 1. The scheduler selects the channel for the segment from the bank's view
    of its ENABLE and RESTART_PENDING and from its own stopped bit, and then
@@ -798,7 +806,8 @@ edge. A channel whose restart is pending at that edge is passed over. It
 keeps RESTART_PENDING, takes the restart at its next run and is not counted
 in CNT_LOST. A channel that is disabled or stopped there is dropped and not
 counted either. A skip of a restarted channel that has not committed starts
-from the kept start fields, and its commit ends that source.
+from the kept start fields, and its write-back ends that source. A skip's
+write-back is not a commit for ACTIVE or INJECT.
 
 Records and sample time
 -----------------------
@@ -847,11 +856,8 @@ the acknowledge at the end of W2. It takes no request in W0, W1 or W2, so
 The copies do not change until the next request is taken, so they are
 stable through W2, and no path needs more than one cycle.
 
-The write data is copied with the address because an ``hresetn`` returns
-the bridge's ``hclk`` side to idle without waiting for the acknowledge, and
-the next data phase then loads ``held_wdata`` whatever the core is doing.
-The crossing therefore ends at the bridge's copy, as it does for the
-address.
+The write data is copied with the address, so that ``csr`` and the banks
+write from core flip-flops only and the crossing ends at the bridge's copy.
 
 .. list-table:: Register transfer in the core
    :header-rows: 1
@@ -1514,13 +1520,16 @@ Testbench
 ---------
 
 The testbench (``tb/kaduna_corr_tb.sv``) instantiates ``kaduna_corr`` once
-and drives only its ports, with the three clocks mutually asynchronous. It
+and drives only its ports, with the three clocks mutually asynchronous. Its
+interconnect model drives ``hready`` from ``hreadyout`` only in a data
+phase to the block and high otherwise, reset included, as an AHB-Lite
+interconnect does. It
 compares every record bit for bit with a reference model
 (``model/kaduna_ref_pkg.sv``) that implements the channel arithmetic and
 the record rules of this specification, and it checks the counters,
 IRQ_STATUS, ``irq`` and the register port's responses. Each run is selected
 by a plusarg, which can name several tests in sequence, and passes when its
-last line is ``BENCH PASS``. The ten runs of ``design.json`` pass on the RTL
+last line is ``BENCH PASS``. The eleven runs of ``design.json`` pass on the RTL
 in the sign-off command's bench check, and the workload run reports
 ``FIGURE segment_cycles 4096``.
 
@@ -1556,12 +1565,22 @@ in the sign-off command's bench check, and the workload run reports
    * - ``restart``
      - disable, PRN and phase change and enable within one segment, then
        FIRST and the epoch count from 1
-   * - ``reset_smp,reset_hclk,reset_core``
+   * - ``reload_in_spread``
+     - an uncorrectable W word 4, 5 or 6 that ends a load during its lane
+       spread (W words 4 and 5 with new rates whose residues the load
+       computes), and an uncorrectable C word 4 whose stop starts the next
+       channel's load, with every later record against the model and the
+       counters, IRQ_STATUS and FAULT
+   * - ``reset_smp,reset_hclk,reset_hclk_data_phase,reset_core``
      - a reset of one domain alone in mid-traffic, with an access in the
        first ``hclk`` cycle after it, the other domains working on, and for
        the sample reset the lost segment in every enabled channel's next
        record. ``reset_hclk`` also asserts ``hresetn`` at 16 points across
-       the take, W0 and W1 of a channel register write (review row F6)
+       the take, W0 and W1 of a channel register write (review row F6), and
+       ``reset_hclk_data_phase`` asserts it 0 to 9 cycles into a write's
+       data phase for 1 to 3 cycles, with a write or a read started in the
+       first cycle after the release, which must be performed with its own
+       address and data
    * - the review's tests
      - ``rate_take_window``, ``take_once_replay``, ``disable_window``,
        ``enable_take_window``, ``restart_replay_fields``,
@@ -1576,7 +1595,7 @@ for each request and no request taken in W0, W1 or W2. The one in
 ``csr_bank`` asserts that the read word in W2 equals the addressed register
 as it stood in W1, with FAULT masked after a restart's take (review row
 T1). ``make bench-lanes8`` builds it
-with eight lanes and runs ``replay_first_run``. Neither is in sign-off's
+with eight lanes and runs ``replay_first_run`` and ``reload_in_spread``. Neither is in sign-off's
 bench check, whose bench reaches only the ports and is also run on
 netlists.
 
