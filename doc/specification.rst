@@ -376,8 +376,8 @@ the record slot switch in the same way.
 Y's run starts in cycle 253, and a failure of X that is seen after that
 cycle aborts Y's run as well as X's (see Abort, replay and rerun). A
 mismatch is seen after cycle 253 if it is an accumulator mismatch in one of
-X's last eight groups (248 to 255) or a phase mismatch in one of its last
-four (252 to 255).
+X's last eight groups (248 to 255 at four lanes) or a phase mismatch in one
+of its last four (252 to 255).
 
 Channel arithmetic
 ==================
