@@ -470,6 +470,15 @@ produce the figure.
      - -
      - 0 router markers; sign-off's routing, DRC and LVS pass
      - 1,082,533 (sign-off's cell area)
+   * - `route-8 <route-8.rst>`_
+     - 29d4f09 (mended bridge and scheduler, shift-mode hold between domains in the flow), clean clone
+     - under way: clock tree done, global route running at this record's last change
+     - -0.186 (after the tree's repairs)
+     - -0.186 (after the tree's repairs)
+     - +0.199 (slow), +0.038 (fast), after the tree's repairs, in func and in shift
+     - -
+     - -
+     - -
 
 Layout history to route-7
 -------------------------

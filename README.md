@@ -2,11 +2,13 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**`SIGNOFF PASS`** on route-7's final database after five ECO rounds: `make signoff-run SIGNOFF_FLAGS=--record` (commit 14fc171; runs/route-7.rst, section Sign-off on round 5) passes all 28 checks that apply, among them slack, clock slew and port skew, electrical rules, antenna, routing, DRC, LVS, the RTL comparison, equivalence, gate-level simulation, IR drop, power and the goals, and every project check passes on that database. That database was built in three clones from copies of each other's stage files (section Status), not by one `make signoff` from an empty build folder; that run, from a clean clone of commit cbb0891, had finished its detailed route (0 markers) and was in ECO round 1 when this README was last changed, and has not finished, and release 1.0 waits on it.
+**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, runs/route-8.rst); it had passed the clock tree and was in global routing when this README was last changed, and its sign-off has not run. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
 
 ![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
 ## Targets
+
+The figures are route-7's, on the RTL before commit 29d4f09; none of them has been measured on the current RTL except where the run column says so.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -73,16 +75,25 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes three core cycles (W0 to W2) with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); route-3 is the first layout of that RTL. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); sign-off's RTL comparison on route-3's final netlist pairs every register.
 
-Closed in this revision: clock slew at tt. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves. flow/clock_leaves.tcl showed that each leaf buffer's own output slew made most of it (164.2 of 169.5 ps), from the load of the leaf's wire and pins, about 0.14 pF on a `clkbuf_16`. ECO round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth of the tree, a copy of the leaf buffer on the same input driving the far half, and round 5 repairs the hold misses left after round 4's reroute (5 endpoints at ss, 17 at ff, and -0.071 ns at tt on a scan input of `u_eng1`'s bank). Sign-off then reads 129.04 ps at worst and passes. signoff/pending holds no row.
+Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, not yet in a layout:
+- A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) now ends its lane spread. A load that started in the cycle of the ended load's last spread step was taken as spread and ran with its last lane unspread: wrong sums in the run from C after an uncorrectable W word, and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, which fails on the RTL before 29d4f09 at four and eight lanes.
+- The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it. Before, a transfer started in the first cycles after the release completed OKAY without being performed, and a read returned the cut write's data. Test: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset, which fail on the RTL before 29d4f09. The bench's `hready` now comes from an interconnect model (high outside a data phase to the block), since the old tie to `hreadyout` hid the fault.
+- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. On route-8's tree this took 5,439 hold buffers against route-7's 4,958, and shift mode then read hold +0.199 ns at ss and +0.038 ns at ff on estimated wires (runs/route-8.rst).
+- The documents state what issue 26 listed: residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
-- One `make signoff` from an empty build folder has not yet run to its end. It started from a clean clone of commit cbb0891 (the flow of rounds 4 and 5) and had finished its detailed route (0 router markers, 13 antenna nets left to the ECO rounds) and round 1's edit when this README was last changed. The database that passed was built in steps (below), and route-7 showed that the global-route stage does not give the same database twice, so the clean run's figures will differ from those in the table.
-- Release 1.0 waits on that clean run and a `signoff run signoff/kaduna_corr.toml --release` on its database. On route-7's round-5 database the `--release` run passes (29 checks, the record check 16 of 16 against runs/signoff.csv; runs/route-7.rst, section Release bars on round 5).
-- Hold margins are thin at the fast and typical corners: +0.008 ns at ff and +0.012 ns at tt in sign-off, against the flow's 0.02 ns margin, after round 5's reroute.
+- route-8 (issue 25): the layout of commit 29d4f09 and its sign-off in both modes at every corner. The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
+- Release 1.0 waits on route-8's sign-off and a `--release` run on its database.
+- Hold margins after the ECO rounds were thin on route-7 (+0.008 ns at ff and +0.012 ns at tt in sign-off).
 
-How the signed-off database was built: route-7 is `make route` from a clean clone of commit 23c0447. Its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b with the same scripts). Round 3 ran in a second clone at commit 51d5d71, from copies of the first clone's stage files. Rounds 4 and 5, fill and GDS ran in a third clone at commit cbb0891, from copies of the second clone's stage files. In each later clone the source files were dated before the copied stage files, so that make took those as built. The views, the sign-off run, the idle power run and the project's checks then ran in the third clone at commit 14fc171 as separate make targets (`make signoff` runs the same steps one after another).
+Route-7's sign-off, for the record: clock slew at tt was closed there by ECO rounds 4 and 5. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves, from the load of each leaf's wire and pins on its `clkbuf_16` (flow/clock_leaves.tcl). Round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth, and round 5 repairs the hold misses that follow. Sign-off then read 129.04 ps at worst and passed. signoff/pending holds no row.
+
+How route-7's signed-off database was built: route-7 is `make route` from a clean clone of commit 23c0447. Its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b with the same scripts). Round 3 ran in a second clone at commit 51d5d71, from copies of the first clone's stage files. Rounds 4 and 5, fill and GDS ran in a third clone at commit cbb0891, from copies of the second clone's stage files. In each later clone the source files were dated before the copied stage files, so that make took those as built. The views, the sign-off run, the idle power run and the project's checks then ran in the third clone at commit 14fc171 as separate make targets (`make signoff` runs the same steps one after another).
 
 Weaknesses found and not closed:
+- `reload_in_spread` aims at the hazard through the loader's exact cycle timing, which the bench cannot see, since sign-off's bench reaches only the ports. If that timing moves, the test still passes but no longer reaches the coincidence. Of its cases, W word 5 at four lanes, target 6 at four lanes, target 5 at eight lanes and the W-word cases at eight lanes do not reach it on the old RTL either; they stay in the test.
+- The race in which the acknowledge of a request cut by `hresetn` arrives after the next request is raised was found by reading the old bridge; the bench's sweeps did not reproduce it (the old bridge failed them through the transfers lost in the first cycles after the release). The mend closes it by construction: a request is raised only after the core's view of the last one has been seen low.
+- The first transfer after an `hresetn` takes up to 12 `hclk` cycles, 13 with a late synchronizer, so an interconnect time-out must allow for 13 (integration notes, Register port).
 - The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s.
 - Mutants 96 and 98 survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
