@@ -376,3 +376,64 @@ proc skew_gated_branches {block margin max_stages} {
     }
     return $added
 }
+
+# Mean clock arrival of a clock's registers at the slow corner.
+proc mean_register_arrival {clock} {
+    set pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock"]
+    if {![llength $pins]} {
+        error "balance: no register of $clock"
+    }
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delays the roots of the listed clocks by a chain of clkbuf_4 at their port, until each clock's registers
+# arrive on the mean within half a buffer of clk_core's. In shift mode one tester clock drives all three clock
+# ports, and clk_core's tree, which carries the builder's delay chain above its registers, arrives about 4.5 ns
+# after hclk's and smp_clk's at ss. Every path between the domains then needed that much hold delay (5,439
+# hold buffers after route-8's tree, 29 in a row on one path, and 466 tiles over at global route). The chain
+# uses clkbuf_4, which costs less power than the tree's clkbuf_16 for the same delay.
+proc balance_clock_roots {block clocks} {
+    set dbu [$block getDbUnitsPerMicron]
+    set target [mean_register_arrival clk_core]
+    set added 0
+    foreach clock $clocks {
+        set port [$block findBTerm $clock]
+        set net [$port getNet]
+        set root ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set root [$iterm getInst]
+            }
+        }
+        if {$root eq ""} {
+            error "balance: no load on the $clock port"
+        }
+        set box [$root getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set before [mean_register_arrival $clock]
+
+        # one buffer gives the step, and the rest follow in one go
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location \
+            -buffer_name balance_${clock} -net_name balance_${clock}_net
+        estimate_parasitics -placement
+        set first [mean_register_arrival $clock]
+        set step [expr {$first - $before}]
+        if {$step <= 0.01} {
+            error [format "balance: a root buffer on %s moved its registers by %.3f ns" $clock $step]
+        }
+        set count [expr {1 + max(0, int(round(($target - $first) / $step)))}]
+        for {set index 1} {$index < $count} {incr index} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location \
+                -buffer_name balance_${clock} -net_name balance_${clock}_net
+        }
+        estimate_parasitics -placement
+        puts [format "balance: %s registers %.3f ns on the mean, %.3f ns after %d root buffers of %.3f ns, clk_core %.3f ns" \
+            $clock $before [mean_register_arrival $clock] $count $step $target]
+        incr added $count
+    }
+    return $added
+}

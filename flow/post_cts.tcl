@@ -38,6 +38,12 @@ source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
 puts "post_cts: [delay_early_port_registers $block 0.3] port registers' clocks delayed"
 estimate_parasitics -placement
 
+# clock roots balanced for shift mode (flow/eco_procs.tcl)
+catch {check_placement}
+puts "post_cts: [balance_clock_roots $block {hclk smp_clk}] root buffers on hclk and smp_clk"
+estimate_parasitics -placement
+slack_summary 4_2_balanced
+
 # setup
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 4
 
