@@ -425,14 +425,24 @@ proc balance_clock_roots {block clocks} {
         if {$step <= 0.01} {
             error [format "balance: a root buffer on %s moved its registers by %.3f ns" $clock $step]
         }
-        set count [expr {1 + max(0, int(round(($target - $first) / $step)))}]
-        for {set index 1} {$index < $count} {incr index} {
-            insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location \
-                -buffer_name balance_${clock} -net_name balance_${clock}_net
+        set count 1
+        set mean $first
+        for {set round 0} {$round < 4} {incr round} {
+            set more [expr {int(round(($target - $mean) / $step))}]
+            if {$more <= 0} {
+                break
+            }
+            for {set index 0} {$index < $more} {incr index} {
+                insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location \
+                    -buffer_name balance_${clock} -net_name balance_${clock}_net
+            }
+            incr count $more
+            estimate_parasitics -placement
+            set mean [mean_register_arrival $clock]
+            set step [expr {($mean - $before) / $count}]
         }
-        estimate_parasitics -placement
         puts [format "balance: %s registers %.3f ns on the mean, %.3f ns after %d root buffers of %.3f ns, clk_core %.3f ns" \
-            $clock $before [mean_register_arrival $clock] $count $step $target]
+            $clock $before $mean $count $step $target]
         incr added $count
     }
     return $added

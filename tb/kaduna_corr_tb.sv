@@ -2243,6 +2243,112 @@ module kaduna_corr_tb;
       fail("reset_hclk_data_phase: the resets did not fall on both sides of the request's crossing");
   endtask
 
+  // hresetn into a write's crossing with clk_core at 300 ns, then a write or a read to the other bank in the first
+  // cycle after the release. At this period the next request is raised before the core's next edge, so the core
+  // would see the two requests as one high level if the bridge did not wait for the returned request to fall.
+  task automatic run_reset_hclk_slow_core();
+    localparam int CUT = 14;
+    localparam int NEXT = 30;
+    localparam real SLOW_PERIOD = 300.0;
+    real normal_period;
+    int saved_min [5];
+    int saved_max [5];
+    int saved_count [5];
+    logic [31:0] cut_state;
+    logic [31:0] next_state;
+    logic [31:0] data;
+    bit error;
+    int performed;
+    int lost;
+    cut_state = {4'h3, 28'($urandom)};
+    next_state = {4'hC, 28'($urandom)};
+    reg_write(channel_address(CUT, CH_CARR_PHASE), cut_state);
+    reg_write(channel_address(NEXT, CH_CODE_PHASE), next_state);
+
+    // slow core, with no channel enabled
+    // The data phase figures hold at the stated clocks, so the transfers at the slow period are left out of them.
+    saved_min = data_min;
+    saved_max = data_max;
+    saved_count = data_count;
+    normal_period = core_period;
+    core_period = SLOW_PERIOD;
+    repeat (2) @(posedge clk_core);
+
+    performed = 0;
+    lost = 0;
+    for (int trial = 0; trial < 14; trial++) begin
+      int placement;
+      int length;
+      bit write;
+      logic [31:0] value;
+      logic [31:0] next_value;
+      string where;
+      placement = trial / 2;
+      length = 1 + placement % 2;
+      write = (trial % 2 == 0);
+      value = {4'hA, 4'(trial), 24'($urandom)};
+      next_value = {4'h5, 4'(trial), 24'($urandom)};
+      if (placement == 0)
+        where = "hresetn 20 ns after a write's request";
+      else
+        where = $sformatf("hresetn 20 ns after the request's core edge %0d", placement - 1);
+      where = {where, $sformatf(", %0d cycles long, then a %s", length, write ? "write" : "read")};
+
+      // the cut write after an idle bus, its request raised some 40 ns after a core edge
+      repeat (4) @(posedge clk_core);
+      @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = channel_address(CUT, CH_CARR_PHASE);
+      hwrite = 1'b1;
+      hsize = 3'b010;
+      while (hready !== 1'b1)
+        @(negedge hclk);
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = value;
+      @(posedge hclk);
+
+      // placement 0 falls before the core samples the request, 3 to 5 from its take to the end of W2
+      repeat (placement) @(posedge clk_core);
+      #20.0;
+      hresetn = 1'b0;
+      repeat (length) @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(channel_address(NEXT, CH_CODE_PHASE), write, next_value, 3'b010, data, error, 1'b1);
+      if (error)
+        fail($sformatf("%s: ERROR", where));
+      else if (!write && data !== next_state)
+        fail($sformatf("%s: the read returns %h, the register holds %h", where, data, next_state));
+
+      // the next write performed with its own data, the cut write once or not at all
+      reg_read(channel_address(NEXT, CH_CODE_PHASE), data);
+      if (write && data !== next_value)
+        fail($sformatf("%s: the write of %h completed, and the register reads %h", where, next_value, data));
+      next_state = data;
+      reg_read(channel_address(CUT, CH_CARR_PHASE), data);
+      if (data === value)
+        performed++;
+      else if (data === cut_state)
+        lost++;
+      else
+        fail($sformatf("%s: the cut write's register reads %h, neither %h before it nor %h written", where, data,
+                       cut_state, value));
+      cut_state = data;
+    end
+
+    core_period = normal_period;
+    repeat (2) @(posedge clk_core);
+    data_min = saved_min;
+    data_max = saved_max;
+    data_count = saved_count;
+    note($sformatf("reset_hclk_slow_core: 14 writes cut by hresetn, %0d performed and %0d not", performed, lost));
+    if (performed == 0 || lost == 0)
+      fail("reset_hclk_slow_core: the resets did not fall on both sides of the request's crossing");
+  endtask
+
   task automatic run_reset_smp();
     int channels [$];
     logic [31:0] data;
@@ -3191,6 +3297,7 @@ module kaduna_corr_tb;
       "drop_at_abort": return 10;
       "reload_in_spread": return 11;
       "reset_hclk_data_phase": return 12;
+      "reset_hclk_slow_core": return 13;
       default: return -1;
     endcase
   endfunction
@@ -3276,6 +3383,12 @@ module kaduna_corr_tb;
   initial forever begin
     wait (requested == 12);
     run_reset_hclk_data_phase();
+    requested = -1;
+  end
+
+  initial forever begin
+    wait (requested == 13);
+    run_reset_hclk_slow_core();
     requested = -1;
   end
 
@@ -3369,7 +3482,7 @@ module kaduna_corr_tb;
         "reset_smp": run_reset_smp();
         "rate_take_window", "restart_replay_fields", "take_once_rerun", "replay_first_run", "closed_sum_epoch",
         "restart_status_read", "csr_clear_event", "stop_behind", "take_once_replay", "drop_at_abort",
-        "reload_in_spread", "reset_hclk_data_phase":
+        "reload_in_spread", "reset_hclk_data_phase", "reset_hclk_slow_core":
           run_process(tests[i]);
         "disable_window", "enable_take_window": run_process("window_trials");
         default: fail({"unknown test ", tests[i]});
