@@ -18,6 +18,12 @@ because the bridge changed under them (commits that were never on main):
 the first bridge lost an address phase taken while its synchronized reset
 was still low, and the second drove ``hreadyout`` from a gate.
 
+The first pass through the tree and the global route (flow of 29d4f09)
+showed that hold between the domains, repaired cell by cell, costs too much.
+The stages from the tree's repairs on were run again in the same clone at
+commit f8540aa, whose tree stage balances the ``hclk`` and ``smp_clk``
+roots to ``clk_core``'s register arrival first (below).
+
 Synthesis to the tree
 ---------------------
 
@@ -26,56 +32,104 @@ Synthesis to the tree
 
    * - figure
      - route-7
-     - route-8
+     - route-8, 29d4f09
+     - route-8, f8540aa (roots balanced)
    * - scan flip-flops (8 chains)
      - 13,112 (1,639 a chain)
      - 13,130 (1,641 or 1,642 a chain)
+     - the same
+   * - mean register clock arrival at ss: ``clk_core``, ``hclk``, ``smp_clk``
+     - (not in route-7's record)
+     - 5.979, 1.646, 1.571 ns
+     - 5.979, 6.026, 5.965 ns (21 ``clkbuf_4`` at each of the two ports)
    * - after the tree, before repair: hold at ss, at ff
      - (not in route-7's record)
      - -4.312 ns (150 endpoints), -1.648 ns (1,016)
+     - -5.547 ns (144), -1.992 ns (1,012)
    * - after the stage's repairs: setup / hold at ss, hold at ff
      - -0.005 / +0.188 / +0.031 ns
      - -0.186 (1 endpoint) / +0.199 / +0.038 ns
+     - -0.186 (1 endpoint) / +0.065 / +0.016 ns
    * - hold buffers after the tree
      - 4,958 (24,814 um2)
      - 5,439 (27,221 um2, 2.56% of the standard-cell area)
+     - 3,472 (17,377 um2, 1.65%)
 
 The 18 new flip-flops are the bridge's: the pending address phase with its
 legality (12), the request echo's synchronizer (2), the settling count (2),
 ``early`` and ``cut``.
 
-The hold misses after the tree are those between the domains. The clock
-tree of ``clk_core`` arrives about 6 ns after its port at ss (port registers
-5.496 to 6.212 ns, mean 5.991 ns), against much less for ``hclk`` and
-``smp_clk``, so a path from an ``hclk`` or ``smp_clk`` flip-flop into a
-``clk_core`` synchronizer's first stage needs about 4 ns of delay at ss when
-one clock drives all three ports. route-7's flow never saw these paths,
-because its SDC took hold out between the clocks in both modes.
+In the first pass the hold misses after the tree were those between the
+domains. The clock tree of ``clk_core`` carries the builder's delay chain
+(``delaybuf_100_clk_core`` to ``delaybuf_113_clk_core``, 14 ``clkbuf_16``,
+about 3.5 ns at ss) above its registers and arrives about 6 ns after its
+port, against about 1.6 ns for ``hclk`` and ``smp_clk``. A path from an
+``hclk`` or ``smp_clk`` flip-flop into a ``clk_core`` flip-flop therefore
+needs about 4.5 ns of delay at ss when one clock drives all three ports.
+The repair gave the request's path into its synchronizer 29 ``clkbuf_2`` in
+a row:
+
+.. code-block:: text
+
+   Startpoint: u_bridge/request$_DFFE_PN0P_ (clocked by hclk)
+   Endpoint: u_bridge/u_sync_request/first$_DFF_PN1_ (clocked by clk_core)
+   Path Type: min   Corner: slow
+      0.003    1.481 ^ u_bridge/request$_DFFE_PN0P_/CLK
+      0.685    2.167 ^ u_bridge/request$_DFFE_PN0P_/Q
+      0.176    2.342 ^ hold13283/X (sky130_fd_sc_hd__clkbuf_2)
+      ...                (27 more)
+      0.145    6.714 ^ hold12072/X (sky130_fd_sc_hd__clkbuf_2)
+      0.006    6.100 ^ u_bridge/u_sync_request/first$_DFF_PN1_/CLK
+               0.777   slack (MET)
+
+route-7's flow never saw these paths, because its SDC took hold out between
+the clocks in both modes. The global route of that first pass ended with
+congestion (GRT-0115, 466 tiles over by one, mostly beside the banks and
+the bridge near the top edge), where route-7's had none, and its timing
+before repair read setup -6.434 ns (1,067 endpoints) and hold -3.074 ns
+(1,111) at ss. Its setup repair then undid hold buffers and sized them up,
+and its hold repair started from -7.750 ns at the same synchronizer. The
+stage was stopped there.
+
+Balanced roots
+--------------
+
+The tree stage now delays the ``hclk`` and ``smp_clk`` roots by a chain of
+``clkbuf_4`` at each port (flow/eco_procs.tcl, ``balance_clock_roots``),
+until their registers arrive on the mean within half a buffer of
+``clk_core``'s, ahead of the repairs:
+
+.. code-block:: text
+
+   balance: hclk registers 1.646 ns on the mean, 6.026 ns after 21 root buffers of 0.209 ns, clk_core 5.979 ns
+   balance: smp_clk registers 1.571 ns on the mean, 5.965 ns after 21 root buffers of 0.209 ns, clk_core 5.979 ns
+
+The AHB ports' budgets follow the tree, because they count from a
+register's clock pin. The sample inputs are timed from ``smp_clk`` at its
+pin, so their hold now needs delay, which the repair adds. The stage ended
+with 3,472 hold buffers, fewer than route-7's 4,958.
 
 Shift mode on the tree
 ----------------------
 
 The tree stage's database read with the SDC alone in each mode
 (``SIGNOFF_MODE``), the flow's corners and wire estimates, by a scratch
-script outside the repository:
+script outside the repository, after the balanced tree (f8540aa):
 
 .. code-block:: text
 
    mode shift
    slow  setup worst   11.694 failing 0
-   slow  hold  worst    0.199 failing 0
+   slow  hold  worst    0.065 failing 0
    fast  setup worst   12.195 failing 0
-   fast  hold  worst    0.038 failing 0
-   hold hclk -> clk_core at slow: 0.777 ns (u_bridge/u_sync_request/first$_DFF_PN1_/D)
-   hold hclk -> clk_core at fast: 0.134 ns (u_bridge/u_sync_request/first$_DFF_PN1_/D)
-   hold clk_core -> hclk at slow: 4.736 ns (u_bridge/u_sync_acknowledge/first$_DFF_PN1_/D)
-   hold clk_core -> hclk at fast: 1.644 ns (u_bridge/u_sync_acknowledge/first$_DFF_PN1_/D)
-   hold smp_clk -> clk_core at slow: 0.731 ns (u_writer/u_sync_running/first$_DFF_PN0_/D)
-   hold smp_clk -> clk_core at fast: 0.103 ns (u_writer/u_sync_running/first$_DFF_PN0_/D)
-   mode func
-   slow  setup worst   -0.186 failing 1
-   slow  hold  worst    0.199 failing 0
+   fast  hold  worst    0.016 failing 0
+   hold hclk -> clk_core at slow: 0.787 ns (u_bridge/csr_wdata[18]$_DFF_P_/D)
+   hold hclk -> clk_core at fast: 0.146 ns (u_bridge/csr_wdata[18]$_DFF_P_/D)
+   hold clk_core -> hclk at slow: 0.065 ns (u_bridge/u_sync_acknowledge/first$_DFF_PN1_/D)
+   hold clk_core -> hclk at fast: 0.016 ns (u_bridge/u_sync_acknowledge/first$_DFF_PN1_/D)
+   hold smp_clk -> clk_core at slow: 0.941 ns (u_writer/ring_wdata[8]$_DFF_P_/D)
+   hold smp_clk -> clk_core at fast: 0.186 ns (u_writer/ring_wdata[8]$_DFF_P_/D)
 
-Shift mode met setup and hold at both corners on estimated wires. These
-are the flow's figures on the tree, not sign-off's; sign-off's slack check
-on the final database is the proof that the issue asks for.
+Shift mode met setup and hold at both corners on estimated wires, in both
+passes (first pass: hold +0.199 ns at ss and +0.038 ns at ff). These are the flow's figures on the tree, not sign-off's; sign-off's
+slack check on the final database is the proof that the issue asks for.

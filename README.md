@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, runs/route-8.rst); it had passed the clock tree and was in global routing when this README was last changed, and its sign-off has not run. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
+**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst); it had passed the clock tree and was in global routing when this README was last changed, and its sign-off has not run. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
 
 ![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
@@ -78,7 +78,7 @@ The register-file revision is in the RTL: each engine holds its 16 channels in a
 Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, not yet in a layout:
 - A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) now ends its lane spread. A load that started in the cycle of the ended load's last spread step was taken as spread and ran with its last lane unspread: wrong sums in the run from C after an uncorrectable W word, and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, which fails on the RTL before 29d4f09 at four and eight lanes.
 - The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it. Before, a transfer started in the first cycles after the release completed OKAY without being performed, and a read returned the cut write's data. Test: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset, which fail on the RTL before 29d4f09. The bench's `hready` now comes from an interconnect model (high outside a data phase to the block), since the old tie to `hreadyout` hid the fault.
-- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. On route-8's tree this took 5,439 hold buffers against route-7's 4,958, and shift mode then read hold +0.199 ns at ss and +0.038 ns at ff on estimated wires (runs/route-8.rst).
+- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off has not yet timed it.
 - The documents state what issue 26 listed: residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
