@@ -129,6 +129,14 @@ times its side from the same point and adds the block's clock insertion
 delay to its own. The block keeps its port registers within 0.5 ns of their
 mean at every corner.
 
+The ``hclk`` and ``smp_clk`` trees start with a delay chain that brings
+their registers to the same mean arrival as ``clk_core``'s (about 6 ns at
+ss on route-8's tree, a flow figure on estimated wires), so that in shift
+mode, where one tester clock drives all three clock ports, a path between
+two domains sees no more skew than one within a domain. The SoC's
+``hclk`` insertion delay to the block's port registers is therefore about
+that of ``clk_core``.
+
 .. list-table:: External budgets in ``func`` mode
    :header-rows: 1
    :widths: 34 14 16 36
