@@ -1571,7 +1571,7 @@ in the sign-off command's bench check, and the workload run reports
        computes), and an uncorrectable C word 4 whose stop starts the next
        channel's load, with every later record against the model and the
        counters, IRQ_STATUS and FAULT
-   * - ``reset_smp,reset_hclk,reset_hclk_data_phase,reset_core``
+   * - ``reset_smp,reset_hclk,reset_hclk_data_phase,reset_core,reset_hclk_slow_core``
      - a reset of one domain alone in mid-traffic, with an access in the
        first ``hclk`` cycle after it, the other domains working on, and for
        the sample reset the lost segment in every enabled channel's next
@@ -1580,7 +1580,11 @@ in the sign-off command's bench check, and the workload run reports
        ``reset_hclk_data_phase`` asserts it 0 to 9 cycles into a write's
        data phase for 1 to 3 cycles, with a write or a read started in the
        first cycle after the release, which must be performed with its own
-       address and data
+       address and data, then asserts it again in the cycle after a write
+       taken in the first cycle after a release, with ``hreadyout`` high
+       and the write not performed. ``reset_hclk_slow_core`` repeats the
+       cut and the next transfer with ``clk_core`` at 300 ns, where the
+       next request rises before the core has seen the cut one fall
    * - the review's tests
      - ``rate_take_window``, ``take_once_replay``, ``disable_window``,
        ``enable_take_window``, ``restart_replay_fields``,

@@ -2241,6 +2241,37 @@ module kaduna_corr_tb;
     note($sformatf("reset_hclk_data_phase: 60 writes cut by hresetn, %0d performed and %0d not", performed, lost));
     if (performed == 0 || lost == 0)
       fail("reset_hclk_data_phase: the resets did not fall on both sides of the request's crossing");
+
+    // a second hresetn while a transfer taken in the first cycle after the release still waits
+    for (int length = 1; length <= 2; length++) begin
+      string where;
+      where = $sformatf("a write taken in the first cycle after hresetn, then hresetn again for %0d cycles", length);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (3) @(negedge hclk);
+      hresetn = 1'b1;
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = channel_address(CUT, CH_CARR_PHASE);
+      hwrite = 1'b1;
+      hsize = 3'b010;
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = ~cut_state;
+      hresetn = 1'b0;
+      repeat (length) begin
+        @(negedge hclk);
+        if (hreadyout !== 1'b1)
+          fail($sformatf("%s: hreadyout is %b in the second reset", where, hreadyout));
+      end
+      hresetn = 1'b1;
+      reg_read(channel_address(CUT, CH_CARR_PHASE), data);
+      if (data !== cut_state)
+        fail($sformatf("%s: the register reads %h, and the cut write of %h was never taken by the core", where, data,
+                       ~cut_state));
+    end
   endtask
 
   // hresetn into a write's crossing with clk_core at 300 ns, then a write or a read to the other bank in the first
@@ -2292,7 +2323,11 @@ module kaduna_corr_tb;
         where = "hresetn 20 ns after a write's request";
       else
         where = $sformatf("hresetn 20 ns after the request's core edge %0d", placement - 1);
-      where = {where, $sformatf(", %0d cycles long, then a %s", length, write ? "write" : "read")};
+      where = {where, $sformatf(", %0d cycles long, then a ", length)};
+      if (write)
+        where = {where, "write"};
+      else
+        where = {where, "read"};
 
       // the cut write after an idle bus, its request raised some 40 ns after a core edge
       repeat (4) @(posedge clk_core);
