@@ -471,12 +471,12 @@ produce the figure.
      - 0 router markers; sign-off's routing, DRC and LVS pass
      - 1,082,533 (sign-off's cell area)
    * - `route-8 <route-8.rst>`_
-     - 29d4f09 (mended bridge and scheduler, shift-mode hold between domains in the flow), clean clone
-     - under way: clock tree done, global route running at this record's last change
-     - -0.186 (after the tree's repairs)
-     - -0.186 (after the tree's repairs)
-     - +0.199 (slow), +0.038 (fast), after the tree's repairs, in func and in shift
-     - -
+     - 29d4f09 (mended bridge and scheduler, shift-mode hold between domains in the flow), clean clone; from the tree's repairs on f8540aa (clock roots balanced)
+     - global route; detailed route stopped unfinished
+     - -2.198 (end of the global-route stage)
+     - -7.712 (end of the global-route stage)
+     - -0.113 (slow), -0.127 (fast), end of the global-route stage
+     - none (no GRT-0115; the first pass without balanced roots had 466 tiles over)
      - -
      - -
 

@@ -133,3 +133,46 @@ script outside the repository, after the balanced tree (f8540aa):
 Shift mode met setup and hold at both corners on estimated wires, in both
 passes (first pass: hold +0.199 ns at ss and +0.038 ns at ff). These are the flow's figures on the tree, not sign-off's; sign-off's
 slack check on the final database is the proof that the issue asks for.
+
+Global route with balanced roots
+--------------------------------
+
+.. image:: route-8-grt.png
+
+The stage (flow of f8540aa, 6 threads) took 49 minutes. The first
+global route reported no congestion (no GRT-0115, where the first pass had
+466 tiles over).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's own timing on the global routes)
+     - route-7
+     - route-8, balanced roots
+   * - before the stage's repairs: setup at ss, hold at ss, hold at ff
+     - -1.146 ns (355 endpoints), not recorded, not recorded
+     - -1.266 ns (268), -0.152 ns (4), -0.053 ns (4)
+   * - end of the stage: setup / hold at ss, hold at ff
+     - -0.858 / +0.062 / +0.015 ns
+     - -2.198 (17 endpoints) / -0.113 (7) / -0.127 ns (18)
+   * - antenna nets left
+     - 5
+     - 4 (514, 306 and 209 diodes in three rounds)
+
+At the end of the stage the worst setup endpoints are two registers of
+``u_eng1``'s bank (``g_kept[1].code_init[6]`` and ``g_kept[0].code_init[6]``,
+-2.198 and -2.185 ns), then the SRAM write data ``din0[31]`` of
+``u_eng1/u_state/u_hi`` (-0.967 ns) and ``u_eng0/u_state/u_hi`` (-0.797 ns),
+as on route-7, and a few of ``u_eng0``'s write-back buffer. The hold misses
+are scan inputs of ``u_eng1``'s bank (``g_channel[4].code_rate``), all
+within one domain; no path between the domains is among them. These are
+left to the ECO rounds, as route-7's were.
+
+Not done
+--------
+
+The detailed route started at 02:10 on 12 threads, and the session's stop
+ends it, so route-8 has no routed database, no ECO round and no sign-off
+yet. ``make signoff`` in the same clone, pulled to the current commit,
+resumes at the detailed route if the stage files survive. Otherwise it
+starts again from an empty build folder at the current commit.

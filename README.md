@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst); it had passed the clock tree and was in global routing when this README was last changed, and its sign-off has not run. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
+**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst); its global route ended without overflow and it was in detailed routing when this README was last changed (flow timing at the end of the global-route stage: setup -2.198 ns at ss on two registers of `u_eng1`'s bank, hold -0.113 ns at ss and -0.127 ns at ff on bank scan inputs, all left to the ECO rounds); its ECO rounds and sign-off have not run. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
 
 ![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
@@ -42,7 +42,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench, coverage and mutants through `signoff` in the background, and beside them the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database. On a clean clone of commit e9bc980 with an empty `HOME`, `.ci/run` took 26.5 minutes (36 to 47 minutes before, with the steps one after another); the mutants (1,588 s) are the longest part.
+It runs the bench, coverage and mutants through `signoff` in the background, and beside them the project's own checks on their bad inputs, the flow through global placement with its floorplan and constraint checks, and the early sign-off run on the placed database. On a clean clone of commit b1c5d17 with an empty `HOME`, `.ci/run` passed in 27.5 minutes beside a layout run on 6 threads; the mutants are the longest part.
 
     make signoff
 
@@ -78,11 +78,11 @@ The register-file revision is in the RTL: each engine holds its 16 channels in a
 Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, not yet in a layout:
 - A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) now ends its lane spread. A load that started in the cycle of the ended load's last spread step was taken as spread and ran with its last lane unspread: wrong sums in the run from C after an uncorrectable W word, and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, which fails on the RTL before 29d4f09 at four and eight lanes.
 - The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it. Before, a transfer started in the first cycles after the release completed OKAY without being performed, and a read returned the cut write's data. Test: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset, which fail on the RTL before 29d4f09. The bench's `hready` now comes from an interconnect model (high outside a data phase to the block), since the old tie to `hreadyout` hid the fault.
-- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off has not yet timed it.
+- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off has not yet timed it.
 - The documents state what issue 26 listed: residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
-- route-8 (issue 25): the layout of commit 29d4f09 and its sign-off in both modes at every corner. The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
+- route-8 (issue 25): the detailed route, the five ECO rounds, the views and the sign-off in both modes at every corner, about 7 hours on this machine from the global route on (route-7's stage times). The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
 - Release 1.0 waits on route-8's sign-off and a `--release` run on its database.
 - Hold margins after the ECO rounds were thin on route-7 (+0.008 ns at ff and +0.012 ns at tt in sign-off).
 
@@ -94,6 +94,7 @@ Weaknesses found and not closed:
 - `reload_in_spread` aims at the hazard through the loader's exact cycle timing, which the bench cannot see, since sign-off's bench reaches only the ports. If that timing moves, the test still passes but no longer reaches the coincidence. Of its cases, W word 5 at four lanes, target 6 at four lanes, target 5 at eight lanes and the W-word cases at eight lanes do not reach it on the old RTL either; they stay in the test.
 - The race in which the acknowledge of a request cut by `hresetn` arrives after the next request is raised was found by reading the old bridge; the bench's sweeps did not reproduce it (the old bridge failed them through the transfers lost in the first cycles after the release). The mend closes it by construction: a request is raised only after the core's view of the last one has been seen low.
 - The first transfer after an `hresetn` takes up to 12 `hclk` cycles, 13 with a late synchronizer, so an interconnect time-out must allow for 13 (integration notes, Register port).
+- `make function` on 29d4f09 left two survivors in the bridge besides 95 and 97 (route-7's 96 and 98, renumbered): 12, the bridge's wait for the returned request, which no test at the specified clocks can reach because the gap between a cut request and the next is longer than the core's synchronizer, and 21, `hclk_clear_n` tied high. `reset_hclk_slow_core` (with `clk_core` at 300 ns) and the second reset in `reset_hclk_data_phase` now fail on copies of the RTL with each of them and pass on the RTL (commit 3dabb60); sign-off's own mutant run on that commit is in the targets table's mutants row only when it has finished.
 - The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s.
 - Mutants 96 and 98 survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`; neither target is in `make test`, because each build takes about 7 minutes.
