@@ -13,8 +13,8 @@ The figures are route-7's, on the RTL before commit 29d4f09; none of them has be
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | sign-off run on route-7 round 5, commit 14fc171, bench |
-| RTL line and branch coverage | 90% each | 99.3%, 98.0% | sign-off run on route-7 round 5, commit 14fc171, coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 96 and 98) | sign-off run on route-7 round 5, commit 14fc171, mutants |
+| RTL line and branch coverage | 90% each | 99.35%, 98.02% | `make function` on commit 3dabb60 (current RTL and bench), coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 95 and 97, route-7's 96 and 98) | `make function` on commit 3dabb60 (current RTL and bench), mutants |
 | cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,881 at synthesis; size check passes | sign-off run on route-7 round 5, commit 14fc171, size |
 | die area (goal) | 4,100,000 um2 at most | 4,085,891 um2 (2,391.48 x 1,708.52 um) | sign-off run on route-7 round 5, commit 14fc171, goals |
 | utilization at placement, before the tree | 44 to 46% | 45.61% (1,005,921 um2 of cells over 2,205,672 um2 of core less the six macros) | `make metrics` on route-7's placed database (round 5's clone), commit 14fc171 |
@@ -94,7 +94,7 @@ Weaknesses found and not closed:
 - `reload_in_spread` aims at the hazard through the loader's exact cycle timing, which the bench cannot see, since sign-off's bench reaches only the ports. If that timing moves, the test still passes but no longer reaches the coincidence. Of its cases, W word 5 at four lanes, target 6 at four lanes, target 5 at eight lanes and the W-word cases at eight lanes do not reach it on the old RTL either; they stay in the test.
 - The race in which the acknowledge of a request cut by `hresetn` arrives after the next request is raised was found by reading the old bridge; the bench's sweeps did not reproduce it (the old bridge failed them through the transfers lost in the first cycles after the release). The mend closes it by construction: a request is raised only after the core's view of the last one has been seen low.
 - The first transfer after an `hresetn` takes up to 12 `hclk` cycles, 13 with a late synchronizer, so an interconnect time-out must allow for 13 (integration notes, Register port).
-- `make function` on 29d4f09 left two survivors in the bridge besides 95 and 97 (route-7's 96 and 98, renumbered): 12, the bridge's wait for the returned request, which no test at the specified clocks can reach because the gap between a cut request and the next is longer than the core's synchronizer, and 21, `hclk_clear_n` tied high. `reset_hclk_slow_core` (with `clk_core` at 300 ns) and the second reset in `reset_hclk_data_phase` now fail on copies of the RTL with each of them and pass on the RTL (commit 3dabb60); sign-off's own mutant run on that commit is in the targets table's mutants row only when it has finished.
+- `make function` on 29d4f09 left two survivors in the bridge besides 95 and 97 (route-7's 96 and 98, renumbered): 12, the bridge's wait for the returned request, which no test at the specified clocks can reach because the gap between a cut request and the next is longer than the core's synchronizer, and 21, `hclk_clear_n` tied high. `reset_hclk_slow_core` (with `clk_core` at 300 ns) and the second reset in `reset_hclk_data_phase` now fail on copies of the RTL with each of them and pass on the RTL (commit 3dabb60). `make function` on 3dabb60 then caught 30 of 30 and 18 of 20, with only 95 and 97 left.
 - The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s.
 - Mutants 96 and 98 (95 and 97 in the draw on 29d4f09) survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run` and `reload_in_spread`; neither target is in `make test`, because each build takes about 7 minutes.
