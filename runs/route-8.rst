@@ -155,9 +155,10 @@ global route reported no congestion (no GRT-0115, where the first pass had
    * - end of the stage: setup / hold at ss, hold at ff
      - -0.858 / +0.062 / +0.015 ns
      - -2.198 (17 endpoints) / -0.113 (7) / -0.127 ns (18)
-   * - antenna nets left
-     - 5
-     - 4 (514, 306 and 209 diodes in three rounds)
+   * - diodes, antenna nets left
+     - 5,308, 5
+     - 5,881 (3,677, 1,175, 514, 306 and 209 in the five rounds of
+       ``repair_antennas``), 4
 
 At the end of the stage the worst setup endpoints are two registers of
 ``u_eng1``'s bank (``g_kept[1].code_init[6]`` and ``g_kept[0].code_init[6]``,
@@ -167,6 +168,31 @@ as on route-7, and a few of ``u_eng0``'s write-back buffer. The hold misses
 are scan inputs of ``u_eng1``'s bank (``g_channel[4].code_rate``), all
 within one domain; no path between the domains is among them. These are
 left to the ECO rounds, as route-7's were.
+
+The two bank registers miss on one detoured net. ``u_eng1/u_bank/_12443_``
+(``nand3_4``, at x 1,447 um) drives ``live_code_init[6]`` to the repair
+buffer ``wire2545`` (``clkbuf_16``, at x 1,707 um, 260 um away) with
+0.522 pF of load, so its output slews 3.448 ns and takes 2.519 ns, and the
+buffer drives the two registers at x 2,051 um. The net's diode
+``ANTENNA_2166`` sits beside the buffer. The timing report and the
+placement were read from the stage's database by scratch scripts outside
+the repository:
+
+.. code-block:: text
+
+   Startpoint: u_eng1/u_sched/cfg_channel[2]$_DFF_PN0_ (clk_core)
+   Endpoint: u_eng1/u_bank/g_kept[1].code_init[6]$_DFF_P_ (clk_core)
+   Path Type: max   Corner: slow
+    Fanout   Cap    Slew    Delay     Time
+         1  0.010  0.704    0.685   15.334 ^ u_eng1/u_bank/_12439_/Y (a221oi_1)
+         2  0.522  3.448    2.519   17.854 v u_eng1/u_bank/_12443_/Y (nand3_4)
+                   3.628    0.645   18.499 v wire2545/A (clkbuf_16)
+         2  0.088  0.187    1.472   19.971 v wire2545/X (clkbuf_16)
+                                   -2.198   slack (VIOLATED)
+
+The net is over the 1 ns slew limit, which ECO round 1 repairs with a
+buffer midway on each net still over it after ``repair_design``, as on
+route-7's detoured nets in ``u_eng1``.
 
 Not done
 --------
