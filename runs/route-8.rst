@@ -194,6 +194,83 @@ The net is over the 1 ns slew limit, which ECO round 1 repairs with a
 buffer midway on each net still over it after ``repair_design``, as on
 route-7's detoured nets in ``u_eng1``.
 
+Detailed route
+--------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the same clone,
+pulled to commit 2bfd029 (tests and documents only since f8540aa), took
+the global-route stage as built and started at the detailed route on 12
+threads, alone on the machine. The stage took 86 minutes: pin access 7,
+rounds 0 to 12 53 minutes (65,398 markers after round 0, 0 after round
+12; route-7: 64,971 to 0 in rounds 0 to 13), then one antenna round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-7
+     - route-8
+   * - wire length, vias
+     - (not in route-7's record)
+     - 5,622,816 um, 921,266
+   * - nets over the antenna ratio after rounds 0 to 12
+     - 123
+     - 109
+   * - the antenna round: markers after its first round, rounds to 0,
+       nets left
+     - 14,117, 9, 22
+     - 14,376, 9, 14
+   * - clock pins over 0.135 ns at tt (flow extraction), worst
+     - (not in route-7's record)
+     - 214, of which 108 over 0.150 ns; worst 0.515 ns at
+       ``u_eng1/u_bank/g_channel[6].code_rate[28]``
+
+Six of the 14 antenna nets end at SRAM ``din0`` pins (``u_eng0/u_state/u_lo``
+25 and 28, ``u_eng1/u_state/u_lo`` 2, 3, 7 and 23), which ECO round 1
+buffers.
+
+ECO rounds
+----------
+
+The rounds are those of route-7 (mk/backend.mk, flow/eco.tcl); each
+round's edit runs on 6 threads and its reroute on 12. Figures are the
+flow's own timing on the extracted wires, read at the start of the next
+round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 1 (``5_3_eco``)
+   * - before the edits: setup at ss, hold at ss, hold at ff
+     - -1.801 ns (4 endpoints), -0.150 ns (9), -0.131 ns (37)
+   * - edits
+     - 6 SRAM ``din0`` pins buffered for antennas; 214 clock pins over
+       0.135 ns at tt, 35 clock buffers; 4 delay stages at the write ports
+       of the two ``u_hi`` SRAMs; ``repair_design`` 99 buffers in 42 nets,
+       27 cells resized; 14 nets still over a limit buffered midway;
+       setup repair 1 buffer, 9 resized, 2 cloned; 89 hold buffers
+   * - reroute: markers after its first round, rounds to 0; antenna rounds
+     - 23,787, 8; two antenna rounds (134 and 40 diodes, 1,744 and 632
+       neighbouring nets rerouted), 1 net left (``u_eng1/u_sched/net2039``)
+   * - time: edit, reroute with antenna rounds and extraction
+     - 8 minutes, 89 minutes
+   * - after the round: setup at ss, hold at ss, hold at ff
+     - -1.756 ns (2 endpoints), -0.156 ns (3), -0.075 ns (10)
+
+The two setup endpoints after round 1 are still the bank registers
+``g_kept[0]`` and ``g_kept[1]`` ``.code_init[6]``. Round 1 put a ``buf_8``
+(``eco_electrical12156``) midway between the pins of
+``live_code_init[6]``, but the net's driver still sees 0.573 pF and slews
+3.825 ns. The rerouted net is 2,806 um long between pins that lie within
+260 um of one row (y 1,202 to 1,205 um): its global-route guides run from
+the driver at x 1,447 um down to y 531 um and back, on met1 and met2 for
+most of the way, through the horizontal congestion that the global-route
+stage reported beside ``u_eng1``'s bank (y 1,200 to 1,221 um). The figures
+come from the round's extraction and database, read by scratch scripts
+outside the repository. A buffer midway between the pins does not shorten
+such a wire. Round 2 buffered the net again, at x 1,513 um.
+
 Not done
 --------
 
