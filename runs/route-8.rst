@@ -242,21 +242,31 @@ round.
 
    * - figure
      - round 1 (``5_3_eco``)
+     - round 2 (``5_4_eco``)
    * - before the edits: setup at ss, hold at ss, hold at ff
      - -1.801 ns (4 endpoints), -0.150 ns (9), -0.131 ns (37)
+     - -1.756 ns (2), -0.156 ns (3), -0.075 ns (10)
    * - edits
      - 6 SRAM ``din0`` pins buffered for antennas; 214 clock pins over
        0.135 ns at tt, 35 clock buffers; 4 delay stages at the write ports
        of the two ``u_hi`` SRAMs; ``repair_design`` 99 buffers in 42 nets,
        27 cells resized; 14 nets still over a limit buffered midway;
        setup repair 1 buffer, 9 resized, 2 cloned; 89 hold buffers
+     - ``repair_design`` 4 buffers, 4 resized; 5 nets buffered midway;
+       setup repair 1 buffer, 11 resized, 3 cloned; 30 hold buffers
+       (117 nets changed, 43 cells added, 1,368 neighbouring nets
+       rerouted)
    * - reroute: markers after its first round, rounds to 0; antenna rounds
      - 23,787, 8; two antenna rounds (134 and 40 diodes, 1,744 and 632
        neighbouring nets rerouted), 1 net left (``u_eng1/u_sched/net2039``)
+     - 9,305, 8; two antenna rounds (41 and 16 diodes, 451 and 149
+       neighbouring nets), 1 net left (the same)
    * - time: edit, reroute with antenna rounds and extraction
-     - 8 minutes, 89 minutes
+     - 9 minutes, 88 minutes
+     - 6 minutes, 86 minutes
    * - after the round: setup at ss, hold at ss, hold at ff
      - -1.756 ns (2 endpoints), -0.156 ns (3), -0.075 ns (10)
+     - +0.148 ns, +0.101 ns, +0.020 ns
 
 The two setup endpoints after round 1 are still the bank registers
 ``g_kept[0]`` and ``g_kept[1]`` ``.code_init[6]``. Round 1 put a ``buf_8``
@@ -269,7 +279,16 @@ most of the way, through the horizontal congestion that the global-route
 stage reported beside ``u_eng1``'s bank (y 1,200 to 1,221 um). The figures
 come from the round's extraction and database, read by scratch scripts
 outside the repository. A buffer midway between the pins does not shorten
-such a wire. Round 2 buffered the net again, at x 1,513 um.
+such a wire. Round 2 buffered the net again, at x 1,513 um; its
+incremental global route then kept the driver's net within y 1,187 to
+1,256 um, and round 2 ended with setup met.
+
+The net left over the antenna ratio after rounds 1 and 2 is
+``u_eng1/u_sched/net2039``: at the input ``B1`` of
+``u_eng1/u_sched/_13915_`` (``o21ai_0``) its met1 side-area ratio is
+479.76 against 400 (reports/5_4_eco_antennas.rpt). The net has diodes, and
+the antenna rounds of each reroute have not cleared it. Rounds 3 and 5
+repeat them.
 
 Not done
 --------
