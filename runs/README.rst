@@ -472,12 +472,21 @@ produce the figure.
      - 1,082,533 (sign-off's cell area)
    * - `route-8 <route-8.rst>`_
      - 29d4f09 (mended bridge and scheduler, shift-mode hold between domains in the flow), clean clone; from the tree's repairs on f8540aa (clock roots balanced)
-     - global route; detailed route stopped unfinished
+     - global route
      - -2.198 (end of the global-route stage)
      - -7.712 (end of the global-route stage)
      - -0.113 (slow), -0.127 (fast), end of the global-route stage
      - none (no GRT-0115; the first pass without balanced roots had 466 tiles over)
      - -
+     - -
+   * - `route-8 round 2 <route-8.rst>`_
+     - the same clone, pulled to 2bfd029 (tests and documents only)
+     - detailed route (0 markers, 14 antenna nets), ECO rounds 1 and 2 (0 markers, 1 antenna net); round 3's reroute stalled at 420 markers
+     - +0.148 (flow extraction, after round 2); -1.756 after round 1
+     - 0
+     - +0.101 (slow), +0.020 (fast), flow extraction after round 2
+     - -
+     - 0 router markers after the detailed route and rounds 1 and 2; 420 after round 3's twentieth router round
      - -
 
 Layout history to route-7

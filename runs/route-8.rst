@@ -232,6 +232,11 @@ buffers.
 ECO rounds
 ----------
 
+.. image:: route-8-round2.png
+
+The picture is round 2's routed database (``5_4_eco.odb``), drawn by
+flow/layout_image.tcl.
+
 The rounds are those of route-7 (mk/backend.mk, flow/eco.tcl); each
 round's edit runs on 6 threads and its reroute on 12. Figures are the
 flow's own timing on the extracted wires, read at the start of the next
@@ -290,11 +295,39 @@ The net left over the antenna ratio after rounds 1 and 2 is
 the antenna rounds of each reroute have not cleared it. Rounds 3 and 5
 repeat them.
 
+Round 3 (``5_5_eco``, typical corner added) started from round 2's
+figures (typical hold +0.02 ns at worst, ``u_eng1/u_sched/pass_count[11]``)
+and made few edits: ``repair_design`` 1 buffer and 3 resized cells in 11
+nets, and 4 hold buffers (edit 4 minutes). Its reroute did not converge:
+
+- The first attempt stopped in round 0 with DRT-1231 (no access point for
+  ``u_eng1/u_bank/g_channel[12].carr_phase[28]$_DFF_PN0_/RESET_B``). The
+  stage's retry took the wires off the cell's 5 nets and routed again, as
+  on route-4 (runs/route-4.rst).
+- The second attempt read 2,606 markers after its first round and 420
+  (370 shorts, 50 metal spacing) from its eighth round to its twentieth,
+  the last one that ``DRT_ITERATIONS`` allows. 267 of the 420 lie in
+  ``u_eng1``'s bank (x 1,200 to 1,500 um, y 950 to 1,250 um), where the
+  global route reported its horizontal congestion; the nets named most
+  often are ``u_eng0/u_ring/net5948`` (30 markers),
+  ``u_eng1/u_bank/net6512`` (24) and ``u_eng1/u_bank/net3592`` (20)
+  (reports/5_5_eco_drc.rpt-20.rpt).
+- The stage's antenna round (4 diodes, 113 neighbouring nets rerouted) was
+  running at the session's stop.
+
+Rounds 1 and 2 converged to 0 markers in 8 rounds each, without
+DRT-1231. route-4's first detailed route also stalled after a retry on
+DRT-1231 (12,842 markers at its round 9, runs/route-4.rst), but in a far
+more congested layout. Why round 3's router stalls has not been found:
+whether the retry leaves wires that the second attempt cannot rip up, or
+the bank's congestion, is not known.
+
 Not done
 --------
 
-The detailed route started at 02:10 on 12 threads, and the session's stop
-ends it, so route-8 has no routed database, no ECO round and no sign-off
-yet. ``make signoff`` in the same clone, pulled to the current commit,
-resumes at the detailed route if the stage files survive. Otherwise it
-starts again from an empty build folder at the current commit.
+Round 3's reroute, rounds 4 and 5, fill, the GDS, the views and sign-off
+have not run to an end. ``make signoff`` in the same clone would start
+again at round 3's reroute, from the saved edit (``5_5_eco_edit.odb``),
+and the same thread count gives the same stall, so the reroute needs a
+mend first: for example, taking the wires off the nets that the remaining
+markers name and routing again, before the antenna rounds.

@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst); its global route ended without overflow and it was in detailed routing when this README was last changed (flow timing at the end of the global-route stage: setup -2.198 ns at ss on two registers of `u_eng1`'s bank, hold -0.113 ns at ss and -0.127 ns at ff on bank scan inputs, all left to the ECO rounds); its ECO rounds and sign-off have not run. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
+**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst). Its global route ended without overflow, its detailed route with 0 markers, and ECO rounds 1 and 2 have run: after round 2 the flow's own timing on the extracted wires reads setup +0.148 ns at ss and hold +0.101 ns at ss, +0.020 ns at ff, with one net over the antenna ratio (met1 side area 479.76 against 400 on `u_eng1/u_sched/net2039`). ECO round 3's reroute did not converge: after a retry on DRT-1231 it stayed at 420 markers (370 shorts) from its eighth round to its twentieth, most of them in `u_eng1`'s bank. Rounds 4 and 5, fill, the GDS, the views and sign-off have not run on it. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
 
 ![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
@@ -82,7 +82,8 @@ Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and 
 - The documents state what issue 26 listed: residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
-- route-8 (issue 25): the detailed route, the five ECO rounds, the views and the sign-off in both modes at every corner, about 7 hours on this machine from the global route on (route-7's stage times). The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
+- route-8 (issue 25): a mend for ECO round 3's stalled reroute (runs/route-8.rst, section ECO rounds), then round 3's reroute, rounds 4 and 5, fill, the GDS, the views and the sign-off in both modes at every corner, about 4 hours on this machine (route-8's rounds 1 and 2 took 97 and 92 minutes; route-7's sign-off 61 to 72). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in the clone resumes at round 3's reroute if the stage files survive. The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
+- The antenna net `u_eng1/u_sched/net2039` stayed over the ratio through the antenna rounds of ECO rounds 1 and 2; rounds 3 and 5 repeat them, and sign-off's antenna check judges the result.
 - Release 1.0 waits on route-8's sign-off and a `--release` run on its database.
 - Hold margins after the ECO rounds were thin on route-7 (+0.008 ns at ff and +0.012 ns at tt in sign-off).
 
