@@ -312,15 +312,19 @@ nets, and 4 hold buffers (edit 4 minutes). Its reroute did not converge:
   often are ``u_eng0/u_ring/net5948`` (30 markers),
   ``u_eng1/u_bank/net6512`` (24) and ``u_eng1/u_bank/net3592`` (20)
   (reports/5_5_eco_drc.rpt-20.rpt).
-- The stage's antenna round (4 diodes, 113 neighbouring nets rerouted) was
-  running at the session's stop.
+- The stage's first antenna round (4 diodes, 113 neighbouring nets
+  rerouted) went from 1,746 markers after its first router round back to
+  exactly 420 and stayed there to its twentieth. The second antenna round
+  was running at the session's stop.
 
 Rounds 1 and 2 converged to 0 markers in 8 rounds each, without
 DRT-1231. route-4's first detailed route also stalled after a retry on
 DRT-1231 (12,842 markers at its round 9, runs/route-4.rst), but in a far
-more congested layout. Why round 3's router stalls has not been found:
-whether the retry leaves wires that the second attempt cannot rip up, or
-the bank's congestion, is not known.
+more congested layout. Why round 3's router stalls has not been found.
+That two routes from different starts end at the same 420 markers points
+to shapes that the router does not rip up, for example wires left by the
+attempt that DRT-1231 stopped, rather than to congestion; this has not
+been checked.
 
 Not done
 --------
