@@ -1,8 +1,8 @@
 # Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco, ECO_CLOCK_SLEW 1), round 2 from
-# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits, and round 3 from round 2's
-# (ECO_IN 5_4_eco, ECO_OUT 5_5_eco, ECO_TYPICAL 1). Round 4 (ECO_IN 5_5_eco, ECO_OUT 5_6_eco,
-# ECO_CLOCK_CLONE 1) only splits the slow clock leaves, and round 5 (ECO_IN 5_6_eco, ECO_OUT 5_7_eco,
-# ECO_TYPICAL 1) repairs after it on the extracted wires; fill takes round 5's result (mk/backend.mk).
+# round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits. Round 3 (ECO_IN 5_4_eco, ECO_OUT
+# 5_6_eco, ECO_CLOCK_CLONE 1) only splits the slow clock leaves, and round 4 (ECO_IN 5_6_eco, ECO_OUT
+# 5_7_eco, ECO_TYPICAL 1, ECO_CELL_ANTENNA 1) repairs after it on the extracted wires; fill takes round 4's
+# result (mk/backend.mk).
 # ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on route-3 they left
 # setup at -10.283 ns and hold at -2.160 ns at ss, so no stage uses it.
 set eco_in $::env(FLOW_BUILD)/$::env(ECO_IN)
@@ -101,10 +101,13 @@ set before [net_shapes $block]
 set placed_before [placement_snapshot $block]
 
 # SRAM input pins over an antenna ratio on the detailed routes (flow/eco_edit_procs.tcl), unless
-# ECO_MACRO_ANTENNA = 0. The check reads the routes, so it runs before any other edit.
+# ECO_MACRO_ANTENNA = 0, and with ECO_CELL_ANTENNA = 1 standard-cell input pins too. The check reads the
+# routes, so it runs before any other edit.
 global_route -start_incremental
 if {!$eco_clock_clone && (![info exists ::env(ECO_MACRO_ANTENNA)] || $::env(ECO_MACRO_ANTENNA))} {
-    puts "eco: [buffer_macro_antenna_pins $block $eco_out] SRAM pins over an antenna ratio buffered"
+    set eco_cell_antenna [expr {[info exists ::env(ECO_CELL_ANTENNA)] && $::env(ECO_CELL_ANTENNA)}]
+    puts "eco: [buffer_macro_antenna_pins $block $eco_out $eco_cell_antenna] input pins over an antenna ratio\
+        buffered ([expr {$eco_cell_antenna ? {SRAM and standard cells} : {SRAM}}])"
 }
 
 # repairs

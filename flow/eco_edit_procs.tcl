@@ -149,10 +149,14 @@ proc buffer_violator_nets {block stage} {
 # macro's inputs a gate area of 0.06 um2 (its LEF has none), so a few hundred um of met3 at such a pin
 # breaks the ratio even with a diode: on route-6, u_eng1/u_state/u_hi addr1[6] stayed at 12,953 against
 # 10,251 after every antenna round. A buf_4 at the pin leaves the pin a short wire and puts the long one on
-# the buffer's input, where the antenna rounds' diodes suffice. The report of check_antennas on this
-# session's routes is kept in reports/<stage>_antennas_before.rpt; a report that this procedure cannot read
-# is an error. Returns the number of buffers added.
-proc buffer_macro_antenna_pins {block stage} {
+# the buffer's input, where the antenna rounds' diodes suffice. With cells = 1, standard-cell input pins
+# over a ratio get a buf_4 too: on route-8, u_eng1/u_sched/net2039, a buf_16's net whose loads lie up to
+# 330 um from it, stayed at a met1 side-area ratio of 479.76 against 400 at _13915_/B1 (an o21ai_0) through
+# the antenna rounds of ECO rounds 1 and 2. The buffer's input has a larger gate area than such a pin, and
+# the pin keeps a short wire. The report of check_antennas on this session's routes is kept in
+# reports/<stage>_antennas_before.rpt; a report that this procedure cannot read is an error. Returns the
+# number of buffers added.
+proc buffer_macro_antenna_pins {block stage {cells 0}} {
     set dbu [$block getDbUnitsPerMicron]
     set file $::env(FLOW_BUILD)/reports/${stage}_antennas_before.rpt
     check_antennas -report_file $file
@@ -181,7 +185,8 @@ proc buffer_macro_antenna_pins {block stage} {
             error "buffer_macro_antenna_pins: pin $name of $file not found"
         }
         set iterm [sta::sta_to_db_pin $pin]
-        if {![[[$iterm getInst] getMaster] isBlock] || [get_property $pin direction] ne "input"} {
+        if {(!$cells && ![[[$iterm getInst] getMaster] isBlock]) || [get_property $pin direction] ne "input" ||
+            [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
             continue
         }
         set box [$iterm getBBox]

@@ -27,7 +27,67 @@ if {[info exists ::env(DRT_ITERATIONS)]} {
 set route_arguments [list -verbose 1 -droute_end_iter $iterations \
     -output_drc $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt -drc_report_iter_step 1]
 set log $::env(FLOW_BUILD)/logs/${eco_out}_route.log
-route_with_retry $route_arguments $log
+set drc_report $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt
+
+proc drc_count {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+# Runs route_with_retry (flow/eco_procs.tcl). When the router ends with markers, every net that its last
+# report names loses its wires and the router runs again, at most twice. On route-8's round 3 (an edit of
+# 5 cells and 262 nets without wires) the router stayed at 420 markers from its 8th round to its 20th, and
+# an antenna round's reroute came back to the same 420. Each of the first 40 markers lay between a net that
+# the edit had left without wires and a cell or a net that kept its wires from the round before, which
+# suggests that the router does not rip up wires that it reads from the database; with both nets' wires
+# gone it can move either. A report that names no net, or a name not found in the database, is an error.
+# Rounds that end at 0 markers, such as route-8's rounds 1 and 2, never take this path.
+proc route_clean {route_arguments log drc_report} {
+    set block [ord::get_db_block]
+    route_with_retry $route_arguments $log
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set markers [drc_count $drc_report]
+        if {$markers == 0} {
+            return
+        }
+        set stream [open $drc_report]
+        set names [dict create]
+        foreach line [split [read $stream] "\n"] {
+            if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
+                foreach src [split [string trim $srcs] " "] {
+                    if {[string match net:* $src]} {
+                        dict set names [string range $src 4 end] 1
+                    }
+                }
+            }
+        }
+        close $stream
+        set cleared 0
+        foreach name [dict keys $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of $drc_report not found"
+            }
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        if {[dict size $names] == 0} {
+            error "eco: $markers router markers, and $drc_report names no net"
+        }
+        puts "eco: $markers router markers left, pass $pass: [dict size $names] nets named, $cleared of them lose\
+            their wires"
+        route_with_retry $route_arguments $log
+    }
+}
+route_clean $route_arguments $log $drc_report
 
 # Antennas on the detailed routes
 # The diodes that global routing placed leave some nets over the ratio once the detailed routes are drawn
@@ -45,24 +105,13 @@ while {$antennas > 0 && $antenna_round < 2} {
     }
     global_connect
     puts "eco: antenna round $antenna_round, [clear_neighbours $block $snapshot] nets beside the diodes lose their wires"
-    route_with_retry $route_arguments $log
+    route_clean $route_arguments $log $drc_report
     set antennas [check_antennas]
     puts "eco: antenna round $antenna_round leaves $antennas nets"
 }
 check_antennas -report_file $::env(FLOW_BUILD)/reports/${eco_out}_antennas.rpt
 
-proc drc_count {report} {
-    set count 0
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $file
-    return $count
-}
-set violations [drc_count $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt]
+set violations [drc_count $drc_report]
 
 set summary [open $::env(FLOW_BUILD)/reports/${eco_out}_route.rpt w]
 puts $summary "router violations: $violations"

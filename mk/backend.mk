@@ -31,18 +31,20 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/
 	$(call OPENROAD_STAGE,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
 # ECO rounds on the routed database: repairs on the extracted wires, the changed nets routed again.
-# Round 1 works from the detailed route; round 2 works from round 1's result with the same edits but no clock
-# edits, for what round 1's reroutes leave (hold on the split clock leaves, nets that the antenna rounds
-# moved). Round 3 repeats round 2 with the typical corner added, for what round 2's reroute leaves and for
-# hold at tt, which the other stages do not time (route-7's round 2: 8 pins over the slew limit at ss beside
-# two new diodes and one hold endpoint 6 ps short at tt in sign-off, runs/route-7.rst); fill takes its
-# result. The clock edits of route-3's round 2 (split leaves and delayed port
-# registers, ECO_CLOCK=1) made setup and hold far worse there (runs/route-3.rst); round 1 now splits the
-# slow leaves alone (ECO_CLOCK_SLEW=1, flow/eco.tcl).
-# Round 4 splits each clock leaf with a sink over 0.130 ns at tt into two leaves at the same depth and makes
-# no other edit; round 5 repeats round 3's repairs for what the split leaves change. Both keep the clock
-# nets' wires beside their new cells (ECO_KEEP_CLOCK_WIRES). Round 3's result on route-7 left 12 clock pins
-# between 150.8 and 169.5 ps at tt in sign-off, on two leaves, one of which round 1 had split.
+# Round 1 (5_3_eco) works from the detailed route and splits the slow clock leaves (ECO_CLOCK_SLEW=1,
+# flow/eco.tcl); round 2 (5_4_eco) works from round 1's result with the same edits but no clock edits, for
+# what round 1's reroutes leave (hold on the split clock leaves, nets that the antenna rounds moved). The
+# clock edits of route-3's round 2 (split leaves and delayed port registers, ECO_CLOCK=1) made setup and hold
+# far worse there (runs/route-3.rst).
+# Round 3 (5_6_eco) splits each clock leaf with a sink over 0.130 ns at tt into two leaves at the same depth
+# and makes no other edit; round 4 (5_7_eco) repeats round 2's repairs with the typical corner added, for
+# what the split leaves change and for hold at tt, which the other stages do not time, and buffers the
+# standard-cell input pins over an antenna ratio (ECO_CELL_ANTENNA=1). Both keep the clock nets' wires beside
+# their new cells (ECO_KEEP_CLOCK_WIRES). Fill takes round 4's result. On route-8, round 2's result left 19
+# clock pins between 169.9 and 172.9 ps at tt, all of them CLK pins of u_eng1's bank clock gates, and one
+# net over an antenna ratio (runs/route-8.rst). Route-7 had a further round between rounds 2 and 3, the
+# typical repairs alone; on route-8 that round's edit added 5 cells and resized 3 at the hold and setup
+# margins, and its reroute stalled at 420 markers, so the rounds after round 2 are the two above.
 eco: $(FLOW_BUILD)/5_7_eco.odb
 
 ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_edit_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
@@ -59,21 +61,15 @@ $(FLOW_BUILD)/5_4_eco_edit.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_SCRIPTS) constra
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_4_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_4_eco_route,$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/5_5_eco_edit.odb: $(FLOW_BUILD)/5_4_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
-	export ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_TYPICAL=1 && $(call OPENROAD_STAGE,flow/eco.tcl,5_5_eco)
-
-$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_5_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
-	export ECO_OUT=5_5_eco && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
-
-$(FLOW_BUILD)/5_6_eco_edit.odb: $(FLOW_BUILD)/5_5_eco.odb $(ECO_SCRIPTS) flow/clock_slew.tcl constraints/kaduna_corr.sdc
-	export ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_CLOCK_CLONE=1 ECO_KEEP_CLOCK_WIRES=1 && \
+$(FLOW_BUILD)/5_6_eco_edit.odb: $(FLOW_BUILD)/5_4_eco.odb $(ECO_SCRIPTS) flow/clock_slew.tcl constraints/kaduna_corr.sdc
+	export ECO_IN=5_4_eco ECO_OUT=5_6_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_CLOCK_CLONE=1 ECO_KEEP_CLOCK_WIRES=1 && \
 		$(call OPENROAD_STAGE,flow/eco.tcl,5_6_eco)
 
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_6_eco ECO_KEEP_CLOCK_WIRES=1 && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_6_eco_route,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_7_eco_edit.odb: $(FLOW_BUILD)/5_6_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
-	export ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_TYPICAL=1 ECO_KEEP_CLOCK_WIRES=1 && \
+	export ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_TYPICAL=1 ECO_KEEP_CLOCK_WIRES=1 ECO_CELL_ANTENNA=1 && \
 		$(call OPENROAD_STAGE,flow/eco.tcl,5_7_eco)
 
 $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_7_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
