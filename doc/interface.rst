@@ -264,7 +264,9 @@ waits for its reset synchronizer and then for its other synchronizers to
 settle (see Resets). A transfer whose address phase is at the first rising
 ``hclk`` edge after ``hresetn`` rises therefore has a data phase three
 cycles longer than after an idle bus, one at the second edge two cycles
-longer, and one at the third edge one cycle longer. In the core a transfer
+longer, and one at the third edge one cycle longer. An ERROR for size or
+alignment is two cycles longer at the first edge, one at the second, and not
+longer at the third. In the core a transfer
 takes three ``clk_core`` cycles, so that the channel registers, which sit
 beside the engines, can register the decoded strobes and then the write
 data or the read word (specification, Register transfers).

@@ -3,11 +3,11 @@ route-8: layout of the mended bridge and scheduler, with shift-mode timing betwe
 
 route-8 is ``make gds NUM_CORES=4`` in a fresh clone of commit 29d4f09 with
 an empty build folder, on the fixed thread counts of mk/flow.mk
-(``FLOW_THREADS`` 6, ``ROUTE_THREADS`` 12). It is the layout that issue 25
-asks for: the RTL with the lane spread ended at ``ld_retry`` and
-``ld_stop``, the register port that keeps ``hreadyout`` high in reset and
-holds a transfer started just after the release, and the SDC that applies
-the clock-crossing exceptions in func mode only. The flow's stages are those
+(``FLOW_THREADS`` 6, ``ROUTE_THREADS`` 12). It is the layout of the RTL with
+the lane spread ended at ``ld_retry`` and ``ld_stop``, the register port
+that keeps ``hreadyout`` high in reset and holds a transfer started just
+after the release, and the SDC that applies the clock-crossing exceptions in
+func mode only. The flow's stages are those
 of route-7 (commit cbb0891) except flow/constraints.tcl, which removes the
 hold exceptions between the three clocks from the flow's own view, so that
 every hold repair also covers the hold between the domains that shift mode
@@ -132,7 +132,7 @@ script outside the repository, after the balanced tree (f8540aa):
 
 Shift mode met setup and hold at both corners on estimated wires, in both
 passes (first pass: hold +0.199 ns at ss and +0.038 ns at ff). These are the flow's figures on the tree, not sign-off's; sign-off's
-slack check on the final database is the proof that the issue asks for.
+slack check on the final database is the proof of shift-mode timing.
 
 Global route with balanced roots
 --------------------------------

@@ -76,13 +76,13 @@ Closed: the specification, the interface, the review table, the protocol models,
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes three core cycles (W0 to W2) with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); route-3 is the first layout of that RTL. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); sign-off's RTL comparison on route-3's final netlist pairs every register.
 
 Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, not yet in a layout:
-- A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) now ends its lane spread. A load that started in the cycle of the ended load's last spread step was taken as spread and ran with its last lane unspread: wrong sums in the run from C after an uncorrectable W word, and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, which fails on the RTL before 29d4f09 at four and eight lanes.
-- The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it. Before, a transfer started in the first cycles after the release completed OKAY without being performed, and a read returned the cut write's data. Test: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset, which fail on the RTL before 29d4f09. The bench's `hready` now comes from an interconnect model (high outside a data phase to the block), since the old tie to `hreadyout` hid the fault.
+- A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) ends its lane spread, so a load that starts in the cycle of the ended load's last spread step spreads all its lanes, both in the run from C after an uncorrectable W word and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, at four and eight lanes.
+- The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it, so a transfer started in the first cycles after the release is performed and completes with its own data. Tests: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset. The bench's `hready` comes from an interconnect model, high outside a data phase to the block.
 - The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off has not yet timed it.
-- The documents state what issue 26 listed: residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
+- The documents state residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
-- route-8 (issue 25): a mend for ECO round 3's stalled reroute (runs/route-8.rst, section ECO rounds), then round 3's reroute, rounds 4 and 5, fill, the GDS, the views and the sign-off in both modes at every corner, about 4 hours on this machine (route-8's rounds 1 and 2 took 97 and 92 minutes; route-7's sign-off 61 to 72). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in the clone resumes at round 3's reroute if the stage files survive. The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
+- route-8: a mend for ECO round 3's stalled reroute (runs/route-8.rst, section ECO rounds), then round 3's reroute, rounds 4 and 5, fill, the GDS, the views and the sign-off in both modes at every corner, about 4 hours on this machine (route-8's rounds 1 and 2 took 97 and 92 minutes; route-7's sign-off 61 to 72). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in the clone resumes at round 3's reroute if the stage files survive. The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
 - The antenna net `u_eng1/u_sched/net2039` stayed over the ratio through the antenna rounds of ECO rounds 1 and 2; rounds 3 and 5 repeat them, and sign-off's antenna check judges the result.
 - Release 1.0 waits on route-8's sign-off and a `--release` run on its database.
 - Hold margins after the ECO rounds were thin on route-7 (+0.008 ns at ff and +0.012 ns at tt in sign-off).
