@@ -1,6 +1,16 @@
-# ECO_OUT names the round (5_3_eco to 5_7_eco, flow/eco.tcl).
+# ECO_OUT names the round (5_3_eco, 5_4_eco, 5_6_eco, 5_7_eco, flow/eco.tcl). ECO_ROUTE_SESSION counts this
+# stage's sessions (route_fresh below): the first reads the edited database, a later one the database that
+# the session before it wrote after DRT-1231.
 set eco_out $::env(ECO_OUT)
-read_db $::env(FLOW_BUILD)/${eco_out}_edit.odb
+set session 1
+if {[info exists ::env(ECO_ROUTE_SESSION)]} {
+    set session $::env(ECO_ROUTE_SESSION)
+}
+if {$session == 1} {
+    read_db $::env(FLOW_BUILD)/${eco_out}_edit.odb
+} else {
+    read_db $::env(FLOW_BUILD)/${eco_out}_retry.odb
+}
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(PROJECT_ROOT)/flow/rc.tcl
 source $::env(PROJECT_ROOT)/flow/slack_summary.tcl
@@ -29,65 +39,61 @@ set route_arguments [list -verbose 1 -droute_end_iter $iterations \
 set log $::env(FLOW_BUILD)/logs/${eco_out}_route.log
 set drc_report $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt
 
-proc drc_count {report} {
-    set count 0
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $file
-    return $count
-}
-# Runs route_with_retry (flow/eco_procs.tcl). When the router ends with markers, every net that its last
-# report names loses its wires and the router runs again, at most twice. On route-8's round 3 (an edit of
-# 5 cells and 262 nets without wires) the router stayed at 420 markers from its 8th round to its 20th, and
-# an antenna round's reroute came back to the same 420. Each of the first 40 markers lay between a net that
-# the edit had left without wires and a cell or a net that kept its wires from the round before, which
-# suggests that the router does not rip up wires that it reads from the database; with both nets' wires
-# gone it can move either. A report that names no net, or a name not found in the database, is an error.
-# Rounds that end at 0 markers, such as route-8's rounds 1 and 2, never take this path.
-proc route_clean {route_arguments log drc_report} {
+# Runs the detailed router. When it stops with DRT-1231 (a pin without an access point), the instances of the
+# pins that it names in this stage's log lose the wires of their nets, the database is written to
+# <round>_retry.odb, and a new session of this script routes it, at most three times; this session then
+# ends. flow/eco_procs.tcl's route_with_retry, which the first detailed route uses, routes again in the same
+# session instead, and there the router keeps the markers of the stopped attempt: on route-8's old round 3
+# and on its round 3, the second attempt began with the first attempt's count (420 and 1,657 markers, all
+# of them found within the first 30% of round 0's work, before the stop), and it ended at exactly that count
+# after rounds that did not change it. A stop for any other reason, or a DRT-1231 whose pins the log does
+# not name, is an error.
+proc route_fresh {route_arguments log} {
+    global eco_out session
     set block [ord::get_db_block]
-    route_with_retry $route_arguments $log
-    for {set pass 1} {$pass <= 2} {incr pass} {
-        set markers [drc_count $drc_report]
-        if {$markers == 0} {
-            return
+    set start [file size $log]
+    if {![catch {detailed_route {*}$route_arguments} message]} {
+        return
+    }
+    if {![string match *DRT-1231* $message] || $session > 3} {
+        error "eco: detailed route stopped in session $session: $message"
+    }
+    after 2000
+    set stream [open $log]
+    seek $stream $start
+    set text [read $stream]
+    close $stream
+    set cleared 0
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    foreach {line pin} $pins {
+        set inst_name [file dirname $pin]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
         }
-        set stream [open $drc_report]
-        set names [dict create]
-        foreach line [split [read $stream] "\n"] {
-            if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
-                foreach src [split [string trim $srcs] " "] {
-                    if {[string match net:* $src]} {
-                        dict set names [string range $src 4 end] 1
-                    }
-                }
-            }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name for the pin that DRT-1231 names"
         }
-        close $stream
-        set cleared 0
-        foreach name [dict keys $names] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco: net $name of $drc_report not found"
-            }
-            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr cleared
             }
         }
-        if {[dict size $names] == 0} {
-            error "eco: $markers router markers, and $drc_report names no net"
-        }
-        puts "eco: $markers router markers left, pass $pass: [dict size $names] nets named, $cleared of them lose\
-            their wires"
-        route_with_retry $route_arguments $log
     }
+    if {$cleared == 0} {
+        error "eco: detailed route stopped with DRT-1231, and the log names no pin whose nets have wires"
+    }
+    puts "eco: DRT-1231 in session $session: [expr {[llength $pins] / 2}] pins, $cleared nets lose their\
+        wires; a new session routes again"
+    write_db $::env(FLOW_BUILD)/${eco_out}_retry.odb
+    flush stdout
+    exec env ECO_ROUTE_SESSION=[expr {$session + 1}] openroad -exit -no_init -threads [ord::thread_count] \
+        $::env(PROJECT_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
+    exit 0
 }
-route_clean $route_arguments $log $drc_report
+route_fresh $route_arguments $log
 
 # Antennas on the detailed routes
 # The diodes that global routing placed leave some nets over the ratio once the detailed routes are drawn
@@ -105,12 +111,23 @@ while {$antennas > 0 && $antenna_round < 2} {
     }
     global_connect
     puts "eco: antenna round $antenna_round, [clear_neighbours $block $snapshot] nets beside the diodes lose their wires"
-    route_clean $route_arguments $log $drc_report
+    route_fresh $route_arguments $log
     set antennas [check_antennas]
     puts "eco: antenna round $antenna_round leaves $antennas nets"
 }
 check_antennas -report_file $::env(FLOW_BUILD)/reports/${eco_out}_antennas.rpt
 
+proc drc_count {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
 set violations [drc_count $drc_report]
 
 set summary [open $::env(FLOW_BUILD)/reports/${eco_out}_route.rpt w]
