@@ -320,11 +320,59 @@ nets, and 4 hold buffers (edit 4 minutes). Its reroute did not converge:
 Rounds 1 and 2 converged to 0 markers in 8 rounds each, without
 DRT-1231. route-4's first detailed route also stalled after a retry on
 DRT-1231 (12,842 markers at its round 9, runs/route-4.rst), but in a far
-more congested layout. Why round 3's router stalls has not been found.
-That two routes from different starts end at the same 420 markers points
-to shapes that the router does not rip up, for example wires left by the
-attempt that DRT-1231 stopped, rather than to congestion; this has not
-been checked.
+more congested layout.
+
+The 420 markers are the stopped attempt's. That attempt's round 0 counted
+420 markers at 30% of its work and stopped at about 45%; the retry, in the
+same session, began its round 0 at 420 before it had routed anything
+(``Completing 10% with 420 violations``), counted 846 at 30%, and after its
+seventh round stayed at exactly 420 while the rounds changed nothing. The
+router keeps the markers of the stopped attempt in that session, and no
+later round can clear them. A scratch script (outside the repository) read
+the first 40 markers of the last report against the round's edited database
+(``5_5_eco_edit.odb``): each lay between a net that the edit had left
+without wires and a cell or a net whose wires came from round 2, which is
+what the stopped attempt's first routes would have met.
+
+The new round 3 (below) reproduced it: its first attempt stopped with
+DRT-1231 on the same pin after counting 1,657 markers by 30% of round 0,
+and the retry began at 1,657, went to 9,329 after round 0 and stayed at
+1,657 from its ninth round to its twentieth (the log is outside the
+repository). A first mend, which took the wires off every net that the
+remaining markers named and routed again in the same session, was stopped
+during its first pass, since stale markers name routes that the database no
+longer holds.
+
+The mend, flow/eco_route.tcl (commit ee04ad6): after DRT-1231 the stage
+takes the wires off the nets of the named pins' instances, as before,
+writes the database (``<round>_retry.odb``) and routes it in a new session
+of the same script, at most three times. A scratch run of the step, with a
+stand-in router that stops with DRT-1231, wrote the database and ran the
+new session on the same thread count, and it failed, as it must, on a pin
+whose instance the database does not hold. Rounds 1 and 2 met no DRT-1231,
+so the mend does not change them, and their stage files were kept as built:
+in the clone the changed sources were dated before them (round 2's
+database is from 08:08, the sources from 2026-12-25 23:04). The first
+detailed route (flow/detail_route.tcl) still retries in the same session;
+it met no DRT-1231 on route-8.
+
+The old round 3's edits were at the margins: 5 cells added and 3 resized, against
+round 2's setup of +0.148 ns and hold of +0.101 ns at ss and +0.020 ns at
+ff. What round 2 left for sign-off lies elsewhere: flow/clock_slew.tcl on
+round 2's database and its typical extraction lists 19 clock pins over
+150 ps at tt, from 169.9 to 172.9 ps, all of them ``CLK`` pins of the
+clock gates of ``u_eng1``'s bank (139 pins over 130 ps), and the antenna
+net above. The rounds after round 2 are therefore the two that route-7
+closed its clock slew with, and the typical repairs alone are left out:
+
+- round 3 (``5_6_eco``, route-7's round 4) splits each clock leaf with a
+  sink over 130 ps at tt into two leaves at the same depth;
+- round 4 (``5_7_eco``, route-7's round 5) repairs with the typical corner
+  added and buffers standard-cell input pins over an antenna ratio
+  (``ECO_CELL_ANTENNA``, flow/eco_edit_procs.tcl), for ``net2039``.
+
+The edit of the old round 3 and its stalled reroute are not part of
+route-8's database.
 
 Not done
 --------
