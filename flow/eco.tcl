@@ -1,7 +1,9 @@
 # Round 1 works from the detailed route (ECO_IN 5_route, ECO_OUT 5_3_eco, ECO_CLOCK_SLEW 1), round 2 from
 # round 1's result (ECO_IN 5_3_eco, ECO_OUT 5_4_eco) with no clock edits. Round 3 (ECO_IN 5_4_eco, ECO_OUT
 # 5_6_eco, ECO_CLOCK_CLONE 1) only splits the slow clock leaves, and round 4 (ECO_IN 5_6_eco, ECO_OUT
-# 5_7_eco, ECO_TYPICAL 1, ECO_CELL_ANTENNA 1) repairs after it on the extracted wires; fill takes round 4's
+# 5_7_eco, ECO_TYPICAL 1, ECO_CELL_ANTENNA 1) repairs after it on the extracted wires. Round 5 (ECO_IN
+# 5_7_eco, ECO_OUT 5_8_eco, ECO_SIGNOFF_ELECTRICAL 1) buffers what sign-off's electrical check found on
+# route-8's round 4, and round 6 (ECO_IN 5_8_eco, ECO_OUT 5_9_eco) repeats round 4; fill takes round 6's
 # result (mk/backend.mk).
 # ECO_CLOCK 1 adds route-3's clock edits, split slow leaves and delayed port registers; on route-3 they left
 # setup at -10.283 ns and hold at -2.160 ns at ss, so no stage uses it.
@@ -71,6 +73,12 @@ set eco_clock_slew [expr {$eco_clock || ([info exists ::env(ECO_CLOCK_SLEW)] && 
 # without their wires, as round 1's did (hold at -0.14 to -0.95 ns after its reroute, runs/route-7.rst),
 # so the round after it repairs on the extracted wires.
 set eco_clock_clone [expr {[info exists ::env(ECO_CLOCK_CLONE)] && $::env(ECO_CLOCK_CLONE)}]
+# ECO_SIGNOFF_ELECTRICAL = 1 makes a round that buffers the clock ports whose nets' loads are over the slew
+# limit at the slow corner and the SRAM outputs whose nets are near their capacitance limit
+# (flow/eco_edit_procs.tcl), and makes no other edit: the port buffer moves the clock's arrival, so the
+# repairs wait for the next round's extracted wires, as after a clone round.
+set eco_signoff_electrical [expr {[info exists ::env(ECO_SIGNOFF_ELECTRICAL)] && $::env(ECO_SIGNOFF_ELECTRICAL)}]
+set eco_edits_only [expr {$eco_clock_clone || $eco_signoff_electrical}]
 extract_spef $eco_in.odb $eco_in.spef [expr {($eco_clock_slew || $eco_typical || $eco_clock_clone) ?
     {slow fast typical} : {slow fast}}]
 if {$eco_typical} {
@@ -131,6 +139,12 @@ if {$eco_clock} {
 # The leaves with a sink over 0.130 ns at tt are split, against sign-off's 0.150 ns. On route-7's round 3
 # the worst leaves read 169.5 and 153.2 ps, twelve more lay between 130 and 139 ps, and the rest stayed
 # under 130 ps (runs/route-7.rst). The 20 ps left are for the reroutes of this round and the next.
+# The SDC's limits are 1 ns of slew; the SRAM view allows 27.56 fF at an output, taken here with 10% margin.
+if {$eco_signoff_electrical} {
+    catch {check_placement}
+    puts "eco: [buffer_clock_ports $block 1.0] clock ports buffered"
+    puts "eco: [buffer_macro_outputs $block 0.0248] SRAM outputs buffered"
+}
 if {$eco_clock_clone} {
     set slow_pins [clock_slew_pins $eco_in.odb ${eco_in}_typical.spef 0.130]
     puts "eco: [llength $slow_pins] clock pins over 0.130 ns at tt, [clone_clock_leaves $block $slow_pins] leaves split"
@@ -148,12 +162,12 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
 }
 
 # useful skew at the SRAMs' write ports (flow/eco_edit_procs.tcl), unless ECO_MACRO_SKEW = 0
-if {!$eco_clock_clone && (![info exists ::env(ECO_MACRO_SKEW)] || $::env(ECO_MACRO_SKEW))} {
+if {!$eco_edits_only && (![info exists ::env(ECO_MACRO_SKEW)] || $::env(ECO_MACRO_SKEW))} {
     catch {check_placement}
     puts "eco: [skew_macro_write_ports $block 0.1 8] delay stages at SRAM write ports"
 }
 
-if {!$eco_clock_clone} {
+if {!$eco_edits_only} {
     repair_design -slew_margin 10 -cap_margin 10
     # nets that repair_design leaves over the electrical limits (flow/eco_edit_procs.tcl), unless
     # ECO_BUFFER_VIOLATORS = 0

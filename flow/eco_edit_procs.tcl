@@ -309,3 +309,104 @@ proc clone_clock_leaves {block pins} {
     }
     return $split
 }
+
+# Buffers each clock input port whose net brings a load pin over the slew limit (ns) at the slow corner. The
+# SDC drives every input with a buf_4. On route-8's round 4, clk_core's port net ran 1,375 um from the port
+# on the north edge to the tree's root buffer (clkbuf_0_clk_core) and to the first buffer of the stream
+# registers' delay chain, and sign-off read 1.278 ns at the root's input against the SDC's 1 ns. A
+# clkbuf_16 beside the port then drives the net's loads, and the port drives only that buffer. The clock's
+# arrival at the registers moves with it, so the round after this one repairs hold between the domains on
+# the extracted wires. The new net is a clock net, routed on the clock layers. Returns the number of
+# buffers added.
+proc buffer_clock_ports {block limit} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set inset [expr {5 * $dbu}]
+    set added 0
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL"} {
+                continue
+            }
+            set net [$bterm getNet]
+            set loads {}
+            set load_iterms {}
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} {
+                    error "buffer_clock_ports: no pin for a load of [$net getName]"
+                }
+                lappend loads $pin
+                lappend load_iterms $iterm
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= $limit} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+            insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_port -net_name eco_port_net
+            set new_net [[lindex $load_iterms 0] getNet]
+            if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+                error "buffer_clock_ports: the loads of [$net getName] did not move to a new net"
+            }
+            $new_net setSigType CLOCK
+            puts [format "eco: clock port %s buffered at (%.1f, %.1f), its loads at up to %.3f ns" \
+                [$bterm getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $worst]
+            incr added
+        }
+    }
+    return $added
+}
+
+# Buffers each SRAM output whose net's capacitance at the slow corner is over limit (pF). The SRAM's view
+# allows 27.56 fF at its outputs. On route-8's round 4, u_eng1/ring_dout[11] carried 27.9 fF in sign-off
+# (27.2 to 27.9 fF on the flow's extraction): 15.1 fF of wire, a buf_2's input and 11 antenna diodes of
+# 1 fF each, which the antenna rounds of the global route and the ECO rounds had added one at a time. A
+# buf_4 beside the output drives the net's loads, so that the output drives a short wire and one input.
+# A report that this procedure cannot read is an error. Returns the number of buffers added.
+proc buffer_macro_outputs {block limit} {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            sta::redirect_string_begin
+            report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects $driver]]
+            set text [sta::redirect_string_end]
+            if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+                error "buffer_macro_outputs: no total capacitance for [$net getName] in: $text"
+            }
+            set capacitance [expr {$high eq "" ? $low : max($low, $high)}]
+            if {$capacitance <= $limit} {
+                continue
+            }
+            set loads {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+                }
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+                -buffer_name eco_macro_out -net_name eco_macro_out_net
+            puts [format "eco: SRAM output %s buffered at (%.1f, %.1f), %.1f fF before" \
+                [get_full_name $driver] $x $y [expr {$capacitance * 1000}]]
+            incr added
+        }
+    }
+    return $added
+}

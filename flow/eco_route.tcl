@@ -1,4 +1,4 @@
-# ECO_OUT names the round (5_3_eco, 5_4_eco, 5_6_eco, 5_7_eco, flow/eco.tcl). ECO_ROUTE_SESSION counts this
+# ECO_OUT names the round (5_3_eco, 5_4_eco, 5_6_eco to 5_9_eco, flow/eco.tcl). ECO_ROUTE_SESSION counts this
 # stage's sessions (route_fresh below): the first reads the edited database, a later one the database that
 # the session before it wrote after DRT-1231.
 set eco_out $::env(ECO_OUT)

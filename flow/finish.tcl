@@ -1,4 +1,4 @@
-read_db $::env(FLOW_BUILD)/5_7_eco.odb
+read_db $::env(FLOW_BUILD)/5_9_eco.odb
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
 

@@ -40,12 +40,16 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/
 # and makes no other edit; round 4 (5_7_eco) repeats round 2's repairs with the typical corner added, for
 # what the split leaves change and for hold at tt, which the other stages do not time, and buffers the
 # standard-cell input pins over an antenna ratio (ECO_CELL_ANTENNA=1). Both keep the clock nets' wires beside
-# their new cells (ECO_KEEP_CLOCK_WIRES). Fill takes round 4's result. On route-8, round 2's result left 19
+# their new cells (ECO_KEEP_CLOCK_WIRES). Round 5 (5_8_eco) buffers the clock ports whose loads are over the
+# slew limit at ss and the SRAM outputs near their capacitance limit and makes no other edit; round 6
+# (5_9_eco) repeats round 4 on its extracted wires. Fill takes round 6's result. Sign-off on route-8's
+# round 4 passed every check but the electrical one: clk_core's port net at 1.278 ns of slew against 1 ns,
+# and one SRAM output at 27.9 fF against 27.56 fF (runs/route-8.rst). On route-8, round 2's result left 19
 # clock pins between 169.9 and 172.9 ps at tt, all of them CLK pins of u_eng1's bank clock gates, and one
 # net over an antenna ratio (runs/route-8.rst). Route-7 had a further round between rounds 2 and 3, the
 # typical repairs alone; on route-8 that round's edit added 5 cells and resized 3 at the hold and setup
 # margins, and its reroute stalled at 420 markers, so the rounds after round 2 are the two above.
-eco: $(FLOW_BUILD)/5_7_eco.odb
+eco: $(FLOW_BUILD)/5_9_eco.odb
 
 ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_edit_procs.tcl flow/extract.tcl flow/rc.tcl flow/slack_summary.tcl
 
@@ -75,10 +79,24 @@ $(FLOW_BUILD)/5_7_eco_edit.odb: $(FLOW_BUILD)/5_6_eco.odb $(ECO_SCRIPTS) constra
 $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_7_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
 	export ECO_OUT=5_7_eco ECO_KEEP_CLOCK_WIRES=1 && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_7_eco_route,$(ROUTE_THREADS))
 
+$(FLOW_BUILD)/5_8_eco_edit.odb: $(FLOW_BUILD)/5_7_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
+	export ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_SIGNOFF_ELECTRICAL=1 ECO_KEEP_CLOCK_WIRES=1 && \
+		$(call OPENROAD_STAGE,flow/eco.tcl,5_8_eco)
+
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_8_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_8_eco ECO_KEEP_CLOCK_WIRES=1 && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_8_eco_route,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_9_eco_edit.odb: $(FLOW_BUILD)/5_8_eco.odb $(ECO_SCRIPTS) constraints/kaduna_corr.sdc
+	export ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_CLOCK=0 ECO_CLOCK_SLEW=0 ECO_TYPICAL=1 ECO_KEEP_CLOCK_WIRES=1 ECO_CELL_ANTENNA=1 && \
+		$(call OPENROAD_STAGE,flow/eco.tcl,5_9_eco)
+
+$(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_9_eco_edit.odb flow/eco_route.tcl $(ECO_SCRIPTS)
+	export ECO_OUT=5_9_eco ECO_KEEP_CLOCK_WIRES=1 && $(call OPENROAD_STAGE,flow/eco_route.tcl,5_9_eco_route,$(ROUTE_THREADS))
+
 # fill and the final database, DEF and netlist
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_7_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_9_eco.odb flow/finish.tcl
 	$(call OPENROAD_STAGE,flow/finish.tcl,6_final)
 	$(BACKEND_CHECK_CELLS) $(FLOW_BUILD)/6_final.v
 
