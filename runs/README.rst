@@ -481,13 +481,22 @@ produce the figure.
      - -
    * - `route-8 round 2 <route-8.rst>`_
      - the same clone, pulled to 2bfd029 (tests and documents only)
-     - detailed route (0 markers, 14 antenna nets), ECO rounds 1 and 2 (0 markers, 1 antenna net); round 3's reroute stalled at 420 markers
+     - detailed route (0 markers, 14 antenna nets), ECO rounds 1 and 2 (0 markers, 1 antenna net); the first round 3 (typical repairs, later dropped) stalled at 420 markers
      - +0.148 (flow extraction, after round 2); -1.756 after round 1
      - 0
      - +0.101 (slow), +0.020 (fast), flow extraction after round 2
      - -
-     - 0 router markers after the detailed route and rounds 1 and 2; 420 after round 3's twentieth router round
+     - 0 router markers after the detailed route and rounds 1 and 2; 420 after the first round 3's twentieth router round
      - -
+   * - `route-8 round 4 <route-8.rst>`_
+     - ee04ad6 (rounds 3 and 4 after round 2: clock leaves split, then repairs with the typical corner; DRT-1231 retried in a new session), same clone
+     - ECO rounds 3 and 4, fill, GDS, views; whole sign-off run with ``--record`` (SIGNOFF FAIL, electrical: ``clk_core`` port net slew 1.278 ns, one SRAM output 27.9 fF)
+     - +0.110 (sign-off)
+     - 0 (sign-off)
+     - +0.022 (ff, sign-off); +0.025 (tt), +0.111 (ss), in both modes
+     - -
+     - 0 router markers; sign-off's routing, antenna, DRC and LVS pass
+     - 1,081,238 (sign-off's cell area)
 
 Layout history to route-7
 -------------------------

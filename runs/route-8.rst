@@ -248,9 +248,14 @@ round.
    * - figure
      - round 1 (``5_3_eco``)
      - round 2 (``5_4_eco``)
+     - round 3 (``5_6_eco``)
+     - round 4 (``5_7_eco``)
    * - before the edits: setup at ss, hold at ss, hold at ff
      - -1.801 ns (4 endpoints), -0.150 ns (9), -0.131 ns (37)
      - -1.756 ns (2), -0.156 ns (3), -0.075 ns (10)
+     - +0.148 ns, +0.101 ns, +0.020 ns
+     - +0.146 ns, +0.048 ns, -0.012 ns (4); hold at tt 0.00 ns to two
+       decimals
    * - edits
      - 6 SRAM ``din0`` pins buffered for antennas; 214 clock pins over
        0.135 ns at tt, 35 clock buffers; 4 delay stages at the write ports
@@ -261,17 +266,32 @@ round.
        setup repair 1 buffer, 11 resized, 3 cloned; 30 hold buffers
        (117 nets changed, 43 cells added, 1,368 neighbouring nets
        rerouted)
+     - 139 clock pins over 0.130 ns at tt, 15 leaves split at the same
+       depth (45 nets changed, 15 cells added, 828 neighbouring nets
+       rerouted)
+     - no pin over an antenna ratio; ``repair_design`` 1 buffer,
+       2 resized; no setup repair needed; 17 hold buffers (41 nets
+       changed, 18 cells added, 396 neighbouring nets rerouted)
    * - reroute: markers after its first round, rounds to 0; antenna rounds
      - 23,787, 8; two antenna rounds (134 and 40 diodes, 1,744 and 632
        neighbouring nets rerouted), 1 net left (``u_eng1/u_sched/net2039``)
      - 9,305, 8; two antenna rounds (41 and 16 diodes, 451 and 149
        neighbouring nets), 1 net left (the same)
+     - DRT-1231 in the first session; in the second, 7,672, 8; two
+       antenna rounds (9 and 1 diodes, 202 and 22 neighbouring nets),
+       0 nets left
+     - 2,835, 7; no antenna round needed, 0 nets
    * - time: edit, reroute with antenna rounds and extraction
      - 9 minutes, 88 minutes
      - 6 minutes, 86 minutes
+     - 5 minutes, 59 minutes from the restart (the first start, with the
+       same-session retry, was stopped after 31 minutes)
+     - about 7 minutes, 19 minutes
    * - after the round: setup at ss, hold at ss, hold at ff
      - -1.756 ns (2 endpoints), -0.156 ns (3), -0.075 ns (10)
      - +0.148 ns, +0.101 ns, +0.020 ns
+     - +0.146 ns, +0.048 ns, -0.012 ns (4)
+     - +0.143 ns, +0.058 ns, +0.022 ns
 
 The two setup endpoints after round 1 are still the bank registers
 ``g_kept[0]`` and ``g_kept[1]`` ``.code_init[6]``. Round 1 put a ``buf_8``
@@ -373,6 +393,96 @@ closed its clock slew with, and the typical repairs alone are left out:
 
 The edit of the old round 3 and its stalled reroute are not part of
 route-8's database.
+
+Rounds 3 and 4 ran at commit 79e0969 with the stage of commit ee04ad6
+(``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the same clone,
+pulled to ee04ad6, with the ECO sources dated before round 2's database).
+After round 3, flow/clock_slew.tcl on its database and typical extraction
+listed 9 clock pins over 130 ps at tt and none over 150 ps (worst 134.6 ps,
+``u_smp/word[31]``). Round 4's buffering of standard-cell pins over an
+antenna ratio found none: round 3's antenna rounds had already cleared
+``net2039``.
+
+.. image:: route-8-final.png
+
+The picture is the final database after round 4 and fill
+(``6_final.odb``), drawn by flow/layout_image.tcl.
+
+Sign-off on round 4
+-------------------
+
+Fill, the GDS, the views and their check, and the whole sign-off run
+(``signoff run signoff/kaduna_corr.toml --record -j 8``) followed in the
+same ``make signoff``, at commit ee04ad6. The views' check passed, with
+its two bad inputs failing. The sign-off run ended ``SIGNOFF FAIL
+kaduna_corr (not signed off): 27 passed; failed: electrical; not
+applicable: lock, frozen, rebuilt, levels, faults, record``, 3,682 s
+after it started. Its figures went to the
+clone's runs/signoff.csv and are not committed, since the run failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-8 round 4
+   * - electrical
+     - fails 4 of 19 items, the same two faults in func and shift at ss:
+       slew at the 5 pins of ``clk_core``'s port net, worst
+       ``clkbuf_0_clk_core/A`` 1.278 ns against 1 ns; capacitance at
+       ``u_eng1/u_ring/u_macro/dout1[11]``, 27.9 fF against the SRAM
+       view's 27.56 fF
+   * - slack
+     - passes, 42 of 42 items: setup +0.110 ns at ss, +2.897 at tt, +4.022
+       at ff in func, and +11.743, +12.066, +12.205 ns in shift; hold
+       +0.111 ns at ss, +0.025 at tt, +0.022 at ff in both modes
+   * - clocks
+     - passes, 22 of 22 items: clock slew 134.6 ps at worst at tt (limit
+       150 ps), ``clk_core`` port skew 0.485 ns at ss (limit 0.5 ns in
+       func, 1.5 ns in shift)
+   * - routing, antenna, DRC, LVS
+     - pass: 0 router violations, 0 antenna nets, 0 shorts and opens; LVS
+       compared 334,789 instances, 116,404 nets and 183 ports
+   * - power, IR drop
+     - pass: 96.15 mW at full load, of which SRAM 56.29 mW; drop 0.159%
+       (2.87 mV) on VDD; both estimates, since the SRAM view is typical
+       only
+   * - bench, coverage, mutants
+     - pass: lines 99.35%, branches 98.02%, mutants 100% and 90% of the
+       control mutants (survivors 95 and 97, as before); the bench's runs
+       took 42 s together, over the 40 s that the check notes
+   * - the rest (design, size, structure, equiv, rtl, crossings, grid,
+       placement, macros, parasitics, corners, exceptions, constrained,
+       sdc, gatesim, goals)
+     - pass
+
+Both faults lie where the flow's stages do not look. The flow's own timing
+on round 4's database reads the same 1.278 ns at ``clkbuf_0_clk_core/A``:
+the SDC drives every input with a ``buf_4``, and ``clk_core``'s port net
+runs 1,375 um from the port on the north edge (x 848 um) to the tree's
+root buffer at (949, 957) um and to the first buffer of the stream
+registers' delay chain at (866, 1670) um. ``repair_design`` left it in
+all four rounds, and the rounds' midway buffers take signal nets only
+(flow/eco_edit_procs.tcl), while this is a clock net. The SRAM output's
+net carries 15.1 fF of wire, the input of one ``buf_2`` and 11 antenna
+diodes of 1 fF each, which the antenna rounds of the global route and the
+ECO rounds added one at a time. The flow's extraction reads 27.2 to
+27.9 fF on it, but its listing of capacitance violators
+(``report_check_types``) on round 4's database did not name the pin; why
+has not been found.
+
+Rounds 5 and 6
+--------------
+
+Commit b81172a adds two rounds after round 4 (mk/backend.mk, flow/eco.tcl,
+flow/eco_edit_procs.tcl). Round 5 (``5_8_eco``, ``ECO_SIGNOFF_ELECTRICAL``)
+puts a ``clkbuf_16`` beside each clock port whose loads are over 1 ns of
+slew at ss, driving the port net's loads, and a ``buf_4`` beside each SRAM
+output whose net is over 24.8 fF (the view's 27.56 fF less 10%), and
+makes no other edit. The port buffer moves ``clk_core``'s arrival at
+every register, so round 6 (``5_9_eco``) repeats round 4's repairs on
+round 5's extracted wires. A scratch run of the two procedures on round
+4's database, without writing it, buffered ``clk_core`` at (848.5, 1681.4)
+um and ``dout1[11]`` alone among the 384 SRAM outputs.
 
 Not done
 --------

@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst). Its global route ended without overflow, its detailed route with 0 markers, and ECO rounds 1 and 2 have run: after round 2 the flow's own timing on the extracted wires reads setup +0.148 ns at ss and hold +0.101 ns at ss, +0.020 ns at ff, with one net over the antenna ratio (met1 side area 479.76 against 400 on `u_eng1/u_sched/net2039`). ECO round 3's reroute did not converge: after a retry on DRT-1231 it stayed at 420 markers (370 shorts) from its eighth round to its twentieth, most of them in `u_eng1`'s bank. Rounds 4 and 5, fill, the GDS, the views and sign-off have not run on it. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
+**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst). After its detailed route and four ECO rounds, the whole sign-off run on its final database (commit ee04ad6, runs/route-8.rst, section Sign-off on round 4) ended `SIGNOFF FAIL`: 27 checks passed, among them slack in both modes at every corner (setup +0.110 ns at ss, hold +0.022 ns at ff and +0.025 ns at tt), clocks, routing, antenna, DRC and LVS, and the electrical check failed on two points at ss: 1.278 ns of slew on `clk_core`'s port net against 1 ns, and 27.9 fF at one SRAM output against 27.56 fF. ECO rounds 5 and 6 (commit b81172a) buffer both and repair after them; they were running at this revision, and no sign-off has run on their result. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
 
 ![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
 
@@ -75,17 +75,16 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes three core cycles (W0 to W2) with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); route-3 is the first layout of that RTL. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); sign-off's RTL comparison on route-3's final netlist pairs every register.
 
-Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, not yet in a layout:
+Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, and laid out in route-8, which is not yet signed off:
 - A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) ends its lane spread, so a load that starts in the cycle of the ended load's last spread step spreads all its lanes, both in the run from C after an uncorrectable W word and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, at four and eight lanes.
 - The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it, so a transfer started in the first cycles after the release is performed and completes with its own data. Tests: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset. The bench's `hready` comes from an interconnect model, high outside a data phase to the block.
-- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off has not yet timed it.
+- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off on route-8's round 4 timed it: shift mode met setup (+11.743 ns at ss) and hold (+0.111 ns at ss, +0.025 ns at tt, +0.022 ns at ff) at every corner.
 - The documents state residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
-- route-8: a mend for ECO round 3's stalled reroute (runs/route-8.rst, section ECO rounds), then round 3's reroute, rounds 4 and 5, fill, the GDS, the views and the sign-off in both modes at every corner, about 4 hours on this machine (route-8's rounds 1 and 2 took 97 and 92 minutes; route-7's sign-off 61 to 72). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in the clone resumes at round 3's reroute if the stage files survive. The targets table then takes its figures and commit. Its ECO rounds are the same flow stages as route-7's; no ECO script or patch of route-7 is left outside the build.
-- The antenna net `u_eng1/u_sched/net2039` stayed over the ratio through the antenna rounds of ECO rounds 1 and 2; rounds 3 and 5 repeat them, and sign-off's antenna check judges the result.
+- route-8: ECO rounds 5 and 6, fill, the GDS, the views and the sign-off in both modes at every corner, then the project's checks on that database (runs/route-8.rst, section Rounds 5 and 6). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in the clone of commit b81172a resumes from its stage files if they survive. The targets table then takes its figures and commit. Round 5's port buffer moves `clk_core`'s arrival at every register: `clk_core`'s port skew read 0.485 ns at ss on round 4 against 0.5 ns, and the hold between the clock domains had +0.05 ns on the flow's timing at ff, so both need reading on round 6's result.
 - Release 1.0 waits on route-8's sign-off and a `--release` run on its database.
-- Hold margins after the ECO rounds were thin on route-7 (+0.008 ns at ff and +0.012 ns at tt in sign-off).
+- Hold margins after the ECO rounds are thin: route-8 round 4 read +0.022 ns at ff and +0.025 ns at tt in sign-off (route-7: +0.008 and +0.012 ns).
 
 Route-7's sign-off, for the record: clock slew at tt was closed there by ECO rounds 4 and 5. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves, from the load of each leaf's wire and pins on its `clkbuf_16` (flow/clock_leaves.tcl). Round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth, and round 5 repairs the hold misses that follow. Sign-off then read 129.04 ps at worst and passed. signoff/pending holds no row.
 
