@@ -455,6 +455,18 @@ clone's runs/signoff.csv and are not committed, since the run failed.
        sdc, gatesim, goals)
      - pass
 
+The project's checks on the same database, in the same ``make signoff``,
+all passed: utilization at placement 45.81% (1,010,484 um2 over 2,205,672
+um2), 97.55% of flip-flops behind clock gates (12,808 of 13,130), hold
+buffers 1.62% of cell area (3,497 buffers, 17,502 um2 of 1,081,238 um2),
+no unapproved cell in the synthesis, placement, tree and final netlists,
+idle to full-load standard-cell power 13.55% (5.403 mW against 39.864 mW,
+from ``make signoff-idle``'s power run and the sign-off run's), a shift
+through all 8 chains (13,130 flip-flops, 1,641 to 1,642 a chain) passed
+bit for bit from three starts, four-state reset on the synthesis and final
+netlists, and each check's bad input failing. build/signoff/steps.txt
+listed only ``signoff-run``.
+
 Both faults lie where the flow's stages do not look. The flow's own timing
 on round 4's database reads the same 1.278 ns at ``clkbuf_0_clk_core/A``:
 the SDC drives every input with a ``buf_4``, and ``clk_core``'s port net
