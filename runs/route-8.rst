@@ -403,7 +403,7 @@ listed 9 clock pins over 130 ps at tt and none over 150 ps (worst 134.6 ps,
 antenna ratio found none: round 3's antenna rounds had already cleared
 ``net2039``.
 
-.. image:: route-8-final.png
+.. image:: route-8-round4.png
 
 The picture is the final database after round 4 and fill
 (``6_final.odb``), drawn by flow/layout_image.tcl.
@@ -495,6 +495,50 @@ every register, so round 6 (``5_9_eco``) repeats round 4's repairs on
 round 5's extracted wires. A scratch run of the two procedures on round
 4's database, without writing it, buffered ``clk_core`` at (848.5, 1681.4)
 um and ``dout1[11]`` alone among the 384 SRAM outputs.
+
+Both rounds ran in a second clone at commit b81172a, whose build folder
+took the first clone's stage files up to round 4 as hard links (logs and
+reports as copies; fill, GDS and views left out), with every tracked
+source dated before them, so that make took rounds 1 to 4 as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 5 (``5_8_eco``)
+     - round 6 (``5_9_eco``)
+   * - before the edits: setup at ss, hold at ss, hold at ff
+     - +0.143 ns, +0.058 ns, +0.022 ns
+     - +0.143 ns, -0.574 ns (18 endpoints), -0.142 ns (4)
+   * - edits
+     - ``clk_core`` buffered at (848.5, 1681.4) um, its loads at up to
+       1.278 ns; ``u_eng1/u_ring/u_macro/dout1[11]`` buffered, 27.9 fF
+       before (4 nets changed, 2 cells added, 33 neighbouring nets
+       rerouted)
+     - no setup repair needed; 34 hold buffers at 24 endpoints (58 nets
+       changed, 34 cells added, 505 neighbouring nets rerouted)
+   * - reroute: markers after its first round, rounds to 0; antenna rounds
+     - 119, 3; none needed
+     - 2,642, 6; none needed
+   * - time: edit, reroute and extraction
+     - 5 minutes, 17 minutes
+     - 5 minutes, 15 minutes
+   * - after the round: setup at ss, hold at ss, hold at ff
+     - +0.143 ns, -0.574 ns (18), -0.142 ns (4)
+     - +0.143 ns, +0.007 ns, +0.023 ns
+
+The hold misses after round 5 are the ones that the port buffer was
+expected to make: ``clk_core`` now reaches its registers earlier, and at
+tt the worst were the first stages of the ``hclk`` synchronizers that take
+``clk_core``'s signals (``u_irq/u_sync_irq/first`` -0.24 ns,
+``u_bridge/u_sync_acknowledge/first`` -0.23 ns), which round 6's hold
+buffers mended (+0.04 ns at tt at worst in ``hclk``'s group after its
+repair). Round 6 left hold at ss at +0.007 ns on the flow's extraction.
+
+.. image:: route-8-final.png
+
+The picture is the final database after round 6 and fill
+(``6_final.odb``), drawn by flow/layout_image.tcl.
 
 Not done
 --------
