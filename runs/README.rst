@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. signoff.csv
-holds the main figures of the last whole sign-off run, route-7 round 5's
-(commit 14fc171), written by ``signoff run signoff/kaduna_corr.toml
+holds the main figures of the last whole sign-off run, route-8 round 6's
+(commit b81172a), written by ``signoff run signoff/kaduna_corr.toml
 --record``; sign-off's ``record`` check holds later runs to it. Figures are at
 ss_100C_1v60 unless a record says otherwise. A dash means that the stage did not
 produce the figure.
@@ -497,6 +497,15 @@ produce the figure.
      - -
      - 0 router markers; sign-off's routing, antenna, DRC and LVS pass
      - 1,081,238 (sign-off's cell area)
+   * - `route-8 round 6 <route-8.rst>`_
+     - b81172a (rounds 5 and 6: ``clk_core``'s port and one SRAM output buffered, then repairs), second clone
+     - ECO rounds 5 and 6, fill, GDS, views; whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - +0.143 (sign-off)
+     - 0 (sign-off)
+     - +0.007 (ss, shift, sign-off); +0.032 (tt), +0.023 (ff)
+     - -
+     - 0 router markers; sign-off's routing, antenna, DRC and LVS pass
+     - 1,081,441 (sign-off's cell area)
 
 Layout history to route-7
 -------------------------

@@ -394,9 +394,12 @@ closed its clock slew with, and the typical repairs alone are left out:
 The edit of the old round 3 and its stalled reroute are not part of
 route-8's database.
 
-Rounds 3 and 4 ran at commit 79e0969 with the stage of commit ee04ad6
-(``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the same clone,
-pulled to ee04ad6, with the ECO sources dated before round 2's database).
+Round 3's edit ran in the same clone at 2bfd029 with mk/backend.mk of
+commit 79e0969 (a clock-leaf split runs the same code at both commits);
+its reroute, round 4, fill, the GDS, the views and the sign-off run below
+ran in the clone pulled to ee04ad6 (``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record``), with the changed ECO sources dated before round
+2's database.
 After round 3, flow/clock_slew.tcl on its database and typical extraction
 listed 9 clock pins over 130 ps at tt and none over 150 ps (worst 134.6 ps,
 ``u_smp/word[31]``). Round 4's buffering of standard-cell pins over an
@@ -540,12 +543,61 @@ repair). Round 6 left hold at ss at +0.007 ns on the flow's extraction.
 The picture is the final database after round 6 and fill
 (``6_final.odb``), drawn by flow/layout_image.tcl.
 
-Not done
---------
+Sign-off on round 6
+-------------------
 
-Round 3's reroute, rounds 4 and 5, fill, the GDS, the views and sign-off
-have not run to an end. ``make signoff`` in the same clone would start
-again at round 3's reroute, from the saved edit (``5_5_eco_edit.odb``),
-and the same thread count gives the same stall, so the reroute needs a
-mend first: for example, taking the wires off the nets that the remaining
-markers name and routing again, before the antenna rounds.
+In the second clone at commit b81172a, after fill and the GDS, the views
+ran as ``make -j 6 views`` and passed their check (with its two bad inputs
+failing), and ``make signoff-run NUM_CORES=12 SIGNOFF_FLAGS=--record`` ran
+beside ``make signoff-idle NUM_CORES=3`` and the project's checks. The run
+ended ``SIGNOFF PASS kaduna_corr: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record`` after 3,053 s to its last check. Its
+figures are the committed runs/signoff.csv. ``lock`` is not applicable
+because the clone has no specification lock beside it, as on route-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-8 round 6
+   * - electrical
+     - passes, 19 of 19 items: worst slew 0.770 ns at ss (an SRAM
+       ``addr1`` pin), worst SRAM output 23.5 fF at ss
+   * - slack
+     - passes, 42 of 42 items: setup +0.143 ns at ss, +2.946 at tt, +3.995
+       at ff in func, and +11.737, +12.062, +12.202 ns in shift; hold
+       +0.189 ns at ss, +0.032 at tt, +0.023 at ff in func, and +0.007 ns
+       at ss (``u_csr/irq_level`` to ``u_irq/u_sync_irq/first``, from
+       ``clk_core`` to ``hclk``), +0.032 at tt, +0.023 at ff in shift
+   * - clocks
+     - passes, 22 of 22 items: clock slew 134.6 ps at worst at tt,
+       ``clk_core`` port skew 0.486 ns at ss (limit 0.5 ns in func)
+   * - routing, antenna, DRC, LVS
+     - pass: 0 router violations, 0 antenna nets; LVS compared 334,807
+       instances, 116,440 nets and 183 ports
+   * - power, IR drop
+     - pass: 96.21 mW at full load, of which SRAM 56.29 mW; drop 0.159%
+       (2.87 mV) on VDD; both estimates, since the SRAM view is typical
+       only
+   * - bench, coverage, mutants
+     - pass: lines 99.35%, branches 98.02%, mutants 100% and 90% of the
+       control mutants (survivors 95 and 97); the bench's runs took 38.6 s
+       together
+   * - the rest (design, size, structure, equiv, rtl, crossings, grid,
+       placement, macros, parasitics, corners, exceptions, constrained,
+       sdc, gatesim, goals)
+     - pass
+
+The project's checks on the same database all passed: utilization at
+placement 45.81%, 97.55% of flip-flops behind clock gates (12,808 of
+13,130), hold buffers 1.62% of cell area (3,511 buffers, 17,572 um2 of
+1,081,441 um2), no unapproved cell in the four netlists, idle to full-load
+standard-cell power 13.69% (5.465 mW against 39.927 mW), the shift through
+all 8 chains, four-state reset on the synthesis and final netlists, and
+each check's bad input failing. build/signoff/steps.txt listed no failed
+step.
+
+The thinnest margins are hold in shift mode at ss, +0.007 ns between
+``clk_core`` and ``hclk``, and ``clk_core``'s port skew at ss, 0.486 ns
+against 0.5 ns (0.485 ns on round 4, so round 5's port buffer moved the
+port registers together).

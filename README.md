@@ -2,37 +2,37 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**Not signed off at this RTL.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode; runs/route-8.rst). After its detailed route and four ECO rounds, the whole sign-off run on its final database (commit ee04ad6, runs/route-8.rst, section Sign-off on round 4) ended `SIGNOFF FAIL`: 27 checks passed, among them slack in both modes at every corner (setup +0.110 ns at ss, hold +0.022 ns at ff and +0.025 ns at tt), clocks, routing, antenna, DRC and LVS, and the electrical check failed on two points at ss: 1.278 ns of slew on `clk_core`'s port net against 1 ns, and 27.9 fF at one SRAM output against 27.56 fF. ECO rounds 5 and 6 (commit b81172a) buffer both and repair after them; they were running at this revision, and no sign-off has run on their result. The last `SIGNOFF PASS` is on route-7's final database after five ECO rounds, of the RTL before 29d4f09: `make signoff-run SIGNOFF_FLAGS=--record` at commit 14fc171 (runs/route-7.rst, section Sign-off on round 5) passed all 28 checks that apply, and every project check passed on that database. The targets table gives route-7's figures until route-8 is signed off.
+**Signed off: route-8, commit b81172a.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode), a detailed route and six ECO rounds (runs/route-8.rst). The whole sign-off run on its final database, in both modes at every corner, ended `SIGNOFF PASS kaduna_corr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (runs/route-8.rst, section Sign-off on round 6), and every project check passed on that database. The targets table gives that run's figures.
 
-![route-7 after ECO round 5, fill and GDS](runs/route-7-round5.png)
+![route-8 after ECO round 6, fill and GDS](runs/route-8-final.png)
 
 ## Targets
 
-The figures are route-7's, on the RTL before commit 29d4f09; none of them has been measured on the current RTL except where the run column says so.
+The figures are route-8's, on the current RTL, from its sign-off run and the project's checks at commit b81172a, except where the run column names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | sign-off run on route-7 round 5, commit 14fc171, bench |
-| RTL line and branch coverage | 90% each | 99.35%, 98.02% | `make function` on commit 3dabb60 (current RTL and bench), coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 95 and 97, route-7's 96 and 98) | `make function` on commit 3dabb60 (current RTL and bench), mutants |
-| cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 104,881 at synthesis; size check passes | sign-off run on route-7 round 5, commit 14fc171, size |
-| die area (goal) | 4,100,000 um2 at most | 4,085,891 um2 (2,391.48 x 1,708.52 um) | sign-off run on route-7 round 5, commit 14fc171, goals |
-| utilization at placement, before the tree | 44 to 46% | 45.61% (1,005,921 um2 of cells over 2,205,672 um2 of core less the six macros) | `make metrics` on route-7's placed database (round 5's clone), commit 14fc171 |
-| global route overflow after the tree | 0 | 0 in the first route after the tree and after the stage's repairs | route-7 global-route stage, commit 23c0447 (runs/route-7.rst) |
-| detailed route markers, DRC, LVS | 0 / pass / pass | 0 markers; routing, DRC and LVS pass | sign-off run on route-7 round 5, commit 14fc171, routing, drc, lvs |
-| antenna | no violation | 0 nets | sign-off run on route-7 round 5, commit 14fc171, antenna |
-| setup and hold after routing, both modes, all corners | no failing endpoint | met in func and shift at every corner: setup +0.090 ns at ss (+2.906 at tt, +3.963 at ff), hold +0.102 ns at ss, +0.012 at tt, +0.008 at ff | sign-off run on route-7 round 5, commit 14fc171, slack |
-| clk_core port skew of the port registers | 0.5 ns | 0.362 ns | sign-off run on route-7 round 5, commit 14fc171, clocks |
-| clock slew at tt | 150 ps | 129.04 ps at worst; no pin over (round 3: 169.51 ps on 12 pins) | sign-off run on route-7 round 5, commit 14fc171, clocks |
-| signal slew and capacitance | 1 ns (SDC); each pin's limit | no pin over the slew, capacitance or fanout limits in either mode at any corner | sign-off run on route-7 round 5, commit 14fc171, electrical |
-| flip-flops behind clock gates | 90% at least | 97.68% (12,808 of 13,112 flip-flops, 276 clock gates) | `make metrics` on route-7 round 5's final database, commit 14fc171 |
-| hold-fix buffers | under 8% of cell area | 2.12% (4,588 buffers, 22,980 um2 of 1,082,533 um2) | `make metrics` on route-7 round 5's final database, commit 14fc171 |
-| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | `make metrics` on route-7 round 5's final database, commit 14fc171 |
-| static IR drop per rail | 2.5% | 0.159% (2.869 mV), fed at the met5 strap ends; an estimate: the SRAMs' view is typical only | sign-off run on route-7 round 5, commit 14fc171, ir |
-| standard-cell and macro power, full load | none | 96.525 mW, of which SRAM 56.285 mW (an estimate, typical-only SRAM view) | sign-off run on route-7 round 5, commit 14fc171, power |
-| idle to full-load standard-cell power | 15% at most | 14.13% (5.686 mW of standard-cell power at idle against 40.240 mW at full load; SRAM power an estimate) | `make idle-power` on the round-5 sign-off run's power report and `make signoff-idle`'s, commit 14fc171 |
-| scan shift through every chain | all chains | 8 chains of 1,639 flip-flops (13,112), each passed bit for bit from zeros, ones and random starts | `make scan-shift` on route-7 round 5's final netlist, commit 14fc171 |
-| four-state reset, synthesis and final netlists | no unknown control output | no control output (`hreadyout`, `hresp`, `irq`, `dump_valid`) unknown in or after reset, in the synthesis and final netlists | `make reset-x` and `make reset-x-final` on route-7 round 5, commit 14fc171 |
+| throughput, core cycles per engine for all channels of a segment | 4,096 at most | 4,096 | sign-off run on route-8 round 6, commit b81172a, bench |
+| RTL line and branch coverage | 90% each | 99.35%, 98.02% | sign-off run on route-8 round 6, commit b81172a, coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (survivors 95 and 97) | sign-off run on route-8 round 6, commit b81172a, mutants |
+| cells | planned 100,000 at four lanes (size check: 1.5 x 100,000) | 105,889 at synthesis; size check passes | sign-off run on route-8 round 6, commit b81172a, size |
+| die area (goal) | 4,100,000 um2 at most | 4,085,891 um2 (2,391.48 x 1,708.52 um) | sign-off run on route-8 round 6, commit b81172a, goals |
+| utilization at placement, before the tree | 44 to 46% | 45.81% (1,010,484 um2 of cells over 2,205,672 um2 of core less the six macros) | `make metrics` on route-8's placed database, commit b81172a |
+| global route overflow after the tree | 0 | 0 after the stage's repairs (GRT-0115 not reported) | route-8 global-route stage, commit f8540aa (runs/route-8.rst) |
+| detailed route markers, DRC, LVS | 0 / pass / pass | 0 markers; routing, DRC and LVS pass | sign-off run on route-8 round 6, commit b81172a, routing, drc, lvs |
+| antenna | no violation | 0 nets | sign-off run on route-8 round 6, commit b81172a, antenna |
+| setup and hold after routing, both modes, all corners | no failing endpoint | met in func and shift at every corner: setup +0.143 ns at ss (+2.946 at tt, +3.995 at ff) in func, +11.737 ns at ss in shift; hold +0.007 ns at ss, +0.032 at tt, +0.023 at ff | sign-off run on route-8 round 6, commit b81172a, slack |
+| clk_core port skew of the port registers | 0.5 ns | 0.486 ns | sign-off run on route-8 round 6, commit b81172a, clocks |
+| clock slew at tt | 150 ps | 134.6 ps at worst; no pin over | sign-off run on route-8 round 6, commit b81172a, clocks |
+| signal slew and capacitance | 1 ns (SDC); each pin's limit | no pin over the slew, capacitance or fanout limits in either mode at any corner | sign-off run on route-8 round 6, commit b81172a, electrical |
+| flip-flops behind clock gates | 90% at least | 97.55% (12,808 of 13,130 flip-flops, 276 clock gates) | `make metrics` on route-8 round 6's final database, commit b81172a |
+| hold-fix buffers | under 8% of cell area | 1.62% (3,511 buffers, 17,572 um2 of 1,081,441 um2) | `make metrics` on route-8 round 6's final database, commit b81172a |
+| unapproved cells in any netlist | 0 | 0 in the synthesis, placement, tree and final netlists | `make metrics` on route-8 round 6's final database, commit b81172a |
+| static IR drop per rail | 2.5% | 0.159% (2.867 mV), fed at the met5 strap ends; an estimate: the SRAMs' view is typical only | sign-off run on route-8 round 6, commit b81172a, ir |
+| standard-cell and macro power, full load | none | 96.213 mW, of which SRAM 56.286 mW (an estimate, typical-only SRAM view) | sign-off run on route-8 round 6, commit b81172a, power |
+| idle to full-load standard-cell power | 15% at most | 13.69% (5.465 mW of standard-cell power at idle against 39.927 mW at full load; SRAM power an estimate) | `make idle-power` on the sign-off run's power report and `make signoff-idle`'s, commit b81172a |
+| scan shift through every chain | all chains | 8 chains of 1,641 to 1,642 flip-flops (13,130), each passed bit for bit from zeros, ones and random starts | `make scan-shift` on route-8 round 6's final netlist, commit b81172a |
+| four-state reset, synthesis and final netlists | no unknown control output | no control output (`hreadyout`, `hresp`, `irq`, `dump_valid`) unknown in or after reset, in the synthesis and final netlists | `make reset-x` and `make reset-x-final` on route-8 round 6, commit b81172a |
 
 ## Using it
 
@@ -75,18 +75,20 @@ Closed: the specification, the interface, the review table, the protocol models,
 
 The register-file revision is in the RTL: each engine holds its 16 channels in a `csr_bank` beside its scheduler (`u_eng0.u_bank`, `u_eng1.u_bank`), a transfer takes three core cycles (W0 to W2) with the write data copied into the core, the take is one event in the bank decided from the live bits, the scheduler keeps a stopped bit per channel, and a first run after restart keeps its start fields. The reference model, both Murphi models (`make model`: 9,714,922 and 2,174,522 states) and the bench follow it. The bench's last run holds the review's tests (`rate_take_window`, `take_once_replay`, `disable_window`, `enable_take_window`, `restart_replay_fields`, `take_once_rerun`, `replay_first_run`, `closed_sum_epoch`, `restart_status_read`, `csr_clear_event`, `drop_at_abort`, `stop_behind`), all passing. Since the freeze, commit db9a46a has changed the scheduler's cursor so that it only moves forward, because an abort sent it back over a channel dropped at its take edge, which was then taken a second time in the segment (`drop_at_abort`); route-3 is the first layout of that RTL. The PRN tap table no longer becomes a ROM, so synthesis keeps `lb_prn` and leaves no unnamed register (the cause of the 16 unmatched registers in route-2's RTL comparison); sign-off's RTL comparison on route-3's final netlist pairs every register.
 
-Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, and laid out in route-8, which is not yet signed off:
+Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and the documents, and laid out and signed off in route-8:
 - A load ended by an uncorrectable word (`ld_retry`, `ld_stop` in `eng_sched`) ends its lane spread, so a load that starts in the cycle of the ended load's last spread step spreads all its lanes, both in the run from C after an uncorrectable W word and in the next channel after a stop. The code jump and the residues of taken rates have no such hazard, because the next load's start clears `jump_wait` and sets `res_todo`, and neither can act without `ld_busy`. Test: `reload_in_spread`, at four and eight lanes.
 - The register port keeps `hreadyout` high during an `hclk` reset (AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). An address phase in the two cycles before the bridge's synchronized reset rises is held (`early`, with `hreadyout`, cleared and set by `hresetn` itself), and a transfer waits in its data phase until the core has seen any request cut by the reset low and dropped its acknowledge (the request echo, a new synchronizer). The core acknowledges no request that it saw low after taking it, so a transfer started in the first cycles after the release is performed and completes with its own data. Tests: `reset_hclk_data_phase`, and `reset_hclk`'s check of `hreadyout` in reset. The bench's `hready` comes from an interconnect model, high outside a data phase to the block.
-- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off on route-8's round 4 timed it: shift mode met setup (+11.743 ns at ss) and hold (+0.111 ns at ss, +0.025 ns at tt, +0.022 ns at ff) at every corner.
+- The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off on route-8's final database timed it: shift mode met setup (+11.737 ns at ss) and hold (+0.007 ns at ss, +0.032 ns at tt, +0.023 ns at ff) at every corner.
 - The documents state residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
 Open:
-- route-8: ECO rounds 5 and 6, fill, the GDS, the views and the sign-off in both modes at every corner, then the project's checks on that database (runs/route-8.rst, section Rounds 5 and 6). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in the clone of commit b81172a resumes from its stage files if they survive. The targets table then takes its figures and commit. Round 5's port buffer moves `clk_core`'s arrival at every register: `clk_core`'s port skew read 0.485 ns at ss on round 4 against 0.5 ns, and the hold between the clock domains had +0.05 ns on the flow's timing at ff, so both need reading on round 6's result.
-- Release 1.0 waits on route-8's sign-off and a `--release` run on its database.
-- Hold margins after the ECO rounds are thin: route-8 round 4 read +0.022 ns at ff and +0.025 ns at tt in sign-off (route-7: +0.008 and +0.012 ns).
+- Release 1.0: a `signoff run --release` on route-8's database, then the release.
+- Hold margins after the ECO rounds are thin: route-8's sign-off read +0.007 ns at ss, +0.032 ns at tt and +0.023 ns at ff (route-7: +0.102, +0.012 and +0.008 ns), and `clk_core`'s port skew 0.486 ns against 0.5 ns.
+- The first detailed route (flow/detail_route.tcl) still retries DRT-1231 in the same session, where route-8's ECO rounds showed that the router keeps the stopped attempt's markers; it met no DRT-1231 on route-8.
 
-Route-7's sign-off, for the record: clock slew at tt was closed there by ECO rounds 4 and 5. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves, from the load of each leaf's wire and pins on its `clkbuf_16` (flow/clock_leaves.tcl). Round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth, and round 5 repairs the hold misses that follow. Sign-off then read 129.04 ps at worst and passed. signoff/pending holds no row.
+Route-7's sign-off (RTL before 29d4f09), for the record: clock slew at tt was closed there by ECO rounds 4 and 5. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves, from the load of each leaf's wire and pins on its `clkbuf_16` (flow/clock_leaves.tcl). Round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth, and round 5 repairs the hold misses that follow. Sign-off then read 129.04 ps at worst and passed. signoff/pending holds no row.
+
+How route-8's signed-off database was built: route-8 is `make gds NUM_CORES=4` in a clean clone of commit 29d4f09; its tree stage and the stages after it ran again in that clone at commit f8540aa. In the same clone, pulled to 2bfd029, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran the detailed route and ECO rounds 1 and 2; pulled to ee04ad6, it ran rounds 3 and 4, fill, the GDS, the views and a sign-off run (SIGNOFF FAIL, electrical only), with the changed ECO sources dated before round 2's stage files. Rounds 5 and 6, fill, the GDS, the views (`make -j 6 views`), the views' check, the sign-off run with `--record`, the idle power run and the project's checks ran in a second clone at commit b81172a, as separate make targets, from the first clone's stage files up to round 4 with every source dated before them. The changes to the ECO stages after rounds 1 and 2 touch neither round: their new steps are switched on only in later rounds, and the new-session retry acts only on DRT-1231, which rounds 1 and 2 did not meet. route-7's signed-off database (below) stays in its record.
 
 How route-7's signed-off database was built: route-7 is `make route` from a clean clone of commit 23c0447. Its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b with the same scripts). Round 3 ran in a second clone at commit 51d5d71, from copies of the first clone's stage files. Rounds 4 and 5, fill and GDS ran in a third clone at commit cbb0891, from copies of the second clone's stage files. In each later clone the source files were dated before the copied stage files, so that make took those as built. The views, the sign-off run, the idle power run and the project's checks then ran in the third clone at commit 14fc171 as separate make targets (`make signoff` runs the same steps one after another).
 
