@@ -48,7 +48,7 @@ It runs the bench, coverage and mutants through `signoff` in the background, and
 
 builds the layout to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without supply pins, the GDS and one SDC for each mode), loads them as an integrator would (`make check-views`, runs/views-1.rst), runs `signoff run signoff/kaduna_corr.toml` in both modes at every corner, a power run of the idle workload, and the project's own checks: `make metrics` (utilization, share of flip-flops behind clock gates, hold-buffer area, unapproved cells in every netlist), `make idle-power`, `make scan-shift` (a shift through every chain in Verilator), `make reset-x` and `make reset-x-final` (four-state reset checks in Icarus), and each check's bad-input case. It lists the steps that failed in build/signoff/steps.txt, and `SIGNOFF_FLAGS=--record` has the sign-off run write its figures to runs/signoff.csv. On route-7 (runs/route-7.rst), on a shared machine, `make route` took 248 minutes from an empty build folder, the ECO rounds' reroutes, rounds 2 and 3, fill and GDS about 3 h (round 1's edit ran in an earlier session and is not counted), rounds 4 and 5 with fill and GDS 102 minutes, the views 16 minutes and the whole sign-off run 61 minutes on 10 jobs (72 minutes on 8 jobs beside other runs on round 5). The layout stages run on fixed thread counts whatever `NUM_CORES` says (`FLOW_THREADS` 6, and `ROUTE_THREADS` 12 for the detailed route, in mk/flow.mk), because the placer, router and repairs give the same database again only at the same count; these are route-6's counts. Detailed routing runs rounds 0 to `DRT_ITERATIONS` (default 20), and one round of antenna repair with a second detailed route follows when the first ends at 1,000 markers or fewer.
 
-Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (four ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; round 3 splits each clock leaf with a sink over 130 ps at tt into two leaves at the same depth and makes no other edit; round 4 repairs after it with the typical corner added, for hold at tt, and also buffers standard-cell pins over an antenna ratio; fill takes round 4; a reroute that stops with DRT-1231 takes the wires off the named pins' nets and routes again in a new session), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
+Other targets: `make bench`, `make bench-checks` (the bench with the bridge request and bank read word checks bound in), `make bench-lanes8` (the bench at eight lanes), `make synth`, `make place`, `make global-congestion` (the congestion estimate after global placement), `make place-congestion`, `make scan`, `make cts`, `make global-route`, `make route`, `make eco` (six ECO rounds on the routed database, flow/eco.tcl and flow/eco_route.tcl: round 1 splits the slow clock leaves, buffers SRAM pins over an antenna ratio and nets that stay over the slew or capacitance limit, and skews the SRAM write ports; round 2 repairs what round 1's reroutes leave; round 3 splits each clock leaf with a sink over 130 ps at tt into two leaves at the same depth and makes no other edit; round 4 repairs after it with the typical corner added, for hold at tt, and also buffers standard-cell pins over an antenna ratio; round 5 buffers the clock ports whose loads are over 1 ns of slew at ss and the SRAM outputs over 24.8 fF, and round 6 repeats round 4 after it; fill takes round 6; a reroute that stops with DRT-1231 takes the wires off the named pins' nets and routes again in a new session), `make final`, `make gds`, `make views` and `make model` (the Murphi models of the channel state protocol, outside CI).
 
 The approved cell list is generated, not kept: `make cells` runs scripts/cell_list.py on the kit's LEF and its ss, tt and ff Liberty files and writes build/cells/approved.txt and its complement dont_use.txt (with the reason for each removed cell in removed.tsv), which synthesis and every layout stage read. Any gate-level netlist, the integrator's top included, is checked against it with
 
