@@ -88,7 +88,7 @@ Open:
 
 Route-7's sign-off (RTL before 29d4f09), for the record: clock slew at tt was closed there by ECO rounds 4 and 5. Round 3's database had 12 clock pins over 150 ps at tt (worst 169.51 ps) on two tree leaves, from the load of each leaf's wire and pins on its `clkbuf_16` (flow/clock_leaves.tcl). Round 4 splits each leaf with a sink over 130 ps at tt into two leaves at the same depth, and round 5 repairs the hold misses that follow. Sign-off then read 129.04 ps at worst and passed. signoff/pending holds no row.
 
-How route-8's signed-off database was built: route-8 is `make gds NUM_CORES=4` in a clean clone of commit 29d4f09; its tree stage and the stages after it ran again in that clone at commit f8540aa. In the same clone, pulled to 2bfd029, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran the detailed route and ECO rounds 1 and 2; pulled to ee04ad6, it ran rounds 3 and 4, fill, the GDS, the views and a sign-off run (SIGNOFF FAIL, electrical only), with the changed ECO sources dated before round 2's stage files. Rounds 5 and 6, fill, the GDS, the views (`make -j 6 views`), the views' check, the sign-off run with `--record`, the idle power run and the project's checks ran in a second clone at commit b81172a, as separate make targets, from the first clone's stage files up to round 4 with every source dated before them. The changes to the ECO stages after rounds 1 and 2 touch neither round: their new steps are switched on only in later rounds, and the new-session retry acts only on DRT-1231, which rounds 1 and 2 did not meet. No ECO script or patch outside the flow's stages was used on route-8 or route-7; route-7's rounds, whose chain differs from route-8's, run from the flow at the commits named below (`make eco` at cbb0891 gives route-7's five rounds).
+How route-8's signed-off database was built: route-8 is `make gds NUM_CORES=4` in a clean clone of commit 29d4f09; its tree stage and the stages after it ran again in that clone at commit f8540aa. In the same clone, pulled to 2bfd029, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran the detailed route and ECO rounds 1 and 2; pulled to ee04ad6, it ran rounds 3 and 4, fill, the GDS, the views and a sign-off run (SIGNOFF FAIL, electrical only), with the changed ECO sources dated before round 2's stage files. Rounds 5 and 6, fill, the GDS, the views (`make -j 6 views`), the views' check, the sign-off run with `--record`, the idle power run and the project's checks ran in a second clone at commit b81172a, as separate make targets, from the first clone's stage files up to round 4 with every source dated before them. The changes to the ECO stages after rounds 1 and 2 touch neither round: their new steps are switched on only in later rounds, and the new-session retry acts only on DRT-1231, which rounds 1 and 2 did not meet. No ECO script or patch outside the flow's stages was used on route-8 or route-7; route-7's rounds, whose chain differs from route-8's, ran from the flow's stages at the commits named below.
 
 How route-7's signed-off database was built: route-7 is `make route` from a clean clone of commit 23c0447. Its ECO rounds 1 and 2, fill and GDS ran in the same clone at commit 60a5503 (`make eco final gds`, with round 1's edit already built at 3560a0b with the same scripts). Round 3 ran in a second clone at commit 51d5d71, from copies of the first clone's stage files. Rounds 4 and 5, fill and GDS ran in a third clone at commit cbb0891, from copies of the second clone's stage files. In each later clone the source files were dated before the copied stage files, so that make took those as built. The views, the sign-off run, the idle power run and the project's checks then ran in the third clone at commit 14fc171 as separate make targets (`make signoff` runs the same steps one after another).
 
