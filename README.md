@@ -2,7 +2,7 @@
 
 kaduna_corr is the GPS tracking correlator bank of a radiation-tolerant GPS L1 receiver SoC. Two correlator engines of four lanes each track 32 channels from one stream of 2-bit I and Q samples at 16.368 Msps. Each engine keeps its channels' state in SEC-DED protected SRAM as a working and a checked copy, checks every accumulator with a mod-3 residue and every NCO phase with a mod-7 residue in each cycle, and replays a channel's segment from the checked copy when a check fails. Software on the SoC's controller sets the bank up over AHB-Lite, and dump records leave on a 64-bit valid/ready stream. The block is implemented flat in sky130hd at 80 MHz with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros and the product's approved cell list.
 
-**Signed off: route-8, commit b81172a.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode, which the SDC had excepted in both modes. Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode), a detailed route and six ECO rounds (runs/route-8.rst). The whole sign-off run on its final database, in both modes at every corner, ended `SIGNOFF PASS kaduna_corr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (runs/route-8.rst, section Sign-off on round 6), and every project check passed on that database. The targets table gives that run's figures.
+**Signed off: route-8, commit b81172a.** Commit 29d4f09 mends two faults of the RTL (the lane spread of a load ended by an uncorrectable word, and the register port after `hresetn`) and times the paths between the clock domains in shift mode (the SDC's crossing exceptions apply in func mode only). Its layout, route-8, is a new run from an empty build folder (`make gds` in a clean clone of 29d4f09, its tree stage and those after it again at f8540aa, which balances the clock roots for shift mode), a detailed route and six ECO rounds (runs/route-8.rst). The whole sign-off run on its final database, in both modes at every corner, ended `SIGNOFF PASS kaduna_corr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (runs/route-8.rst, section Sign-off on round 6), and every project check passed on that database. The targets table gives that run's figures.
 
 ![route-8 after ECO round 6, fill and GDS](runs/route-8-final.png)
 
