@@ -47,7 +47,8 @@ set drc_report $::env(FLOW_BUILD)/reports/${eco_out}_drc.rpt
 # and on its round 3, the second attempt began with the first attempt's count (420 and 1,657 markers, all
 # of them found within the first 30% of round 0's work, before the stop), and it ended at exactly that count
 # after rounds that did not change it. A stop for any other reason, or a DRT-1231 whose pins the log does
-# not name, is an error.
+# not name, is an error. The clearing of the named pins' nets repeats route_with_retry's: that procedure is
+# in flow/eco_procs.tcl, an input of the detailed route stage, and route-8's detailed route is kept as built.
 proc route_fresh {route_arguments log} {
     global eco_out session
     set block [ord::get_db_block]
