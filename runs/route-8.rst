@@ -312,10 +312,11 @@ The net left over the antenna ratio after rounds 1 and 2 is
 ``u_eng1/u_sched/net2039``: at the input ``B1`` of
 ``u_eng1/u_sched/_13915_`` (``o21ai_0``) its met1 side-area ratio is
 479.76 against 400 (reports/5_4_eco_antennas.rpt). The net has diodes, and
-the antenna rounds of each reroute have not cleared it. Rounds 3 and 5
-repeat them.
+the antenna rounds of rounds 1 and 2 did not clear it; round 3's did
+(below).
 
-Round 3 (``5_5_eco``, typical corner added) started from round 2's
+The first round 3 (``5_5_eco``, typical corner added, later dropped)
+started from round 2's
 figures (typical hold +0.02 ns at worst, ``u_eng1/u_sched/pass_count[11]``)
 and made few edits: ``repair_design`` 1 buffer and 3 resized cells in 11
 nets, and 4 hold buffers (edit 4 minutes). Its reroute did not converge:
