@@ -81,6 +81,7 @@
       "+test=restart",
       "+test=reload_in_spread",
       "+test=reset_smp,reset_hclk,reset_hclk_data_phase,reset_core,reset_hclk_slow_core",
+      "+test=skip_at_epoch",
       "+test=rate_take_window,take_once_replay,disable_window,enable_take_window,restart_replay_fields,take_once_rerun,replay_first_run,closed_sum_epoch,restart_status_read,csr_clear_event,drop_at_abort,stop_behind +watchdog_us=6000"
     ]
   },

@@ -195,7 +195,8 @@ model), by the assertions in ``eng_sched``, and by flow runs recorded in
        epoch in the skipped segment gives no record and clears the sums, and
        the next record carries LOST.
      - ``+overrun`` and ``+reset_smp`` with the records after each skip
-       compared with the model.
+       compared with the model, and ``+skip_at_epoch`` with an epoch at the
+       skipped segment's first sample.
    * - S4
      - The next channel took its pending rates and cleared the flag, then a
        late mismatch of the previous channel aborted it. Its rerun loaded the

@@ -1529,7 +1529,7 @@ compares every record bit for bit with a reference model
 the record rules of this specification, and it checks the counters,
 IRQ_STATUS, ``irq`` and the register port's responses. Each run is selected
 by a plusarg, which can name several tests in sequence, and passes when its
-last line is ``BENCH PASS``. The eleven runs of ``design.json`` pass on the RTL
+last line is ``BENCH PASS``. The twelve runs of ``design.json`` pass on the RTL
 in the sign-off command's bench check, and the workload run reports
 ``FIGURE segment_cycles 4096``.
 
@@ -1585,6 +1585,13 @@ in the sign-off command's bench check, and the workload run reports
        and the write not performed. ``reset_hclk_slow_core`` repeats the
        cut and the next transfer with ``clk_core`` at 300 ns, where the
        next request rises before the core has seen the cut one fall
+   * - ``skip_at_epoch``
+     - a segment lost to a sample reset that begins at one channel's epoch,
+       with that channel's last sample before it at chip 1022 and its first
+       at chip 0 (state word bit 50), so that only the skip counts the
+       epoch and clears the sums; the channel's next record carries LOST
+       and epoch count 3, and every enabled channel's next record is
+       compared with the model, with CNT_LOST and IRQ_STATUS
    * - the review's tests
      - ``rate_take_window``, ``take_once_replay``, ``disable_window``,
        ``enable_take_window``, ``restart_replay_fields``,
@@ -1599,7 +1606,8 @@ for each request and no request taken in W0, W1 or W2. The one in
 ``csr_bank`` asserts that the read word in W2 equals the addressed register
 as it stood in W1, with FAULT masked after a restart's take (review row
 T1). ``make bench-lanes8`` builds it
-with eight lanes and runs ``replay_first_run`` and ``reload_in_spread``. Neither is in sign-off's
+with eight lanes and runs ``replay_first_run``, ``reload_in_spread`` and
+``skip_at_epoch``. Neither is in sign-off's
 bench check, whose bench reaches only the ports and is also run on
 netlists.
 

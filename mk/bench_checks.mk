@@ -1,12 +1,13 @@
 # Own bench builds beside sign-off's: the bench with the bridge request check bound into ahb_bridge and the read
 # word check into csr_bank, at four lanes over every run of design.json, and at eight lanes for the replay of a
-# first run and for a load stopped in its lane spread, whose eight-lane case differs from the four-lane ones.
+# first run, for a load stopped in its lane spread, whose eight-lane case differs from the four-lane ones, and for
+# a skip at an epoch, whose code rate and segment the bench derives from LANES.
 # Verilator flags follow sign-off's bench build; the eight-lane top is a copy of rtl/kaduna_corr.sv with its LANES
 # default changed, because the bench itself may not override a parameter.
 
 BENCH_CHECKS_OUT ?= build/bench_checks
 BENCH_EXTRA ?=
-BENCH_LANES8_TESTS ?= +test=replay_first_run,reload_in_spread
+BENCH_LANES8_TESTS ?= +test=replay_first_run,reload_in_spread,skip_at_epoch
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -2384,17 +2384,10 @@ module kaduna_corr_tb;
       fail("reset_hclk_slow_core: the resets did not fall on both sides of the request's crossing");
   endtask
 
-  task automatic run_reset_smp();
-    int channels [$];
+  // a sample reset of 40 samples from now, with a read of STATUS during it and in the first cycle after it
+  task automatic sample_reset(output int lost_segment);
     logic [31:0] data;
     bit error;
-    int lost_segment;
-    int enabled;
-    channel_range(0, 5, channels);
-    channels.push_back(18);
-    channels.push_back(19);
-    reset_traffic(channels, "reset_smp");
-    wait_position(500);
     smp_rst_n = 1'b0;
     lost_segment = segment_at(sample_count - 1);
     segment_lost[lost_segment] = 1'b1;
@@ -2409,6 +2402,18 @@ module kaduna_corr_tb;
     ahb_transfer(REG_STATUS, 1'b0, 32'd0, 3'b010, data, error, 1'b1);
     if (error)
       fail("first transfer after the sample reset got ERROR");
+  endtask
+
+  task automatic run_reset_smp();
+    int channels [$];
+    int lost_segment;
+    int enabled;
+    channel_range(0, 5, channels);
+    channels.push_back(18);
+    channels.push_back(19);
+    reset_traffic(channels, "reset_smp");
+    wait_position(500);
+    sample_reset(lost_segment);
     enabled = channels.size();
     wait_more_records(channels, 1, 10, "after the sample reset");
     foreach (channels[i])
@@ -2419,6 +2424,64 @@ module kaduna_corr_tb;
     expect_irq_status("reset_smp", 6'b000010);
     if (skips_inferred != enabled)
       fail($sformatf("%0d channel segments skipped in records, expected %0d", skips_inferred, enabled));
+  endtask
+
+  // A segment lost to a sample reset that begins at one channel's epoch: the channel's last sample before it is at
+  // chip 1022 and its first at chip 0, so the skip must take the previous-chip bit from the state word it loads
+  // (bit 50) to count that epoch and clear the sums. At R = 2^31 / LANES and F = 0 the chip index steps every
+  // 2^32 / R samples, so a step falls between each two segments, which are 512 / LANES chips apart. From CODE_INIT
+  // 894 the channel's first epoch falls at index 2 x LANES of its segment LANES / 4 (its first segment is 0), and
+  // its second at the first sample of its segment SKIP_EPOCH_RELATIVE, since 894 + 1,152 = 2 x 1,023. Channels 0
+  // and 2, before and after it on engine 0, are standard ones, so the write-back before the skip's load is another
+  // channel's, whose previous-chip bit is 0.
+  localparam int SKIP_EPOCH_CHANNEL = 1;
+  localparam int SKIP_EPOCH_RELATIVE = 1152 * LANES / 512;
+
+  task automatic run_skip_at_epoch();
+    int channels [$];
+    channel_setup_t setup;
+    int target;
+    int lost_segment;
+    logic [31:0] data;
+    logic [255:0] record;
+    channels = '{0, SKIP_EPOCH_CHANNEL, 2, 16};
+    skips_inferred = 0;
+    wait_position(100);
+    foreach (channels[i]) begin
+      setup = standard_setup(channels[i], 1'b0);
+      if (channels[i] == SKIP_EPOCH_CHANNEL) begin
+        setup.code_phase = 32'd0;
+        setup.code_rate = 32'h8000_0000 / 32'(LANES);
+        setup.code_init = 10'd894;
+      end
+      enable_channel(channels[i], setup);
+    end
+    wait_records(channels, 1, 3 * LANES, "skip_at_epoch");
+    target = latest(SKIP_EPOCH_CHANNEL).first_segment + SKIP_EPOCH_RELATIVE;
+    if (segment_at(sample_count) >= target)
+      fail($sformatf("skip_at_epoch: segment %0d reached before the first records, the epoch's segment is %0d",
+                     segment_at(sample_count), target));
+    while (segment_at(sample_count) < target)
+      wait_samples(64);
+    wait_position(500);
+    sample_reset(lost_segment);
+    if (lost_segment != target)
+      fail($sformatf("skip_at_epoch: sample reset in segment %0d, the epoch's segment is %0d", lost_segment, target));
+    wait_more_records(channels, 1, 5 * LANES, "after the skip at an epoch");
+    foreach (channels[i])
+      if (latest(channels[i]).last_segment <= lost_segment)
+        fail($sformatf("channel %0d has no record after the lost segment", channels[i]));
+    record = record_last[SKIP_EPOCH_CHANNEL];
+    if (record[17:10] !== 8'd3 || record[6] !== 1'b1)
+      fail($sformatf("skip_at_epoch: record after the skip has epoch count %0d and LOST %b, expected 3 and 1",
+                     record[17:10], record[6]));
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b0)
+      fail("skip_at_epoch: STATUS shows the sample reset after its release");
+    expect_counters("skip_at_epoch", 0, 0, 0, 0, 0, channels.size(), 0);
+    expect_irq_status("skip_at_epoch", 6'b000010);
+    if (skips_inferred != channels.size())
+      fail($sformatf("%0d channel segments skipped in records, expected %0d", skips_inferred, channels.size()));
   endtask
 
   // take grid
@@ -3515,6 +3578,7 @@ module kaduna_corr_tb;
         "reset_core": run_reset_core();
         "reset_hclk": run_reset_hclk();
         "reset_smp": run_reset_smp();
+        "skip_at_epoch": run_skip_at_epoch();
         "rate_take_window", "restart_replay_fields", "take_once_rerun", "replay_first_run", "closed_sum_epoch",
         "restart_status_read", "csr_clear_event", "stop_behind", "take_once_replay", "drop_at_abort",
         "reload_in_spread", "reset_hclk_data_phase", "reset_hclk_slow_core":
