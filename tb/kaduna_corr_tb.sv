@@ -2428,14 +2428,14 @@ module kaduna_corr_tb;
 
   // A segment lost to a sample reset that begins at one channel's epoch: the channel's last sample before it is at
   // chip 1022 and its first at chip 0, so the skip must take the previous-chip bit from the state word it loads
-  // (bit 50) to count that epoch and clear the sums. At R = 2^31 / LANES and F = 0 the chip index steps every
-  // 2^32 / R samples, so a step falls between each two segments, which are 512 / LANES chips apart. From CODE_INIT
-  // 894 the channel's first epoch falls at index 2 x LANES of its segment LANES / 4 (its first segment is 0), and
-  // its second at the first sample of its segment SKIP_EPOCH_RELATIVE, since 894 + 1,152 = 2 x 1,023. Channels 0
-  // and 2, before and after it on engine 0, are standard ones, so the write-back before the skip's load is another
-  // channel's, whose previous-chip bit is 0.
+  // (bit 50) to count that epoch and clear the sums. At R = 3 x 2^30 / LANES and F = 0, sample s is at
+  // floor(3 x s / (4 x LANES)) chips from the start, so a chip step falls between each two segments, which are
+  // 768 / LANES chips apart. From CODE_INIT 894 the channel's second epoch falls at the first sample of its segment
+  // SKIP_EPOCH_RELATIVE (its first segment is 0), since 894 + 1,152 = 2 x 1,023, and its first 1,023 chips earlier,
+  // in its segment 0 at four lanes and 1 at eight. Channels 0 and 2, before and after it on engine 0, are standard
+  // ones, so the write-back before the skip's load is another channel's, whose previous-chip bit is 0.
   localparam int SKIP_EPOCH_CHANNEL = 1;
-  localparam int SKIP_EPOCH_RELATIVE = 1152 * LANES / 512;
+  localparam int SKIP_EPOCH_RELATIVE = 1152 * LANES / 768;
 
   task automatic run_skip_at_epoch();
     int channels [$];
@@ -2451,7 +2451,7 @@ module kaduna_corr_tb;
       setup = standard_setup(channels[i], 1'b0);
       if (channels[i] == SKIP_EPOCH_CHANNEL) begin
         setup.code_phase = 32'd0;
-        setup.code_rate = 32'h8000_0000 / 32'(LANES);
+        setup.code_rate = 32'hC000_0000 / 32'(LANES);
         setup.code_init = 10'd894;
       end
       enable_channel(channels[i], setup);
