@@ -81,8 +81,11 @@ Closed in this revision (commits 29d4f09 to 4982623), in the RTL, the bench and 
 - The SDC applies the bounds and hold false paths between `clk_core`, `hclk` and `smp_clk` in func mode only. The flow removes the hold exceptions from its own view (flow/constraints.tcl), so that its hold repairs cover the hold between the domains that shift mode times. The tree stage balances the `hclk` and `smp_clk` roots to `clk_core`'s register arrival with a chain of 21 `clkbuf_4` at each port (flow/eco_procs.tcl), since `clk_core`'s registers arrived about 4.5 ns later at ss and every path between the domains needed that much hold delay (5,439 hold buffers and an overflowing global route in route-8's first pass). With the roots balanced the stage ended with 3,472 hold buffers, the global route had no overflow, and shift mode read setup +11.694 ns and hold +0.065 ns at ss, +0.016 ns at ff, on estimated wires (runs/route-8.rst). Sign-off on route-8's final database timed it: shift mode met setup (+11.737 ns at ss) and hold (+0.007 ns at ss, +0.032 ns at tt, +0.023 ns at ff) at every corner.
 - The documents state residue targets written during a run, the first sample word after a core reset, sample resets close together, the failures that also abort the next channel's run, INJECT's COUNT, WORD 7 and CYCLE at two lanes, CNT_CORRECTED, the segment at which an idle engine starts, and a skip's write-back.
 
+After route-8's sign-off, the bench gained a twelfth run, `skip_at_epoch` (commits 8f1e1a6 and 0b323ec), and the RTL is unchanged. The run loses to a sample reset a segment that begins at one channel's epoch: the channel's last sample before the segment is at chip 1022 and its first at chip 0, so only the skip's load of the previous-chip bit (state word bit 50) counts that epoch and clears the sums. The channel's next record must carry LOST and epoch count 3, and every record is compared with the model. The run passes on the RTL at four lanes and, in `make bench-lanes8`, at eight. At four lanes it fails on a copy of the RTL whose skip keeps `wb_prev` instead of loading `lb_prev` (`eng_sched`), a one-line fault that every run before it passed: the channel's record after the skip then carries epoch count 2 where the model has 3. `make function` in `.ci/run` on a clean clone of 0b323ec passed the bench, lines 99.60% and branches 98.21%, and mutants 30 of 30 and 18 of 20 (survivors 95 and 97).
+
 Open:
 - Release 1.0: a `signoff run --release` on route-8's database, then the release.
+- `skip_at_epoch` has not run in sign-off's gatesim, on the synthesis and final netlists, which needs route-8's build; route-8's sign-off ran the eleven runs before it.
 - Hold margins after the ECO rounds are thin: route-8's sign-off read +0.007 ns at ss, +0.032 ns at tt and +0.023 ns at ff (route-7: +0.102, +0.012 and +0.008 ns), and `clk_core`'s port skew 0.486 ns against 0.5 ns.
 - The first detailed route (flow/detail_route.tcl) still retries DRT-1231 in the same session, where route-8's ECO rounds showed that the router keeps the stopped attempt's markers; it met no DRT-1231 on route-8.
 
@@ -97,7 +100,7 @@ Weaknesses found and not closed:
 - The race in which the acknowledge of a request cut by `hresetn` arrives after the next request is raised was found by reading the old bridge; the bench's sweeps did not reproduce it (the old bridge failed them through the transfers lost in the first cycles after the release). The mend closes it by construction: a request is raised only after the core's view of the last one has been seen low.
 - The first transfer after an `hresetn` takes up to 12 `hclk` cycles, 13 with a late synchronizer, so an interconnect time-out must allow for 13 (integration notes, Register port).
 - `make function` on 29d4f09 left two survivors in the bridge besides 95 and 97 (route-7's 96 and 98, renumbered): 12, the bridge's wait for the returned request, which no test at the specified clocks can reach because the gap between a cut request and the next is longer than the core's synchronizer, and 21, `hclk_clear_n` tied high. `reset_hclk_slow_core` (with `clk_core` at 300 ns) and the second reset in `reset_hclk_data_phase` now fail on copies of the RTL with each of them and pass on the RTL (commit 3dabb60). `make function` on 3dabb60 then caught 30 of 30 and 18 of 20, with only 95 and 97 left.
-- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s.
+- The bench's runs took 39.5 to 42.8 s together in sign-off's bench check, depending on the machine's load, against the 40 s that it asks for. With `drop_at_abort` added (632 us of simulated time, about 2 s) they took 32.6 s at commit db9a46a at a load average of about 3.5 on 15 cores, and 36.1 s in `make function` at a load average of about 10, so a more heavily loaded machine can still take more than 40 s. At commit 70171c5 they took 54.5 s together in `signoff run --only lock,design,bench,coverage,mutants` at a load average of 8 to 12, over the 40 s, which sign-off passes with a note. The simulated times are those of db9a46a, and the review's run still ends at 2,978,428 ns, but every run was slower by about the same factor (the rates run took 5.5 s against 2.8 s at db9a46a). In sign-off on route-3 (8 jobs, beside a 6-thread routing run) they took 19.6 s. With `skip_at_epoch` (739 us of simulated time) the twelve runs took 66.1 s together in `make function` in `.ci/run` at commit 0b323ec, beside the flow to global placement, `skip_at_epoch` 5.0 s of it.
 - Mutants 96 and 98 (95 and 97 in the draw on 29d4f09) survive `make function`, and no test at the ports can catch them, because neither changes what the ports show. Mutant 96 leaves `ring_pending_q` in `u_eng1` without its reset. When a core reset cuts a ring read short, the word register then takes the read port's output at the engine clock's first edge after the release. Every run starts with a ring read whose word is registered before the run's first group reaches L1, so that extra word is never used. Mutant 98 loads `u_acc.res_q` in `u_eng1` also in cycles with no valid accumulate. The residues are read only by the comparison in the cycle after a valid accumulate and as the base of a valid accumulate that is not a run's first. A run's valid cycles at A follow each other without a gap and begin with its first, which takes the residues from the load buffer, so the changed residues are never read. On a copy of the RTL with each mutant in `u_eng1` and a shadow of the unmutated register, every run of `design.json` passes. Mutant 98 changes the residues in 454,886 cycles over those runs and none of them is read. The bench's core reset (`reset_core`) falls in no cycle with a ring read pending in engine 1, so the bench never reaches mutant 96. A test on that copy that reads `ring_pending_q` to place three core resets in such cycles does reach it: the word register then differs from the unmutated one in 14,632 cycles after the releases, no group uses it, and all 16 records match the model. Both remain survivors in sign-off's count, because its proof that no output changes stops at its CPU limit without a result. That run at commit 70171c5 passed lines 99.3%, branches 98.0% and mutants 30 of 30 and 18 of 20, with the same two survivors.
 - The F5 assertion of one `csr_req` per request (`tests/bench_checks`) runs only in `make bench-checks`, because sign-off's bench may not reach inside `dut`. The bench runs at eight lanes only in `make bench-lanes8`, and only `replay_first_run`, `reload_in_spread` and `skip_at_epoch`; neither target is in `make test`, because each build takes about 7 minutes.
 - At eight lanes (the copy of the top that `make bench-lanes8` builds), the review's run of `design.json` fails in two tests that assume four-lane runs. `restart_replay_fields` injects in run cycle 200, which a 128-cycle run never reaches (`INJECT still armed`), and `closed_sum_epoch` asks for an epoch that its CODE_INIT of 768 gives only at the four-lane code rate, which the bench halves at eight lanes (`no code phase gives the epoch asked for`). `take_once_rerun`, which failed there with `channel 37 has 1 records, expected 2`, now passes with `rate_take_window` and `take_once_replay`. It had placed its disable and its rate write 150 cycles after Y's take, which at eight lanes is after X's mismatch, and counted Y's record after a 700-cycle wait, by which time the record had arrived. It now writes halfway through X's run and counts the record from Y's restart.
